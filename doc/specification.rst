@@ -1,0 +1,381 @@
+Katsura-SISO specification
+==========================
+
+Katsura-SISO is the soft-output 8PSK detector of the demodulator ASIC. It
+takes the demodulator's symbol stream on the west edge, runs max-log
+forward-backward detection over an 8-state, 64-branch trellis, and gives three
+6-bit LLRs for every symbol to the LDPC decoder on the east edge. It is built
+flat in IHP SG13G2 as one level, ``katsura_siso``, clocked at 128 MHz. The
+number of detection engines is the parameter ``ENGINES`` in ``siso_pkg``.
+
+This document gives the function bit for bit, the schedule, the memories,
+clocks, resets and modes, the floorplan and the budgets. The ports and
+registers, with every case where two requests meet, are in the interface
+specification (``doc/interface.rst``). The Python model in ``model/`` is the
+executable form of the arithmetic below, and the testbench checks the RTL
+against it.
+
+Channel and trellis
+-------------------
+
+The channel leaves one symbol of memory:
+
+   y(k) = h0 x(k) + h1 x(k-1) + n(k)
+
+The trellis state is the previous symbol, so a branch (s', s) joins state
+s' = x(k-1) to state s = x(k). Symbol s (0 to 7) is the 8PSK point at phase
+s times 45 degrees, and its bits are the Gray label g(s) = s XOR (s >> 1).
+Bit i of the symbol is bit i of g(s).
+
+Arithmetic
+----------
+
+Every operation below is on integers. ``>>>`` is an arithmetic shift right,
+which rounds toward minus infinity. ``sat(v, n)`` limits v to the n-bit two's
+complement range.
+
+Inputs and taps
+~~~~~~~~~~~~~~~
+
+I and Q are 8-bit two's complement. The taps h0 and h1 are 8-bit complex
+values in which 64 stands for 1.0.
+
+Correlator
+~~~~~~~~~~
+
+For each symbol the correlator forms c0 = y conj(h0) and c1 = y conj(h1):
+
+   cr = sat((yI hI + yQ hQ) >>> 6, 8)
+
+   ci = sat((yQ hI - yI hQ) >>> 6, 8)
+
+Branch metric
+~~~~~~~~~~~~~
+
+The constellation is scaled by 32 and rounded:
+
+.. list-table::
+   :header-rows: 1
+
+   * - s
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - XC(s)
+     - 32
+     - 23
+     - 0
+     - -23
+     - -32
+     - -23
+     - 0
+     - 23
+   * - XS(s)
+     - 0
+     - 23
+     - 32
+     - 23
+     - 0
+     - -23
+     - -32
+     - -23
+
+The three tables of a symbol are
+
+   A(s) = (c0r XC(s) + c0i XS(s)) >>> 5, from -184 to 182 (9 bits)
+
+   B(s') = (c1r XC(s') + c1i XS(s')) >>> 5
+
+   E(d), the 8-bit unsigned energy table of the configuration, d = (s - s') mod 8
+
+and the branch metric is
+
+   gamma(s', s) = A(s) + B(s') - E((s - s') mod 8), from -623 to 364 (11 bits)
+
+Recursions
+~~~~~~~~~~
+
+State metrics are 12 bits wide and wrap around (arithmetic modulo 4096), with
+no normalization in the loops. Metric a is taken as at least metric b when
+(a - b) mod 4096 is below 2048. The recursions are
+
+   forward: alpha_k(s) = max over s' of alpha_k-1(s') + gamma_k(s', s)
+
+   backward: beta_k-1(s') = max over s of beta_k(s) + gamma_k(s', s)
+
+Only the value of the maximum is kept, so the order in which candidates are
+compared does not change the result.
+
+The modulo compare is exact while every set of candidates spans less than
+2048. The spread of a metric vector is bounded by the spread of A (or B) plus
+the spread of E, which is 366 + 255 = 621, and a candidate set adds the spread
+of gamma over one index, 366 + 255, so it spans at most 1242.
+
+Combine
+~~~~~~~
+
+For symbol k the combine first normalizes both metric vectors against their
+state 0, off the loops:
+
+   an(s') = (alpha_k-1(s') - alpha_k-1(0)) mod 4096, read as 12-bit signed
+
+   bn(s) = (beta_k(s) - beta_k(0)) mod 4096, read as 12-bit signed
+
+It then forms all 64 branch sums
+
+   M(s', s) = an(s') + gamma_k(s', s) + bn(s)
+
+in 13-bit signed arithmetic (they lie between -1865 and 1606), and ranks them
+by M, larger first. Branch number 8 s + s' breaks ties, the lower number
+ranking first. The first four are kept with their destination s.
+
+For each bit i of the best entry's destination, the gap is M of the best
+entry less M of the first of the other three listed entries whose destination
+differs in bit i. The magnitude is
+
+   mag = min(31, (gap x scale) >> 6)
+
+where scale is the 8-bit LLR scale of the configuration (64 stands for 1.0).
+Where none of the other three entries differs in bit i, mag is 31. The LLR is
++mag where bit i of the best entry's destination is 0 and -mag where it is 1,
+so LLRs are symmetric from -31 to +31 and a positive LLR favours a 0.
+
+Windows and heads
+-----------------
+
+A frame of N symbols (N a multiple of 4) is cut into W = ceil(N / 256)
+windows. Window w holds symbols 256 w to min(256 w + 256, N) - 1, and its
+length L is 256 except in the last window. Every window but the last carries a
+head, which is the next window's first min(32, symbols left) symbols. No
+window takes symbols of another frame.
+
+For a window of length L:
+
+#. The forward pass starts from equal metrics, alpha_-1(s) = 0, and runs
+   k = 0 to L - 1.
+#. The acquisition runs the backward recursion over the head from equal
+   metrics, from its last symbol down to its first. Its result is
+   beta_L-1 for the window. The last window of a frame has no head, and its
+   beta_L-1 is 0 for every state.
+#. The backward pass runs k = L - 1 down to 0. At each k it gives symbol k's
+   LLRs from alpha_k-1, gamma_k and beta_k, then steps to beta_k-1.
+
+Dealing
+-------
+
+The window distributor counts symbols in the frame and cuts the windows. It
+deals the first beat of each window to the engine with the fewest own words
+that are dealt but not yet read by its forward pass, with ties going to the
+lower engine number. A window that is not the first of its frame is never
+dealt to the previous window's engine, because that engine takes the
+window's first beats as its head at the same time. The first window of a
+frame may go to any engine, since the last window of the frame before takes
+no head. This keeps the forward passes of every engine busy back to back and
+balances the partial last windows of a frame across the engines.
+
+Each beat of a window goes to the window's engine as an own word. The first
+eight beats of every window but the first of its frame also go to the
+previous window's engine as head words, or fewer where the frame ends first.
+
+Frame boundaries
+~~~~~~~~~~~~~~~~
+
+A frame ends when its configured length is complete. A frame-start beat or a
+configuration beat that arrives before that ends the frame at the beats
+received so far (the frame is cut short). The open window then becomes the
+frame's last window and takes no head. Where the previous window's head is
+still being collected, it ends at the beats received, or is dropped where no
+beat of it has arrived. The status word reports the cut.
+
+Data beats outside a frame (before any frame start, after a frame's length
+is complete, or inside a configuration packet) are taken and discarded. The
+status word reports them.
+
+Frames are numbered from 0 after reset, modulo 8, and every LLR carries its
+frame number in ``out_frame``. A frame-start beat is held at the input while
+the frame with the same number (eight frames before) still has LLRs that
+have not left the engines, so at most eight frames are on the lanes and their
+numbers differ.
+
+Engine schedule
+---------------
+
+An engine works on one window at a time in each of its three recursions. For
+a full window on an idle engine, counted in cycles from the cycle in which
+the window's first beat is taken at the input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Input register stages and transport to the engine
+     - 0 to 3
+   * - Own words written to the symbol buffer, then the head
+     - 3 to about 95
+   * - Forward pass, symbols 0 to 255
+     - about 8 to 264
+   * - Acquisition over the head in reverse, once the head is written
+     - about 100 to 140
+   * - Backward pass, symbols 255 to 0
+     - about 268 to 524
+   * - Combine pipeline and lane register
+     - about 10 more
+   * - Symbol 0's LLRs at the output
+     - at most 540, against the limit of 560
+
+Symbol 0 of a window comes out last, because the backward pass runs in
+reverse. The figures are measured by the testbench (``FIGURE latency_cycles``)
+on windows that find their engine free.
+
+Each engine takes one symbol per cycle. With four engines, a window reaches
+each engine every 256 cycles, which is one forward pass, so the input runs at
+four symbols per cycle (512 Msym/s) with ``in_ready`` high. In general the
+sustained rate is min(4, ``ENGINES``) symbols per cycle. The forward passes of
+consecutive windows on one engine run back to back, with no idle cycle
+between them, because the engines have no spare capacity at four.
+
+Memories
+--------
+
+Symbol buffer
+~~~~~~~~~~~~~
+
+Each engine has one RM_IHPSG13_1P_256x64_c2_bm_bist macro, used as a ring of
+256 words of four symbols (one input beat each). A window takes its own words
+and then its head words, at most 72 words. The ring's write pointer wraps
+after word 255.
+
+The macro has one port. Reads have priority over writes: the forward pass
+reads one word every four symbols, and the acquisition reads the head words
+in reverse once the last head word is written. Writes wait in a write queue
+of 24 words. The distributor holds a credit for every free queue place and
+every free ring word of each engine. It takes no beat for an engine without a
+credit of both kinds, so neither the queue nor the ring can overflow. A ring
+word is freed once every older ring word is read, so a head word that is not
+yet read protects the words after it.
+
+Metric store
+~~~~~~~~~~~~
+
+Each engine has four RM_IHPSG13_2P_512x32_c2_bm_bist macros, used side by
+side as one 128-bit word. Address ``{slot, a}`` of slot 0 or 1 holds
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Bits 31 to 0
+   * - 0
+     - alpha_k-1 of states 0 and 1, and bits 7 to 0 of state 2
+   * - 1
+     - bits 11 to 8 of state 2, states 3 and 4, and bits 3 to 0 of state 5
+   * - 2
+     - bits 11 to 4 of state 5, and states 6 and 7
+   * - 3
+     - c0 and c1 of symbol k: c0r in bits 7 to 0, c0i, c1r, c1i above
+
+that is, the 96 alpha bits (state 0 in the lowest bits) followed by the 32
+correlator bits. Port A is written by the forward pass and port B is read by
+the backward pass, one word a cycle each. Windows use the two slots in turn.
+A slot alternates its address order between uses: symbol k goes to address k
+in one use and to address 255 - k in the next. The forward pass into a slot
+also waits until the backward pass on that slot's previous window has
+started. With both rules, the forward pass writes each address only after
+the backward pass has read it, so the two ports never meet on one address.
+
+Every macro has its functional and BIST ports driven through its wrapper,
+``A_DLY`` and ``B_DLY`` tied to 1, byte masks at all ones, and its read data
+captured in flops at its pins with no logic between, because the 2P read
+takes 6.56 ns at the slow corner and the 1P read 5.15 ns.
+
+Configuration
+-------------
+
+The configuration unit holds the taps, the energy table, the LLR scale and
+the frame length. A configuration packet is staged as it arrives. After its
+last beat ``in_ready`` goes low until every engine and every lane has
+drained. The staged values are then applied together, the status word leaves
+on lane 0, and ``in_ready`` rises again. The values therefore apply from the
+next frame, and every frame is detected with one set of values.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - clk period
+     - tck period
+     - scan_en
+     - test_mode
+   * - ``func`` (also BIST)
+     - 7.8125 ns
+     - 50 ns
+     - 0
+     - 0
+   * - ``shift``
+     - 40 ns
+     - 50 ns
+     - 1
+     - 1
+   * - ``capture``
+     - 40 ns
+     - 50 ns
+     - 0
+     - 1
+
+The SDC clocks are ``clk`` on port ``clk`` and ``tck`` on port ``jtag_tck``.
+They are asynchronous to each other. Uncertainty is 0.23 ns for setup and
+0.05 ns for hold on both. In test mode a clock mux in ``siso_tap`` gives the
+test access port's flops clk, so that every flop shifts on the clk tree. The
+mux select is ``test_mode``, which is constant in each mode.
+
+``rst_n`` reaches the clk domain through ``siso_reset_sync``, with
+asynchronous assertion and a two-flop synchronous release. In test mode the
+port drives the reset directly. ``jtag_trst_n`` resets the test access port.
+A reset of either domain alone is specified in the interface specification.
+
+The clk and tck domains exchange a BIST request and a BIST result, each with
+a four-phase request and acknowledge. Every request and acknowledge crosses
+through ``siso_sync`` (two flops), and the fields that a request qualifies
+are held stable until its acknowledge returns. The reset state of both sides
+means no request, so a reset of either domain alone never starts a BIST.
+
+Test
+----
+
+Full scan puts every flop on 16 chains whose lengths differ by at most 2% of
+the longest. The chains are inserted in the flow; the RTL declares the ports
+(``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``) and ties
+``scan_out`` low. Clock gates are ``sg13g2_slgcp_1`` inside
+``siso_clock_gate``, with the test enable on ``scan_en``.
+
+Memory BIST runs March C- at 128 MHz through the macros' BIST ports:
+
+   up or down (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0);
+   up or down (r0)
+
+with all-zero and all-one words. Each engine's march unit drives its five
+macros in parallel: the symbol buffer over 256 words through its one port,
+and each metric-store macro over 512 words, written through port A and read
+through port B. A read is compared one cycle after the read data reaches the
+wrapper's read register. A run takes 10 x 512 operations plus a few cycles
+(about 5,130 cycles, 40 us).
+
+The controller is started and read through the test access port (instructions
+``BIST_RUN`` and ``BIST_STATUS``). A request is taken at once when the block
+is idle. Otherwise the open frame or packet is completed, ``in_ready`` then
+stays low, every engine and lane drains, and the march runs. While BIST runs
+``in_ready`` is low and the functional macro ports are idle, so no LLR is
+computed from a memory that the march has written.
+
+Spare-cell groups (a scan flop, two NAND2, two NOR2, two inverters, a MUX2,
+tie-high and tie-low) make up about 1% of the cell area, on a grid that
+leaves no cell more than 150 um from a group.
