@@ -87,7 +87,7 @@ The constellation is scaled by 32 and rounded:
 
 The three tables of a symbol are
 
-   A(s) = (c0r XC(s) + c0i XS(s)) >>> 5, from -184 to 182 (9 bits)
+   A(s) = (c0r XC(s) + c0i XS(s)) >>> 5, from -184 to 184 (9 bits)
 
    B(s') = (c1r XC(s') + c1i XS(s')) >>> 5
 
@@ -95,7 +95,7 @@ The three tables of a symbol are
 
 and the branch metric is
 
-   gamma(s', s) = A(s) + B(s') - E((s - s') mod 8), from -623 to 364 (11 bits)
+   gamma(s', s) = A(s) + B(s') - E((s - s') mod 8), from -623 to 368 (11 bits)
 
 Recursions
 ~~~~~~~~~~
@@ -113,8 +113,8 @@ compared does not change the result.
 
 The modulo compare is exact while every set of candidates spans less than
 2048. The spread of a metric vector is bounded by the spread of A (or B) plus
-the spread of E, which is 366 + 255 = 621, and a candidate set adds the spread
-of gamma over one index, 366 + 255, so it spans at most 1242.
+the spread of E, which is 368 + 255 = 623, and a candidate set adds the spread
+of gamma over one index, 368 + 255, so it spans at most 1246.
 
 Combine
 ~~~~~~~
@@ -130,19 +130,19 @@ It then forms all 64 branch sums
 
    M(s', s) = an(s') + gamma_k(s', s) + bn(s)
 
-in 13-bit signed arithmetic (they lie between -1865 and 1606), and ranks them
+in 13-bit signed arithmetic (they lie between -1869 and 1614), and ranks them
 by M, larger first. Branch number 8 s + s' breaks ties, the lower number
 ranking first. The first four are kept with their destination s.
 
-For each bit i of the best entry's destination, the gap is M of the best
-entry less M of the first of the other three listed entries whose destination
-differs in bit i. The magnitude is
+For each bit i, the gap is M of the best entry less M of the first of the
+other three listed entries whose label g(s) differs from the best entry's in
+bit i. The magnitude is
 
    mag = min(31, (gap x scale) >> 6)
 
 where scale is the 8-bit LLR scale of the configuration (64 stands for 1.0).
 Where none of the other three entries differs in bit i, mag is 31. The LLR is
-+mag where bit i of the best entry's destination is 0 and -mag where it is 1,
++mag where bit i of the best entry's label is 0 and -mag where it is 1,
 so LLRs are symmetric from -31 to +31 and a positive LLR favours a 0.
 
 Windows and heads
