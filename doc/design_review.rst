@@ -1,0 +1,202 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who saw only the
+requirements and the plan. Each finding below is a failing case that they
+worked through, with its severity, the fix now in the specification, and the
+test or run that covers it. Findings R1 to R13 come from the first review of
+the plan, and S1 to S5 from a second reading of the plan and the
+requirements, in which nothing was run.
+
+Bench runs are named by their plusargs (``test=workload`` and so on, see the
+testbench). Runs of the flow are recorded in ``runs/``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With strict rotation, the partial windows of 5,400-symbol frames land
+       on the same two engines, which then get 2,816 cycles of work per
+       2,700 input cycles. The rate falls to 491 Msym/s and latency grows
+       without bound.
+     - serious
+     - Each window goes to the engine with the fewest own words not yet read
+       by its forward pass. Forward passes on one engine run back to back.
+       Latency is measured on windows that find their engine free, and the
+       loaded latency is reported apart.
+     - ``test=workload`` (21,600-symbol frames) and ``test=frames``
+       (5,400-symbol frames), with their throughput and latency figures
+   * - R2
+     - A frame whose last window is under 32 symbols leaves the window
+       before it short of head beats, so its acquisition crosses into the
+       next frame, waits for ever in a pause, or deadlocks against a
+       configuration packet.
+     - serious
+     - The head is min(32, symbols left in the frame) and the acquisition
+       runs over exactly that many symbols. No window takes another frame's
+       symbols.
+     - ``test=frames``: a 5,400-symbol frame followed by a pause, by a
+       configuration packet and by another frame
+   * - R3
+     - A configuration packet waits for idle engines while ``in_ready``
+       stays high, so with back-to-back frames it is never applied, or is
+       applied mid-frame.
+     - serious
+     - The packet is staged, ``in_ready`` goes low after its last beat until
+       every engine and lane has drained, the values apply from the next
+       frame, and the status word follows the last LLR.
+     - ``test=config``, with every LLR checked under the old and new values
+   * - R4
+     - The acquisition, started near cycle 80, reads head words that the
+       write queue has not yet written, so it uses stale ring data at full
+       rate.
+     - moderate
+     - The acquisition starts only once the last head word is written.
+     - ``test=workload`` at full input rate, every LLR checked against the
+       model
+   * - R5
+     - The LLR was the unsigned scaled gap, and a bit with no disagreeing
+       path was clamped before scaling, so it could come out weaker than a
+       listed gap.
+     - moderate
+     - The sign comes from the best path's bit, the gap is scaled and
+       saturated to 31, and a bit with no disagreeing path gets 31. LLRs run
+       from -31 to +31.
+     - the model's self-test, and ``test=config`` at LLR scales below and
+       above 1
+   * - R6
+     - The BIST start crossed as a toggle, so a reset of either domain alone
+       read as a start and blocked the input for 5,120 cycles.
+     - serious
+     - A four-phase request and acknowledge whose reset state means no
+       request. A TAP reset alone never starts BIST, and ``rst_n`` alone
+       aborts it.
+     - ``test=resets``: each reset alone after a completed BIST and in
+       mid-BIST, with traffic, and an access in the first cycle after it
+   * - R7
+     - A BIST started mid-frame overwrites the metric store under running
+       engines, or waits for idle engines that never come.
+     - serious
+     - A request is taken at once when the block is idle, and otherwise at
+       the end of the open frame: the input stops, the block drains, and the
+       march runs.
+     - ``test=bist``: BIST through the TAP in mid-frame and when idle, with
+       every LLR checked and the result read back
+   * - R8
+     - One bit of frame parity cannot tell frames apart when three are on
+       the lanes, as with 256-symbol frames.
+     - moderate
+     - Frame numbers are three bits wide (see S3), and a frame start waits
+       while the frame eight before it still has LLRs to leave.
+     - ``test=small``: back-to-back frames of 256 and 512 symbols
+   * - R9
+     - No add-compare-select of the plan fitted both the period and the cell
+       budget.
+     - serious
+     - Two 4-way parallel compares and a 2-way stage. Trial synthesis at
+       four engines sets ``ENGINES`` within 2 to 5, never above 150,000
+       cells, and the floorplan scripts take ``ENGINES`` as a parameter.
+     - the trial synthesis count and placed slow-corner timing in ``runs/``
+   * - R10
+     - The grid was sized for 0.2 W, but the macros and the flops' clock pins
+       alone draw about 0.24 W, so the planned straps drop about 4% at 1.25
+       times the power.
+     - serious
+     - The grid is planned for 0.4 W with wider TopMetal1 straps and north
+       bus.
+     - the sign-off power and IR run on the final database, fed only from
+       the five north taps of each rail
+   * - R11
+     - The outline did not give 62% utilization, and four engines can exceed
+       the 7 mm2 slot.
+     - serious
+     - The core is the macro area plus the routed cell area over 0.62, fixed
+       from trial synthesis. Flops come down in the RTL first if it does not
+       fit.
+     - the outline derivation in the specification and the utilization
+       report of the floorplan check
+   * - R12
+     - At 62% overall, the bands under the macro rows would be near 78%
+       dense and the west column near 25%.
+     - moderate
+     - Each engine's logic extends into the west column at its own height.
+     - the floorplan check (density for each band) and the global-route
+       congestion map
+   * - R13
+     - The die centre, where the clock trunk ended, lies on the seam between
+       two macro rows with no cell site near it.
+     - moderate
+     - A channel of rows at least 20 um tall between the middle macro rows
+       holds the clock root and the trunk's buffers.
+     - the clock tree run's insertion delay and skew report
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - ``rst_n`` pulsed while the TAP still holds its BIST request clears
+       the clk side only. After release the request passes the synchronizer
+       again and starts a march. ``rst_n`` during a march leaves the TAP
+       waiting for a done that never comes, so the status reads running for
+       ever.
+     - serious
+     - ``rst_n`` also clears the TAP's handshake flops, with release
+       synchronized to the TAP clock. A run-started flag under the TAP reset
+       alone turns a run cleared this way into aborted.
+     - ``test=resets``: ``rst_n`` while the request is in flight and in
+       mid-march
+   * - S2
+     - Two windows for one engine back to back (its window and, right after,
+       the next frame's first window and its head) keep writes coming for
+       140 beats, and the 24-word write queue overflows while the ring still
+       has room.
+     - serious
+     - The distributor holds a credit for every write-queue place and every
+       ring word of each engine, and takes no beat without both.
+     - ``test=review``: 280-symbol frames back to back without gaps
+   * - S3
+     - With one parity bit, the frame-start hold binds up to about
+       1,870-symbol frames and cuts 768-symbol frames to 298 Msym/s.
+     - serious
+     - ``out_frame`` is three bits (the frame number modulo 8), and the hold
+       waits only for the frame eight before.
+     - ``test=review``: continuous 768-symbol frames at full rate
+   * - S4
+     - With two engines, excluding the previous window's engine forces
+       strict alternation, so the 24-symbol windows of 5,400-symbol frames
+       always land on one engine, which then limits the rate to
+       122.7 Msym/s an engine.
+     - serious
+     - The exclusion applies only where the previous window takes a head,
+       so the first window of a frame may go to any engine.
+     - the dealing rule of the specification, run in ``test=frames`` at the
+       chosen ``ENGINES``; a two-engine build is not run
+   * - S5
+     - A frame cut short (the demodulator loses lock) followed by a
+       configuration packet hangs the block, because the open window waits
+       for beats that the packet's hold keeps out. A counting distributor
+       also reads a new frame start as part of the old frame.
+     - serious
+     - A frame-start or configuration beat before the length is complete
+       ends the frame there. The open window becomes the last window, and a
+       head being collected is shortened or dropped.
+     - ``test=review``: a frame cut after 2,000 symbols and followed by a
+       packet; ``test=small``: the error cases
