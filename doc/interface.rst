@@ -281,6 +281,20 @@ that captures 0101 and no boundary-scan register. Registers shift in at
    * - 31 to 3 + 5 ``ENGINES``
      - 0
 
+A run passes through these states as seen at BIST_STATUS:
+
+* ``BIST_RUN`` with a 1 raises the request, and the state reads running.
+* The clk side acknowledges when it takes the request. The acknowledge
+  stays high until the result has been taken, so the TAP ignores a further
+  ``BIST_RUN`` for the whole run, also after a ``jtag_trst_n``.
+* The result crosses with its own request and acknowledge. The state then
+  reads done, with the fail bits. Bits 31 to 2 are 0 in every other state.
+* ``rst_n`` clears a request that was not yet acknowledged, and the state
+  then reads idle. A run that was acknowledged reads aborted. The change
+  reaches BIST_STATUS within three ``jtag_tck`` cycles of ``rst_n``, and a
+  ``BIST_RUN`` updated while the handshake is still held in reset (about
+  four ``jtag_tck`` cycles after ``rst_n`` rises) is dropped.
+
 Where requests meet
 -------------------
 
