@@ -25,24 +25,72 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.8125, "target_ns": 7.8125},
-    {"port": "jtag_tck", "period_ns": 50.0, "target_ns": 50.0}
+    {
+      "port": "clk",
+      "period_ns": 7.8125,
+      "target_ns": 7.8125
+    },
+    {
+      "port": "jtag_tck",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "jtag_trst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "jtag_trst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "katsura_siso_tb",
-    "files": ["tb/siso_tb_pkg.sv", "tb/katsura_siso_tb.sv"],
+    "files": [
+      "tb/siso_tb_pkg.sv",
+      "tb/katsura_siso_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=frames",
+      "+test=config",
+      "+test=resets",
+      "+test=bist",
+      "+test=small",
+      "+test=vectors",
+      "+test=review",
+      "+test=config +seed=2",
+      "+test=small +seed=3"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/siso_model.py",
-  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "throughput_per_engine_msym_s", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "throughput_per_engine_msym_s",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

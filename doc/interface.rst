@@ -289,11 +289,11 @@ A run passes through these states as seen at BIST_STATUS:
   ``BIST_RUN`` for the whole run, also after a ``jtag_trst_n``.
 * The result crosses with its own request and acknowledge. The state then
   reads done, with the fail bits. Bits 31 to 2 are 0 in every other state.
-* ``rst_n`` clears a request that was not yet acknowledged, and the state
-  then reads idle. A run that was acknowledged reads aborted. The change
-  reaches BIST_STATUS within three ``jtag_tck`` cycles of ``rst_n``, and a
-  ``BIST_RUN`` updated while the handshake is still held in reset (about
-  four ``jtag_tck`` cycles after ``rst_n`` rises) is dropped.
+* ``rst_n`` clears the handshake on both sides. A request still crossing, a
+  running march, and a ``BIST_RUN`` updated while the handshake is held in
+  reset (about four ``jtag_tck`` cycles after ``rst_n`` rises) all read
+  aborted. The change reaches BIST_STATUS within three ``jtag_tck`` cycles of
+  ``rst_n``.
 
 Where requests meet
 -------------------
@@ -380,7 +380,7 @@ Resets
        out, ``in_ready`` goes low, configuration returns to its reset values
        and frame numbers restart at 0. A march in progress stops. The test
        access port's handshake flops are cleared with it, so a request in
-       flight is dropped and a run that had started reads aborted. The
+       flight is dropped and BIST_STATUS reads aborted. The
        instruction register and the TAP state are kept.
    * - first cycles after ``rst_n`` rises
      - ``in_ready`` rises at most four rising edges later; a beat offered

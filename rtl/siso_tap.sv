@@ -61,7 +61,6 @@ module siso_tap
   logic run_free;
   logic run_update;
   logic run_dropped;
-  logic run_started;
   logic [1:0] bist_state;
   logic [RESULT_BITS-1:0] bist_result_held;
   logic [STATUS_BITS-1:0] status;
@@ -230,28 +229,22 @@ module siso_tap
   end
 
   // Keep the status
-  // rst_n clears the handshake but not this logic. A run that was
-  // acknowledged then reads aborted. A request still in flight, or one made
-  // while the handshake is in reset, is dropped and reads idle.
+  // rst_n clears the handshake but not this logic, so a request in flight, a
+  // running march and a request made while the handshake is held in reset
+  // all read aborted.
   always_ff @(posedge tap_clk or negedge tap_rst_n) begin
     if (!tap_rst_n) begin
       bist_state <= BIST_IDLE;
-      run_started <= 1'b0;
       bist_result_held <= '0;
     end else if (done_seen && !bist_done_ack) begin
       bist_state <= BIST_DONE;
-      run_started <= 1'b0;
       bist_result_held <= bist_result;
     end else if (bist_state == BIST_RUNNING && !handshake_active) begin
-      bist_state <= run_started ? BIST_ABORTED : BIST_IDLE;
-      run_started <= 1'b0;
+      bist_state <= BIST_ABORTED;
     end else if (run_update) begin
       bist_state <= BIST_RUNNING;
-      run_started <= 1'b0;
     end else if (run_dropped) begin
-      bist_state <= BIST_IDLE;
-    end else if (bist_state == BIST_RUNNING && bist_request && ack_seen) begin
-      run_started <= 1'b1;
+      bist_state <= BIST_ABORTED;
     end
   end
 
