@@ -82,11 +82,11 @@ module siso_engine
   logic [2:0] forward_products_tag;
   logic forward_step;
   logic [GAMMAS-1:0] forward_gamma;
-  logic [31:0] forward_step_products;
   logic forward_step_slot;
   logic forward_step_first;
   logic forward_step_last;
   logic [METRICS-1:0] forward_metric;
+  logic store_write;
   logic [STORE_ADDR_BITS-1:0] store_write_address;
   logic [32*STORE_MACROS-1:0] store_write_data;
 
@@ -112,6 +112,7 @@ module siso_engine
   logic [7:0] backward_index;
   logic backward_last;
   logic backward_step;
+  logic backward_acs_step;
   logic [GAMMAS-1:0] backward_gamma;
   logic [METRICS-1:0] backward_alpha;
   logic [LABEL_BITS-1:0] backward_label;
@@ -207,10 +208,14 @@ module siso_engine
     .acquisition_word_tag(acquisition_word_tag),
     .acquisition_enable(acquisition_enable),
     .acquisition_done(acquisition_done),
+    .forward_symbol_valid(buffer_forward_valid),
+    .forward_symbol_slot(buffer_forward_tag[2]),
+    .forward_symbol_first(buffer_forward_tag[1]),
+    .forward_symbol_last(buffer_forward_tag[0]),
     .forward_step(forward_step),
     .forward_step_slot(forward_step_slot),
-    .forward_step_first(forward_step_first),
     .forward_step_last(forward_step_last),
+    .store_write(store_write),
     .store_write_address(store_write_address),
     .store_read(store_read),
     .store_read_address(store_read_address),
@@ -220,6 +225,7 @@ module siso_engine
     .backward_index(backward_index),
     .backward_last(backward_last),
     .backward_step(backward_step),
+    .backward_step_last(backward_label[0]),
     .backward_load(backward_load),
     .backward_load_zero(backward_load_zero),
     .window_end(window_end),
@@ -275,17 +281,17 @@ module siso_engine
   );
 
   siso_branch_metric #(
-    .TAG_BITS(35)
+    .TAG_BITS(3)
   ) u_forward_metric (
     .clk(clk),
     .rst_n(rst_n),
     .in_valid(forward_products_valid),
     .in_products(forward_products),
-    .in_tag({forward_products, forward_products_tag}),
+    .in_tag(forward_products_tag),
     .energy(energy),
     .out_valid(forward_step),
     .out_gamma(forward_gamma),
-    .out_tag({forward_step_products, forward_step_slot, forward_step_first, forward_step_last})
+    .out_tag({forward_step_slot, forward_step_first, forward_step_last})
   );
 
   siso_acs #(
@@ -302,13 +308,21 @@ module siso_engine
   );
 
   // Store alpha_k-1 with the tap products of symbol k
+  // Write data reaches the macro pins without a register, the products from the correlator register one cycle
+  // after the write request and alpha from the recursion register one cycle after that. This holds only while the
+  // correlator and the branch metric unit have a latency of one cycle each, which the two checks below watch.
   // The recursion register still holds the previous window at a window start, so zeros are stored instead.
-  assign store_write_data = {forward_step_products, forward_step_first ? METRICS'(0) : forward_metric};
+  assign store_write_data = {forward_products, forward_step_first ? METRICS'(0) : forward_metric};
+
+  assert property (@(posedge clk) disable iff (!rst_n) forward_products_valid == $past(buffer_forward_valid))
+    else $error("engine: correlator latency is not one cycle");
+  assert property (@(posedge clk) disable iff (!rst_n) forward_step == $past(forward_products_valid))
+    else $error("engine: branch metric latency is not one cycle");
 
   siso_metric_store u_store (
     .clk(clk),
     .rst_n(rst_n),
-    .write(forward_step),
+    .write(store_write),
     .write_address(store_write_address),
     .write_data(store_write_data),
     .read(store_read),
@@ -392,12 +406,15 @@ module siso_engine
   // Take alpha one cycle after the products, together with gamma
   assign backward_alpha = store_read_data[METRICS-1:0];
 
+  // Skip the step at k = 0, whose result beta_-1 is never used, so that the next window can load in that cycle
+  assign backward_acs_step = backward_step && !backward_label[0];
+
   siso_acs #(
     .BACKWARD(1'b1)
   ) u_backward_acs (
     .clk(clk),
     .rst_n(rst_n),
-    .step(backward_step),
+    .step(backward_acs_step),
     .start(1'b0),
     .load(backward_load),
     .load_metric(backward_load_zero ? METRICS'(0) : acquisition_metric),

@@ -25,10 +25,14 @@ module siso_engine_ctrl
   output logic [1:0] acquisition_word_tag,
   output logic acquisition_enable,
   input  logic acquisition_done,
+  input  logic forward_symbol_valid,
+  input  logic forward_symbol_slot,
+  input  logic forward_symbol_first,
+  input  logic forward_symbol_last,
   input  logic forward_step,
   input  logic forward_step_slot,
-  input  logic forward_step_first,
   input  logic forward_step_last,
+  output logic store_write,
   output logic [STORE_ADDR_BITS-1:0] store_write_address,
   output logic store_read,
   output logic [STORE_ADDR_BITS-1:0] store_read_address,
@@ -38,6 +42,7 @@ module siso_engine_ctrl
   output logic [7:0] backward_index,
   output logic backward_last,
   input  logic backward_step,
+  input  logic backward_step_last,
   output logic backward_load,
   output logic backward_load_zero,
   input  logic window_end,
@@ -46,8 +51,9 @@ module siso_engine_ctrl
   output logic idle
 );
 
-  // Up to three full windows and one partial window of each of eight frames can wait in one ring.
-  localparam int DESCRIPTORS = 16;
+  // Hold at most twelve windows: the oldest, which may have freed its words, and behind it at most three full
+  // windows and the last windows of eight frames, because 256 ring words hold no more and eight frames are in flight.
+  localparam int DESCRIPTORS = 12;
   localparam int SLOT_BITS = $clog2(DESCRIPTORS);
   localparam int POINTER_BITS = SLOT_BITS + 1;
   localparam int POSITION_BITS = RING_ADDR_BITS + 1;
@@ -70,6 +76,8 @@ module siso_engine_ctrl
 
   // Windows waiting for the passes
   descriptor_t entry [DESCRIPTORS];
+  descriptor_t forward_entry;
+  descriptor_t acquisition_entry;
   logic [DESCRIPTORS-1:0] entry_clock;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] forward_pointer;
@@ -147,7 +155,6 @@ module siso_engine_ctrl
   // Backward reader
   logic backward_slot;
   logic backward_active;
-  logic backward_gap;
   logic backward_start;
   logic backward_end;
   logic [7:0] backward_read_index;
@@ -155,7 +162,7 @@ module siso_engine_ctrl
   logic [7:0] read_index;
   logic read_order;
   logic load_pending;
-  logic [1:0] backward_windows;
+  logic [2:0] backward_windows;
   logic [FRAME_BITS-1:0] start_frame;
   logic [6:0] start_window;
   logic [7:0] start_last;
@@ -166,6 +173,19 @@ module siso_engine_ctrl
   logic [7:0] data_index;
 
   logic idle_next;
+
+  // Step a list pointer, flipping its top bit at each wrap
+  function automatic logic [POINTER_BITS-1:0] next_pointer(input logic [POINTER_BITS-1:0] pointer);
+    if (pointer[SLOT_BITS-1:0] == SLOT_BITS'(DESCRIPTORS - 1)) begin
+      return {!pointer[SLOT_BITS], SLOT_BITS'(0)};
+    end
+    return pointer + 1'b1;
+  endfunction
+
+  // Find a full list by equal slots on opposite wraps
+  function automatic logic list_full(input logic [POINTER_BITS-1:0] writer, input logic [POINTER_BITS-1:0] reader);
+    return (writer[SLOT_BITS-1:0] == reader[SLOT_BITS-1:0]) && (writer[SLOT_BITS] != reader[SLOT_BITS]);
+  endfunction
 
   // Close the open window before the word of this cycle
   assign close = (word_close_window || word_close_head) && live_valid && !live_complete;
@@ -205,7 +225,7 @@ module siso_engine_ctrl
     else $error("engine: own word outside an open window");
   assert property (@(posedge clk) disable iff (!rst_n) !(word_valid && word_head && !(live_valid && live_closed && !live_complete)))
     else $error("engine: head word without a window waiting for it");
-  assert property (@(posedge clk) disable iff (!rst_n) !(push && (((write_pointer - forward_pointer) == POINTER_BITS'(DESCRIPTORS)) || ((write_pointer - acquisition_pointer) == POINTER_BITS'(DESCRIPTORS)))))
+  assert property (@(posedge clk) disable iff (!rst_n) !(push && (list_full(write_pointer, forward_pointer) || list_full(write_pointer, acquisition_pointer))))
     else $error("engine: window list overflow");
 
   // Keep each finished window in its own gated entry
@@ -234,7 +254,22 @@ module siso_engine_ctrl
     if (!rst_n) begin
       write_pointer <= '0;
     end else if (push) begin
-      write_pointer <= write_pointer + 1'b1;
+      write_pointer <= next_pointer(write_pointer);
+    end
+  end
+
+  // Select the entry of each reader
+  // The list is not a power of two long, so the selection is spelled out and never reads past the last entry.
+  always_comb begin
+    forward_entry = '0;
+    acquisition_entry = '0;
+    for (int i = 0; i < DESCRIPTORS; i++) begin
+      if (forward_pointer[SLOT_BITS-1:0] == SLOT_BITS'(i)) begin
+        forward_entry = entry[i];
+      end
+      if (acquisition_pointer[SLOT_BITS-1:0] == SLOT_BITS'(i)) begin
+        acquisition_entry = entry[i];
+      end
     end
   end
 
@@ -247,7 +282,7 @@ module siso_engine_ctrl
       forward_closed = live_closed;
       forward_complete = live_complete;
     end else begin
-      forward_window = entry[forward_pointer[SLOT_BITS-1:0]];
+      forward_window = forward_entry;
       forward_exists = 1'b1;
       forward_closed = 1'b1;
       forward_complete = 1'b1;
@@ -258,7 +293,7 @@ module siso_engine_ctrl
       acquisition_closed = live_closed;
       acquisition_complete = live_complete;
     end else begin
-      acquisition_window = entry[acquisition_pointer[SLOT_BITS-1:0]];
+      acquisition_window = acquisition_entry;
       acquisition_exists = 1'b1;
       acquisition_closed = 1'b1;
       acquisition_complete = 1'b1;
@@ -311,7 +346,7 @@ module siso_engine_ctrl
       end
       if (forward_advance) begin
         read_position <= read_position + POSITION_BITS'(forward_head);
-        forward_pointer <= forward_pointer + 1'b1;
+        forward_pointer <= next_pointer(forward_pointer);
         forward_words <= '0;
       end
     end
@@ -369,7 +404,7 @@ module siso_engine_ctrl
       acquisition_first <= 1'b0;
     end else begin
       if (acquisition_pass) begin
-        acquisition_pointer <= acquisition_pointer + 1'b1;
+        acquisition_pointer <= next_pointer(acquisition_pointer);
         acquisition_start <= acquisition_start + POSITION_BITS'(acquisition_own);
       end
       if (acquisition_begin) begin
@@ -385,7 +420,7 @@ module siso_engine_ctrl
         acquisition_wait <= 2'd3;
         if (acquisition_left == 4'd1) begin
           acquisition_run <= 1'b0;
-          acquisition_pointer <= acquisition_pointer + 1'b1;
+          acquisition_pointer <= next_pointer(acquisition_pointer);
           acquisition_start <= acquisition_end;
         end
       end else if (acquisition_wait != '0) begin
@@ -438,18 +473,21 @@ module siso_engine_ctrl
   end
 
   // Address the metric store for the forward pass
+  // The address is issued with the symbol at the correlator input, two cycles before its forward step, because the
+  // store writes the tap products and alpha straight from the correlator and recursion registers.
   // A slot alternates its address order between uses, so a forward write always follows the backward read of the same address.
-  assign store_next = forward_step_first ? '0 : store_index + 1'b1;
-  assign store_order = forward_step_first ? !slot_order[forward_step_slot] : slot_order[forward_step_slot];
-  assign store_write_address = {forward_step_slot, store_order ? ~store_next : store_next};
+  assign store_next = forward_symbol_first ? '0 : store_index + 1'b1;
+  assign store_order = forward_symbol_first ? !slot_order[forward_symbol_slot] : slot_order[forward_symbol_slot];
+  assign store_write = forward_symbol_valid;
+  assign store_write_address = {forward_symbol_slot, store_order ? ~store_next : store_next};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       store_index <= '0;
       slot_order <= '0;
-    end else if (forward_step) begin
+    end else if (forward_symbol_valid) begin
       store_index <= store_next;
-      slot_order[forward_step_slot] <= store_order;
+      slot_order[forward_symbol_slot] <= store_order;
     end
   end
 
@@ -475,9 +513,11 @@ module siso_engine_ctrl
         slot_ready[forward_slot] <= 1'b1;
         slot_has_head[forward_slot] <= (forward_head != '0);
       end
+      if (forward_symbol_valid && forward_symbol_last) begin
+        slot_last[forward_symbol_slot] <= store_next;
+      end
       if (forward_step && forward_step_last) begin
         slot_done[forward_step_slot] <= 1'b1;
-        slot_last[forward_step_slot] <= store_next;
       end
       if (backward_start) begin
         slot_busy[backward_slot] <= 1'b0;
@@ -488,9 +528,8 @@ module siso_engine_ctrl
   end
 
   // Start the backward pass once the forward pass and the acquisition are done
-  // One idle read cycle between windows leaves room to load the backward recursion.
   // A window has at least four symbols, so its first read is never its last.
-  assign backward_start = !backward_active && !backward_gap && !load_pending && slot_done[backward_slot] && slot_ready[backward_slot] && (!slot_has_head[backward_slot] || token_valid);
+  assign backward_start = !backward_active && !load_pending && slot_done[backward_slot] && slot_ready[backward_slot] && (!slot_has_head[backward_slot] || token_valid);
   assign backward_end = backward_active && (backward_read_index == '0);
   assign read_index = backward_start ? slot_last[backward_slot] : backward_read_index;
   assign read_order = backward_start ? slot_order[backward_slot] : backward_order;
@@ -501,14 +540,12 @@ module siso_engine_ctrl
     if (!rst_n) begin
       backward_slot <= 1'b0;
       backward_active <= 1'b0;
-      backward_gap <= 1'b0;
       backward_read_index <= '0;
       backward_order <= 1'b0;
       start_frame <= '0;
       start_window <= '0;
       start_last <= '0;
     end else begin
-      backward_gap <= backward_end;
       if (backward_start) begin
         backward_active <= 1'b1;
         backward_read_index <= slot_last[backward_slot] - 1'b1;
@@ -527,8 +564,11 @@ module siso_engine_ctrl
     end
   end
 
-  // Load beta at the first gap in the backward branch metrics
-  assign backward_load = load_pending && !backward_step;
+  // Load beta at the last step of the window before, or at the first gap
+  // The recursion never needs beta_-1, so the step at k = 0 is replaced by the load, and the next window's
+  // first step follows with no idle cycle. The combine still takes beta_0 from the register in that cycle.
+  // A load is pending for at most three cycles, so it always lands before the window's own first step.
+  assign backward_load = load_pending && (!backward_step || backward_step_last);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -542,7 +582,7 @@ module siso_engine_ctrl
       end else if (backward_load) begin
         load_pending <= 1'b0;
       end
-      backward_windows <= backward_windows + 2'(backward_start) - 2'(window_end);
+      backward_windows <= backward_windows + 3'(backward_start) - 3'(window_end);
     end
   end
 

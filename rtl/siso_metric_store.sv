@@ -19,16 +19,23 @@ module siso_metric_store
   input  logic [STORE_ADDR_BITS-1:0] bist_read_address
 );
 
+  logic alpha_write;
+  logic [STORE_ADDR_BITS-1:0] alpha_write_address;
   logic alpha_read;
   logic [STORE_ADDR_BITS-1:0] alpha_read_address;
 
-  // Read the alpha macros one cycle after the product macro
-  // Alpha then reaches the combine together with the branch metrics made from the products, so it needs no delay register.
+  // Access the alpha macros one cycle after the product macro
+  // On the write side each part of the word then comes straight from the register that makes it.
+  // On the read side alpha reaches the combine together with the branch metrics made from the products.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      alpha_write <= 1'b0;
+      alpha_write_address <= '0;
       alpha_read <= 1'b0;
       alpha_read_address <= '0;
     end else begin
+      alpha_write <= write;
+      alpha_write_address <= write_address;
       alpha_read <= read;
       alpha_read_address <= read_address;
     end
@@ -39,8 +46,8 @@ module siso_metric_store
     siso_sram_dp_512x32 u_sram (
       .clk(clk),
       .rst_n(rst_n),
-      .write(write),
-      .write_addr(write_address),
+      .write((m == STORE_MACROS - 1) ? write : alpha_write),
+      .write_addr((m == STORE_MACROS - 1) ? write_address : alpha_write_address),
       .write_data(write_data[32*m +: 32]),
       .read((m == STORE_MACROS - 1) ? read : alpha_read),
       .read_addr((m == STORE_MACROS - 1) ? read_address : alpha_read_address),

@@ -19,24 +19,22 @@ module siso_sram_dp_512x32 (
 
   logic write_pin;
   logic [8:0] write_addr_pin;
-  logic [31:0] write_data_pin;
   logic read_pin;
   logic [8:0] read_addr_pin;
   logic [31:0] macro_a_dout;
   logic [31:0] macro_b_dout;
 
   // Drive the functional pins from flops
+  // Write data goes to the pins without a register, in the cycle after the request, so the caller holds it there.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pin <= 1'b0;
       write_addr_pin <= '0;
-      write_data_pin <= '0;
       read_pin <= 1'b0;
       read_addr_pin <= '0;
     end else begin
       write_pin <= write;
       write_addr_pin <= write_addr;
-      write_data_pin <= write_data;
       read_pin <= read;
       read_addr_pin <= read_addr;
     end
@@ -53,7 +51,7 @@ module siso_sram_dp_512x32 (
     .A_WEN(write_pin),
     .A_REN(1'b0),
     .A_ADDR(write_addr_pin),
-    .A_DIN(write_data_pin),
+    .A_DIN(write_data),
     .A_DLY(1'b1),
     .A_DOUT(macro_a_dout),
     .A_BM({32{1'b1}}),
