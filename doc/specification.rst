@@ -116,6 +116,14 @@ The modulo compare is exact while every set of candidates spans less than
 the spread of E, which is 368 + 255 = 623, and a candidate set adds the spread
 of gamma over one index, 368 + 255, so it spans at most 1246.
 
+The engines keep each recursion in a folded form that needs only one
+addition per branch in the loop. The forward register holds alpha_k(s) -
+A_k(s), and each branch adds G_k(s') - E(d) with G_k(s') = A_k-1(s') +
+B_k(s') (A_-1 = 0). The backward and acquisition registers hold beta_k-1(s')
+- B_k(s'), and each branch adds D_k(s) - E(d) with D_k(s) = A_k(s) + B_k+1(s).
+Every candidate set is the specification's own, shifted by one value, so the
+compares see the same spans and the maxima are exact.
+
 Combine
 ~~~~~~~
 
@@ -264,7 +272,10 @@ Metric store
 ~~~~~~~~~~~~
 
 Each engine has four RM_IHPSG13_2P_512x32_c2_bm_bist macros, used side by
-side as one 128-bit word. Address ``{slot, a}`` of slot 0 or 1 holds
+side as one 128-bit word. Address ``{slot, a}`` of slot 0 or 1 holds, for
+symbol k of the window, the forward metric stored as
+f(s) = alpha_k-1(s) + B_k(s) - E(0) (12 bits, modulo 4096) and the correlator
+products of symbol k:
 
 .. list-table::
    :header-rows: 1
@@ -272,7 +283,7 @@ side as one 128-bit word. Address ``{slot, a}`` of slot 0 or 1 holds
    * - Macro
      - Bits 31 to 0
    * - 0
-     - alpha_k-1 of states 0 and 1, and bits 7 to 0 of state 2
+     - f of states 0 and 1, and bits 7 to 0 of state 2
    * - 1
      - bits 11 to 8 of state 2, states 3 and 4, and bits 3 to 0 of state 5
    * - 2
@@ -280,7 +291,7 @@ side as one 128-bit word. Address ``{slot, a}`` of slot 0 or 1 holds
    * - 3
      - c0 and c1 of symbol k: c0r in bits 7 to 0, c0i, c1r, c1i above
 
-that is, the 96 alpha bits (state 0 in the lowest bits) followed by the 32
+that is, the 96 metric bits (state 0 in the lowest bits) followed by the 32
 correlator bits. Port A is written by the forward pass and port B is read by
 the backward pass, one word a cycle each. Windows use the two slots in turn.
 A slot alternates its address order between uses: symbol k goes to address k

@@ -1,16 +1,21 @@
 // Branch metric unit
 
 module siso_branch_metric #(
-  parameter int TAG_BITS = 1
+  parameter int TAG_BITS = 1,
+  parameter bit BACKWARD = 0
 ) (
   input  logic clk,
   input  logic rst_n,
   input  logic in_valid,
+  input  logic in_first,
   input  logic [31:0] in_products,
   input  logic [TAG_BITS-1:0] in_tag,
+  input  logic [15:0] seed_products,
   input  logic [63:0] energy,
   output logic out_valid,
   output logic [64*11-1:0] out_gamma,
+  output logic [8:0] out_anchor,
+  output logic [15:0] held_products,
   output logic [TAG_BITS-1:0] out_tag
 );
 
@@ -20,9 +25,14 @@ module siso_branch_metric #(
   logic signed [PRODUCT_BITS-1:0] c0_imag;
   logic signed [PRODUCT_BITS-1:0] c1_real;
   logic signed [PRODUCT_BITS-1:0] c1_imag;
-  logic signed [HALF_BITS-1:0] a_table [8];
-  logic signed [HALF_BITS-1:0] b_table [8];
+  logic [15:0] previous;
+  logic signed [PRODUCT_BITS-1:0] previous_real;
+  logic signed [PRODUCT_BITS-1:0] previous_imag;
+  logic signed [HALF_BITS-1:0] current_table [8];
+  logic signed [HALF_BITS-1:0] previous_table [8];
+  logic signed [HALF_BITS:0] folded [8];
   logic [64*GAMMA_BITS-1:0] gamma;
+  logic signed [HALF_BITS-1:0] anchor;
 
   assign c0_real = in_products[7:0];
   assign c0_imag = in_products[15:8];
@@ -53,17 +63,50 @@ module siso_branch_metric #(
     table_out[7] = (-diagonal_difference) >>> 5;
   endfunction
 
+  // Take the previous symbol's products, or the seed at a window start
+  // The forward pass folds A of the previous symbol into each source state and starts from zero.
+  // The backward passes fold B of the previous symbol in their order into each target state and start from the seed.
+  assign previous = in_first ? (BACKWARD ? seed_products : 16'h0000) : held_products;
+  assign previous_real = previous[7:0];
+  assign previous_imag = previous[15:8];
+
   always_comb begin
-    project(c0_real, c0_imag, a_table);
-    project(c1_real, c1_imag, b_table);
+    if (BACKWARD) begin
+      project(c0_real, c0_imag, current_table);
+    end else begin
+      project(c1_real, c1_imag, current_table);
+    end
+    project(previous_real, previous_imag, previous_table);
   end
 
-  // Add the tables and subtract the energy
+  // Add the two tables once per state
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      folded[s] = current_table[s] + previous_table[s];
+    end
+  end
+
+  // Subtract the energy on every branch
+  // Forward branches take the sum of their source state and backward branches that of their target state.
   always_comb begin
     for (int s = 0; s < 8; s++) begin
       for (int p = 0; p < 8; p++) begin
-        gamma[(8*s+p)*GAMMA_BITS +: GAMMA_BITS] = GAMMA_BITS'(a_table[s]) + GAMMA_BITS'(b_table[p]) - GAMMA_BITS'({3'b000, energy[8*((s-p)&7) +: 8]});
+        logic signed [HALF_BITS:0] state_sum;
+        state_sum = BACKWARD ? folded[s] : folded[p];
+        gamma[(8*s+p)*GAMMA_BITS +: GAMMA_BITS] = GAMMA_BITS'(state_sum) - GAMMA_BITS'({3'b000, energy[8*((s-p)&7) +: 8]});
       end
+    end
+  end
+
+  // Add A(0) and B(0) of the symbol for the combine
+  assign anchor = c0_real + c1_real;
+
+  // Hold the products that the next symbol folds in
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_products <= '0;
+    end else if (in_valid) begin
+      held_products <= BACKWARD ? in_products[31:16] : in_products[15:0];
     end
   end
 
@@ -73,10 +116,12 @@ module siso_branch_metric #(
       out_valid <= 1'b0;
       out_tag <= '0;
       out_gamma <= '0;
+      out_anchor <= '0;
     end else begin
       out_valid <= in_valid;
       out_tag <= in_tag;
       out_gamma <= gamma;
+      out_anchor <= anchor;
     end
   end
 

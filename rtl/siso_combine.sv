@@ -7,9 +7,11 @@ module siso_combine #(
   input  logic rst_n,
   input  logic in_valid,
   input  logic [8*12-1:0] in_alpha,
-  input  logic [64*11-1:0] in_gamma,
   input  logic [8*12-1:0] in_beta,
+  input  logic [8*11-1:0] in_diagonal,
+  input  logic [8:0] in_anchor,
   input  logic [TAG_BITS-1:0] in_tag,
+  input  logic [63:0] energy,
   input  logic [7:0] scale,
   output logic out_valid,
   output logic [17:0] out_llr,
@@ -68,16 +70,21 @@ module siso_combine #(
   assign out_tag = tag_pipe[LATENCY-1];
 
   // Stage 1: best four branches into each state
+  // The forward input is alpha_k-1 + B_k - E(0) and the backward input with its diagonal gives beta_k + A_k - E(0),
+  // so a branch only subtracts its energy, and the offset adds A_k(0) + B_k(0) back to match M exactly.
   value_t alpha [8];
   value_t beta [8];
   value_t partial [8][8];
   value_t state_best [8][4];
   value_t offset [8];
+  value_t common;
 
   always_comb begin
     for (int s = 0; s < 8; s++) begin
+      logic [GAMMA_BITS-1:0] diagonal;
+      diagonal = in_diagonal[GAMMA_BITS*s +: GAMMA_BITS];
       alpha[s] = in_alpha[METRIC_BITS*s +: METRIC_BITS];
-      beta[s] = in_beta[METRIC_BITS*s +: METRIC_BITS];
+      beta[s] = in_beta[METRIC_BITS*s +: METRIC_BITS] + {{(METRIC_BITS-GAMMA_BITS){diagonal[GAMMA_BITS-1]}}, diagonal};
     end
   end
 
@@ -89,9 +96,7 @@ module siso_combine #(
       logic wins [8][8];
       logic [2:0] losses [8];
       for (int p = 0; p < 8; p++) begin
-        logic [GAMMA_BITS-1:0] branch;
-        branch = in_gamma[(8*s+p)*GAMMA_BITS +: GAMMA_BITS];
-        partial[s][p] = alpha[p] + {{(METRIC_BITS-GAMMA_BITS){branch[GAMMA_BITS-1]}}, branch};
+        partial[s][p] = alpha[p] - value_t'(energy[8*((s-p)&7) +: 8]);
       end
       for (int p = 0; p < 8; p++) begin
         wins[p][p] = 1'b1;
@@ -118,9 +123,11 @@ module siso_combine #(
   end
 
   // Normalize both vectors against state 0 with one offset per state
+  assign common = {{(METRIC_BITS-9){in_anchor[8]}}, in_anchor} - beta[0] - alpha[0];
+
   always_comb begin
     for (int s = 0; s < 8; s++) begin
-      offset[s] = beta[s] - beta[0] - alpha[0];
+      offset[s] = beta[s] + common;
     end
   end
 

@@ -86,6 +86,7 @@ module siso_engine
   logic forward_step_first;
   logic forward_step_last;
   logic [METRICS-1:0] forward_metric;
+  logic [METRICS-1:0] forward_stored;
   logic store_write;
   logic [STORE_ADDR_BITS-1:0] store_write_address;
   logic [32*STORE_MACROS-1:0] store_write_data;
@@ -101,6 +102,7 @@ module siso_engine
   logic [1:0] acquisition_step_tag;
   logic acquisition_done;
   logic [METRICS-1:0] acquisition_metric;
+  logic [15:0] acquisition_held;
 
   // Backward lane
   logic store_read;
@@ -111,6 +113,10 @@ module siso_engine
   logic [WINDOW_BITS-1:0] backward_window;
   logic [7:0] backward_index;
   logic backward_last;
+  logic backward_first;
+  logic [15:0] backward_seed;
+  logic [8:0] backward_anchor;
+  logic [8*GAMMA_BITS-1:0] backward_diagonal;
   logic backward_step;
   logic backward_acs_step;
   logic [GAMMAS-1:0] backward_gamma;
@@ -224,6 +230,7 @@ module siso_engine
     .backward_window(backward_window),
     .backward_index(backward_index),
     .backward_last(backward_last),
+    .backward_first(backward_first),
     .backward_step(backward_step),
     .backward_step_last(backward_label[0]),
     .backward_load(backward_load),
@@ -281,16 +288,21 @@ module siso_engine
   );
 
   siso_branch_metric #(
-    .TAG_BITS(3)
+    .TAG_BITS(3),
+    .BACKWARD(1'b0)
   ) u_forward_metric (
     .clk(clk),
     .rst_n(rst_n),
     .in_valid(forward_products_valid),
+    .in_first(forward_products_tag[1]),
     .in_products(forward_products),
     .in_tag(forward_products_tag),
+    .seed_products('0),
     .energy(energy),
     .out_valid(forward_step),
     .out_gamma(forward_gamma),
+    .out_anchor(),
+    .held_products(),
     .out_tag({forward_step_slot, forward_step_first, forward_step_last})
   );
 
@@ -307,12 +319,23 @@ module siso_engine
     .metric(forward_metric)
   );
 
-  // Store alpha_k-1 with the tap products of symbol k
+  // Store alpha_k-1 + B_k - E(0) with the tap products of symbol k
+  // The recursion holds alpha - A, and the diagonal branch of symbol k adds A_k-1 + B_k - E(0) to it.
   // Write data reaches the macro pins without a register, the products from the correlator register one cycle
-  // after the write request and alpha from the recursion register one cycle after that. This holds only while the
+  // after the write request and the metric from the recursion register one cycle after that. This holds only while the
   // correlator and the branch metric unit have a latency of one cycle each, which the two checks below watch.
-  // The recursion register still holds the previous window at a window start, so zeros are stored instead.
-  assign store_write_data = {forward_products, forward_step_first ? METRICS'(0) : forward_metric};
+  // The recursion register still holds the previous window at a window start, so zeros are taken instead.
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      logic [GAMMA_BITS-1:0] diagonal;
+      logic [METRIC_BITS-1:0] metric;
+      diagonal = forward_gamma[9*s*GAMMA_BITS +: GAMMA_BITS];
+      metric = forward_step_first ? '0 : forward_metric[METRIC_BITS*s +: METRIC_BITS];
+      forward_stored[METRIC_BITS*s +: METRIC_BITS] = metric + {{(METRIC_BITS-GAMMA_BITS){diagonal[GAMMA_BITS-1]}}, diagonal};
+    end
+  end
+
+  assign store_write_data = {forward_products, forward_stored};
 
   assert property (@(posedge clk) disable iff (!rst_n) forward_products_valid == $past(buffer_forward_valid))
     else $error("engine: correlator latency is not one cycle");
@@ -360,16 +383,21 @@ module siso_engine
   );
 
   siso_branch_metric #(
-    .TAG_BITS(2)
+    .TAG_BITS(2),
+    .BACKWARD(1'b1)
   ) u_acquisition_metric (
     .clk(acquisition_clock),
     .rst_n(rst_n),
     .in_valid(acquisition_products_valid),
+    .in_first(acquisition_products_tag[1]),
     .in_products(acquisition_products),
     .in_tag(acquisition_products_tag),
+    .seed_products('0),
     .energy(energy),
     .out_valid(acquisition_step),
     .out_gamma(acquisition_gamma),
+    .out_anchor(),
+    .held_products(acquisition_held),
     .out_tag(acquisition_step_tag)
   );
 
@@ -389,22 +417,36 @@ module siso_engine
   assign acquisition_done = acquisition_step && acquisition_step_tag[0];
 
   // Backward recursion from the stored products
+  // The acquisition ends holding beta_L-1 - B_L, so the window's first step folds in B_L of the head's first
+  // symbol, which the acquisition unit keeps until its next head. A window without a head starts from zeros.
+  assign backward_seed = backward_load_zero ? '0 : acquisition_held;
+
   siso_branch_metric #(
-    .TAG_BITS(LABEL_BITS)
+    .TAG_BITS(LABEL_BITS),
+    .BACKWARD(1'b1)
   ) u_backward_metric (
     .clk(clk),
     .rst_n(rst_n),
     .in_valid(backward_valid),
+    .in_first(backward_first),
     .in_products(store_read_data[METRICS +: 32]),
     .in_tag({backward_frame, backward_window, backward_index, backward_last}),
+    .seed_products(backward_seed),
     .energy(energy),
     .out_valid(backward_step),
     .out_gamma(backward_gamma),
+    .out_anchor(backward_anchor),
+    .held_products(),
     .out_tag(backward_label)
   );
 
   // Take alpha one cycle after the products, together with gamma
   assign backward_alpha = store_read_data[METRICS-1:0];
+
+  // Pick the branches with d = 0
+  for (genvar s = 0; s < 8; s++) begin : diagonals
+    assign backward_diagonal[GAMMA_BITS*s +: GAMMA_BITS] = backward_gamma[9*s*GAMMA_BITS +: GAMMA_BITS];
+  end
 
   // Skip the step at k = 0, whose result beta_-1 is never used, so that the next window can load in that cycle
   assign backward_acs_step = backward_step && !backward_label[0];
@@ -429,9 +471,11 @@ module siso_engine
     .rst_n(rst_n),
     .in_valid(backward_step),
     .in_alpha(backward_alpha),
-    .in_gamma(backward_gamma),
     .in_beta(backward_metric),
+    .in_diagonal(backward_diagonal),
+    .in_anchor(backward_anchor),
     .in_tag(backward_label),
+    .energy(energy),
     .scale(scale),
     .out_valid(combine_valid),
     .out_llr(combine_llr),

@@ -41,6 +41,7 @@ module siso_engine_ctrl
   output logic [6:0] backward_window,
   output logic [7:0] backward_index,
   output logic backward_last,
+  output logic backward_first,
   input  logic backward_step,
   input  logic backward_step_last,
   output logic backward_load,
@@ -605,6 +606,7 @@ module siso_engine_ctrl
   // Label each stored word with its frame, window and index
   assign backward_valid = store_arrival[READ_LATENCY-1];
   assign backward_last = store_arrival_tag[READ_LATENCY-1][0];
+  assign backward_first = store_arrival_tag[READ_LATENCY-1][1];
   assign backward_frame = store_arrival_tag[READ_LATENCY-1][1] ? start_frame : data_frame;
   assign backward_window = store_arrival_tag[READ_LATENCY-1][1] ? start_window : data_window;
   assign backward_index = store_arrival_tag[READ_LATENCY-1][1] ? start_last : data_index;
