@@ -261,8 +261,12 @@ after word 255.
 
 The macro has one port. Reads have priority over writes: the forward pass
 reads one word every four symbols, and the acquisition reads the head words
-in reverse once the last head word is written. Writes wait in a write queue
-of 24 words. The distributor holds a credit for every free queue place and
+in reverse once the last head word is written. Writes wait in a write queue.
+With four or more engines the input runs at one beat a cycle, and an engine
+takes 64 own words in 64 cycles while its forward pass reads 16, so the queue
+holds 24 words. With fewer engines the engines take at most three quarters of
+the input rate, and a queue of 8 words only moves the point at which a burst
+waits, so the queue holds 8 words. The distributor holds a credit for every free queue place and
 every free ring word of each engine. It takes no beat for an engine without a
 credit of both kinds, so neither the queue nor the ring can overflow. A ring
 word is freed once every older ring word is read, so a head word that is not

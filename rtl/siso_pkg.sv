@@ -3,7 +3,7 @@
 package siso_pkg;
 
   // Sizing
-  parameter int ENGINES = 4;
+  parameter int ENGINES = 2;
 
   // Stream and lanes
   parameter int SYMBOLS_PER_BEAT = 4;
@@ -58,7 +58,7 @@ package siso_pkg;
   parameter int STORE_WORDS = 512;
   parameter int STORE_ADDR_BITS = 9;
   parameter int STORE_MACROS = 4;
-  parameter int WRITE_QUEUE_WORDS = 24;
+  parameter int WRITE_QUEUE_WORDS = (ENGINES >= 4) ? 24 : 8;
   parameter int ENGINE_MACROS = 5;
 
   // Test access port

@@ -11,6 +11,10 @@ module katsura_siso_tb;
   localparam int STALL_LIMIT = 20000;
   localparam int MARCH_CYCLES = 10 * STORE_WORDS;
   localparam logic [31:0] BIST_PASS = 32'h0000_0002;
+  localparam real ENGINE_RATE_LIMIT = 126.7;
+  localparam int WORKLOAD_FRAMES = 12;
+  localparam int FRAMES_5400 = 24;
+  localparam int FRAMES_768 = 160;
 
   typedef enum logic [3:0] {
     TEST_LOGIC_RESET, RUN_TEST_IDLE,
@@ -75,6 +79,7 @@ module katsura_siso_tb;
   int valid_percent;
   longint cycle;
   longint cycle_budget;
+  longint offer_gaps;
   int quiet_cycles;
   bit checking;
   bit tck_running;
@@ -84,7 +89,6 @@ module katsura_siso_tb;
   bit release_watch;
   bit measuring;
   longint measure_first;
-  longint measure_last;
   longint measure_beats;
   bit bist_watch;
   int low_run;
@@ -193,16 +197,16 @@ module katsura_siso_tb;
       in_valid = 1'b0;
       in_tag = 2'(pacing.next());
       in_data = {pacing.next(), pacing.next()};
+      offer_gaps++;
     end
 
     // Take it at the coming edge when in_ready is high now
     if (in_valid && in_ready === 1'b1 && rst_n === 1'b1) begin
       beat_t beat = offers.pop_front();
-      board.take_beat(beat, cycle + 1);
+      board.take_beat(beat, cycle + 1, offer_gaps);
       if (measuring) begin
         if (measure_beats == 0)
           measure_first = cycle + 1;
-        measure_last = cycle + 1;
         measure_beats++;
       end
       return 1;
@@ -548,32 +552,45 @@ module katsura_siso_tb;
   endtask
 
   // Results
+
+  // The sustained rate is the symbols of the measured frames over the cycles
+  // from their first beat, taken on a drained block, to their last LLR. Below
+  // four engines the input runs ahead into the symbol buffers, so a rate taken
+  // from the beats alone would be too high. Filling and draining the engines
+  // counts against the design instead (about one window's latency), so the
+  // measuring runs take enough frames to stay within their limits.
   function automatic real rate_msym_s();
-    if (measure_beats < 2)
+    if (measure_beats < 2 || board.last_llr_cycle < measure_first)
       return 0.0;
-    return real'(SYMBOLS_PER_BEAT * measure_beats) * 1000.0 / (real'(measure_last - measure_first + 1) * period_ns);
+    return real'(SYMBOLS_PER_BEAT * measure_beats) * 1000.0
+           / (real'(board.last_llr_cycle - measure_first + 1) * period_ns);
+  endfunction
+
+  function automatic int sustained_engines();
+    return ENGINES < SYMBOLS_PER_BEAT ? ENGINES : SYMBOLS_PER_BEAT;
   endfunction
 
   function automatic real full_rate_msym_s();
-    int per_cycle = ENGINES < SYMBOLS_PER_BEAT ? ENGINES : SYMBOLS_PER_BEAT;
-    return real'(per_cycle) * 1000.0 / period_ns;
+    return real'(sustained_engines()) * 1000.0 / period_ns;
   endfunction
 
   task automatic start_measure();
+    wait_drained();
     measuring = 1;
     measure_beats = 0;
     measure_first = 0;
-    measure_last = 0;
   endtask
 
-  // Compare the rate with min(4, ENGINES) symbols a cycle
-  task automatic check_rate(string figure, real fraction);
+  task automatic check_rate(string figure, real minimum);
     real rate;
+    wait_drained();
     measuring = 0;
     rate = rate_msym_s();
     $display("FIGURE %s %0.1f", figure, rate);
-    if (rate < fraction * full_rate_msym_s())
-      fail($sformatf("%s is %0.1f Msym/s, below %0.1f", figure, rate, fraction * full_rate_msym_s()));
+    $display("  %0d symbols from cycle %0d to the last LLR at cycle %0d", SYMBOLS_PER_BEAT * measure_beats,
+             measure_first, board.last_llr_cycle);
+    if (rate < minimum)
+      fail($sformatf("%s is %0.1f Msym/s, below %0.1f", figure, rate, minimum));
   endtask
 
   task automatic finish_run();
@@ -582,10 +599,11 @@ module katsura_siso_tb;
     $display("FIGURE latency_cycles %0d", board.latency_free);
     $display("FIGURE loaded_latency_cycles %0d", board.latency_loaded);
     $display("FIGURE cycles %0d", cycle);
-    $display("%0d LLRs checked in %0d windows (%0d found their engine free), %0d status words", board.llrs_checked,
-             board.windows_done, board.free_windows, board.status_words);
-    if (board.free_windows == 0)
-      fail("no window found its engine free, so the latency limit went unchecked");
+    $display("%0d LLRs checked in %0d windows (%0d found their engine free, %0d of them full), %0d status words",
+             board.llrs_checked, board.windows_done, board.free_windows, board.free_full_windows,
+             board.status_words);
+    if (board.free_full_windows == 0)
+      fail("no full window found its engine free, so the latency limit went unchecked");
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -598,14 +616,15 @@ module katsura_siso_tb;
   task automatic test_workload();
     channel = new(0.92, 0.12, 0.38, -0.22, 40.0, 4.0);
     push_config(channel.settings(15'd21600, 8'd24));
-    wait_drained();
 
-    $display("cycle %0d: three 21600-symbol frames back to back", cycle);
+    $display("cycle %0d: %0d 21600-symbol frames back to back", cycle, WORKLOAD_FRAMES);
     start_measure();
-    repeat (3)
+    repeat (WORKLOAD_FRAMES)
       push_frame(21600);
-    wait_taken();
-    check_rate("throughput_msym_s", 0.99);
+
+    // Above four engines the input port sets the rate, so hold each engine
+    // that the port can feed to the limit
+    check_rate("throughput_msym_s", ENGINE_RATE_LIMIT * sustained_engines());
     $display("FIGURE throughput_per_engine_msym_s %0.2f", rate_msym_s() / ENGINES);
     $display("FIGURE engines %0d", ENGINES);
   endtask
@@ -614,19 +633,15 @@ module katsura_siso_tb;
     int lengths[$] = '{4, 260, 276, 288, 292, 520, 1052};
     channel = new(0.85, -0.2, 0.3, 0.3, 42.0, 8.0);
     push_config(channel.settings(15'd5400, 8'd20));
-    wait_drained();
 
-    $display("cycle %0d: four 5400-symbol frames back to back", cycle);
+    $display("cycle %0d: %0d 5400-symbol frames back to back", cycle, FRAMES_5400);
     start_measure();
-    repeat (4)
+    repeat (FRAMES_5400)
       push_frame(5400);
     wait_taken();
-    check_rate("throughput_5400_msym_s", 0.98);
 
     // Pause after a frame whose last window is short
-    $display("cycle %0d: 5400-symbol frame, then a pause", cycle);
-    push_frame(5400);
-    wait_taken();
+    $display("cycle %0d: last 5400-symbol frame taken, then a pause", cycle);
     repeat (2000) begin
       if (board.outstanding() == 0)
         break;
@@ -634,6 +649,7 @@ module katsura_siso_tb;
     end
     if (board.outstanding() != 0)
       fail("LLRs still missing 2000 cycles into the pause after a 5400-symbol frame");
+    check_rate("throughput_5400_msym_s", 0.98 * full_rate_msym_s());
 
     // Packet and frame after the pause
     $display("cycle %0d: packet and frame after the pause", cycle);
@@ -992,13 +1008,10 @@ module katsura_siso_tb;
     // 768-symbol frames hold the full rate
     $display("cycle %0d: 768-symbol frames back to back", cycle);
     push_config(channel.settings(15'd768, 8'd24));
-    wait_drained();
     start_measure();
-    repeat (24)
+    repeat (FRAMES_768)
       push_frame(768);
-    wait_taken();
-    check_rate("throughput_768_msym_s", 0.98);
-    wait_drained();
+    check_rate("throughput_768_msym_s", 0.98 * full_rate_msym_s());
 
     // 280-symbol frames press on the write queue
     $display("cycle %0d: 280-symbol frames back to back", cycle);
@@ -1039,8 +1052,8 @@ module katsura_siso_tb;
     release_watch = 0;
     measuring = 0;
     measure_first = 0;
-    measure_last = 0;
     measure_beats = 0;
+    offer_gaps = 0;
     bist_watch = 0;
     low_run = 0;
     longest_low = 0;
@@ -1058,19 +1071,22 @@ module katsura_siso_tb;
     board = new();
     channel = new(1.0, 0.0, 0.0, 0.0, 40.0, 10.0);
     case (test_name)
-      "workload": cycle_budget = 40000;
-      "frames": cycle_budget = 60000;
+      "workload": cycle_budget = 80000;
+      "frames": cycle_budget = 90000;
       "config": cycle_budget = 40000;
       "resets": cycle_budget = 90000;
       "bist": cycle_budget = 70000;
       "small": cycle_budget = 60000;
       "vectors": cycle_budget = 10000;
-      "review": cycle_budget = 40000;
+      "review": cycle_budget = 70000;
       default: begin
         $display("BENCH FAIL: unknown test %s", test_name);
         $finish;
       end
     endcase
+
+    // Scale the budgets, which are set for four symbols a cycle, to the sustained rate
+    cycle_budget = cycle_budget * SYMBOLS_PER_BEAT / sustained_engines();
     $display("test %s, seed %0d, clk period %0.4f ns, %0d engines", test_name, seed, period_ns, ENGINES);
 
     // Reset both domains, and judge outputs only once rst_n has acted

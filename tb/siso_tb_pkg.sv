@@ -366,6 +366,7 @@ package siso_tb_pkg;
     config_t settings;
     logic [15:0] symbols[$];
     longint beat_cycle[$];
+    longint beat_gaps[$];
     bit closed;
     int received;
     logic [17:0] expected[];
@@ -446,8 +447,10 @@ package siso_tb_pkg;
     bit lane_free[ENGINES];
 
     longint llrs_checked;
+    longint last_llr_cycle;
     int windows_done;
     int free_windows;
+    int free_full_windows;
     int latency_free;
     int latency_loaded;
     int status_words;
@@ -457,8 +460,10 @@ package siso_tb_pkg;
     function new();
       reset();
       llrs_checked = 0;
+      last_llr_cycle = 0;
       windows_done = 0;
       free_windows = 0;
+      free_full_windows = 0;
       latency_free = 0;
       latency_loaded = 0;
       status_words = 0;
@@ -509,16 +514,18 @@ package siso_tb_pkg;
       open_frame = null;
     endfunction
 
-    function void add_symbols(logic [63:0] data, longint cycle);
+    function void add_symbols(logic [63:0] data, longint cycle, longint gaps);
       for (int j = 0; j < SYMBOLS_PER_BEAT; j++)
         open_frame.symbols.push_back(data[16 * j +: 16]);
       open_frame.beat_cycle.push_back(cycle);
+      open_frame.beat_gaps.push_back(gaps);
       if (open_frame.length() == open_frame.target)
         close_open_frame(0);
     endfunction
 
-    // Follow the input stream beat by beat
-    function void take_beat(beat_t beat, longint cycle);
+    // Follow the input stream beat by beat. The gap count is the number of
+    // cycles so far in which the bench held in_valid low.
+    function void take_beat(beat_t beat, longint cycle, longint gaps);
       if (status_pending())
         fail("a beat was taken before the status word of the last packet left");
 
@@ -534,12 +541,12 @@ package siso_tb_pkg;
           frame_count++;
           frames.push_back(record);
           open_frame = record;
-          add_symbols(beat.data, cycle);
+          add_symbols(beat.data, cycle, gaps);
         end
 
         TAG_DATA: begin
           if (open_frame != null)
-            add_symbols(beat.data, cycle);
+            add_symbols(beat.data, cycle, gaps);
           else
             flags[FLAG_DISCARDED] = 1;
         end
@@ -600,11 +607,12 @@ package siso_tb_pkg;
           frames.delete(i);
     endfunction
 
-    // A window counts as one that found its engine free when the window before
-    // it on the same lane had started to come out by the cycle its first beat
-    // was taken, and its own and head beats then came in back to back. The
-    // backward pass starts only once the forward pass is over, so that
-    // engine had no forward pass left to finish.
+    // A window found its engine free when the window before it on the same
+    // lane had started to come out by the cycle its first beat was taken, and
+    // in_valid then stayed high up to its last own or head beat. The backward
+    // pass starts only after the forward pass, so the engine had no forward
+    // pass left to finish. Beats that in_ready held back still count, because
+    // the credits that throttle the input belong to the design.
     function bit found_free(int lane, FrameRecord record, int w);
       int first_beat = WINDOW_WORDS * w;
       int beats = (record.window_size(w) + SYMBOLS_PER_BEAT - 1) / SYMBOLS_PER_BEAT + record.head_beats(w);
@@ -612,7 +620,7 @@ package siso_tb_pkg;
         return 0;
       if (first_beat + beats > record.beat_cycle.size())
         return 0;
-      return record.beat_cycle[first_beat + beats - 1] - record.beat_cycle[first_beat] == longint'(beats - 1);
+      return record.beat_gaps[first_beat + beats - 1] == record.beat_gaps[first_beat];
     endfunction
 
     function void lane_value(int lane, logic [17:0] llr, int index, int number, longint cycle);
@@ -655,6 +663,7 @@ package siso_tb_pkg;
         record.got[index] = llr;
         record.received++;
         llrs_checked++;
+        last_llr_cycle = cycle;
         if (record.closed)
           record.check(index);
       end
@@ -669,8 +678,14 @@ package siso_tb_pkg;
           latency_loaded = latency;
         if (lane_free[lane]) begin
           free_windows++;
-          if (latency > latency_free)
-            latency_free = latency;
+
+          // Hold every free window to the limit, but take the figure from full
+          // windows alone, since a short window's passes are shorter
+          if (record.window_size(w) == WINDOW_SYMBOLS) begin
+            free_full_windows++;
+            if (latency > latency_free)
+              latency_free = latency;
+          end
           if (latency > LATENCY_LIMIT)
             fail($sformatf("window %0d of %s took %0d cycles, over the limit of %0d", w, record.name(),
                            latency, LATENCY_LIMIT));
