@@ -1,0 +1,27 @@
+# Tool commands
+
+SYNTH = gatesyn
+PNR = laypnr -threads $(THREADS) -no_splash -exit
+
+# Synthesis
+$(BUILD_DIR)/synth/$(DESIGN).v: $(BUILD_DIR)/synth.sum
+	@echo "synthesis: $(DESIGN), log in $(LOG_DIR)/synth.log"
+	@mkdir -p $(LOG_DIR)
+	$(SYNTH) tools/synth.tcl > $(LOG_DIR)/synth.log 2>&1 || (tail -20 $(LOG_DIR)/synth.log; exit 1)
+	@grep -h "FLOW-040" $(LOG_DIR)/synth.log
+
+# Layout stages
+$(BUILD_DIR)/%.odb: $(BUILD_DIR)/%.sum
+	@echo "layout: $*, log in $(LOG_DIR)/$*.log"
+	@mkdir -p $(LOG_DIR)
+	INPUT_DB=$($*_input) $(PNR) flow/$*.tcl > $(LOG_DIR)/$*.log 2>&1 || (tail -20 $(LOG_DIR)/$*.log; exit 1)
+
+# Tool presence
+TOOL_COMMANDS = $(SYNTH) laypnr poppy eqcheck openroad signoff verilator python3
+
+.PHONY: tools-check
+tools-check:
+	@for tool in $(TOOL_COMMANDS); do \
+	  command -v $$tool > /dev/null || { echo "tools-check: $$tool is missing"; exit 1; }; \
+	  echo "tools-check: $$tool found"; \
+	done
