@@ -1,0 +1,87 @@
+# Katsura-SISO build
+
+include flow/config.mk
+
+export BUILD_DIR = build/$(DESIGN)
+export LOG_DIR = $(BUILD_DIR)/logs
+export FLOW_DIR = flow
+export FLOW_SDC ?= constraints/func.sdc
+export SYNTH_SDC ?= $(FLOW_SDC)
+export SYNTH_DIR = $(BUILD_DIR)/synth
+export SYNTH_FILE_LIST = $(SYNTH_DIR)/files.f
+export NETLIST = $(SYNTH_DIR)/$(DESIGN).v
+export SIGNOFF_SDC_DIR = /opt/signoff
+
+LAYOUT_SETTINGS := $(shell sed -n 's/^export \([A-Z0-9_]*\).*/\1/p' flow/config.mk) FLOW_SDC
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SCRIPTS = scripts
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan place early check-floorplan check-floorplan-fails picture clean
+.DELETE_ON_ERROR:
+
+all: place
+
+synth: $(NETLIST)
+floorplan: $(BUILD_DIR)/floorplan.odb
+place: $(BUILD_DIR)/place.odb
+
+# Stage inputs
+# Each stage reruns only when the content of its inputs changes. A sum file
+# is rewritten only when the sums differ, so its time stamp moves with content.
+synth_inputs = design.json $(RTL_FILES) tools/synth.tcl $(SYNTH_SDC)
+synth_settings = DESIGN LIB_SLOW MACRO_LIBS_SLOW TECH_LEF SC_LEF MACRO_LEFS SYNTH_DONT_USE \
+  CLOCK_GATE_CELL SYNTH_KEEP_MODULES SYNTH_SDC
+floorplan_inputs = $(NETLIST) flow/setup.tcl flow/floorplan.tcl flow/config.mk $(FLOW_SDC)
+floorplan_settings = $(LAYOUT_SETTINGS)
+floorplan_input =
+place_inputs = $(BUILD_DIR)/floorplan.odb flow/setup.tcl flow/place.tcl flow/pdn.tcl flow/config.mk $(FLOW_SDC)
+place_settings = $(LAYOUT_SETTINGS)
+place_input = $(BUILD_DIR)/floorplan.odb
+
+$(BUILD_DIR)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $($*_inputs) > $@.new
+	@echo "$(foreach name,$($*_settings),$(name)=$($(name)))" >> $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(BUILD_DIR)/synth.sum: $(SYNTH_FILE_LIST)
+
+$(SYNTH_FILE_LIST): design.json
+	@mkdir -p $(@D)
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > $@
+
+$(BUILD_DIR)/floorplan.sum: $(NETLIST)
+$(BUILD_DIR)/place.sum: $(BUILD_DIR)/floorplan.odb
+
+FORCE:
+
+# Early sign-off on the placed design
+early: $(BUILD_DIR)/place.odb
+	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/place.def --out build/signoff/$(DESIGN).early
+
+# Floorplan check
+check-floorplan: $(BUILD_DIR)/place.odb
+	python3 $(SCRIPTS)/check_floorplan.py --def $(BUILD_DIR)/place.def --settings flow/config.mk \
+	  --lef $(SC_LEF) $(MACRO_LEFS) --scan-chains $(SCAN_CHAINS)
+
+# Show that the check catches a lane pin on the west edge
+check-floorplan-fails:
+	@echo "check-floorplan-fails: expecting the floorplan check to reject tests/cases/floorplan_west_lane.def"
+	@mkdir -p $(LOG_DIR)
+	@if python3 $(SCRIPTS)/check_floorplan.py --def tests/cases/floorplan_west_lane.def --settings flow/config.mk \
+	  --lef $(SC_LEF) $(MACRO_LEFS) --checks pins > $(LOG_DIR)/check_floorplan_fails.log; then \
+	  cat $(LOG_DIR)/check_floorplan_fails.log; echo "check-floorplan-fails: FAIL, the check passed a west-side lane pin"; exit 1; fi
+	@cat $(LOG_DIR)/check_floorplan_fails.log
+	@grep -q "out_valid\[0\] at .* wanted on the east edge" $(LOG_DIR)/check_floorplan_fails.log || \
+	  (echo "check-floorplan-fails: FAIL, the check failed for another reason"; exit 1)
+	@echo "check-floorplan-fails: PASS, the west-side lane pin was caught"
+
+# Layout picture
+picture: $(BUILD_DIR)/place.odb
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(SCRIPTS)/picture.tcl > $(LOG_DIR)/picture.log 2>&1
+	@grep "^picture:" $(LOG_DIR)/picture.log
+
+clean:
+	rm -rf $(BUILD_DIR) build/signoff/$(DESIGN).early

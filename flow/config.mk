@@ -1,0 +1,83 @@
+# Katsura-SISO layout settings
+
+export DESIGN = katsura_siso
+export ENGINES = 2
+export THREADS = 8
+
+# Kit
+# Sign-off reads the flow platform's views wherever it has them, so the
+# layout is built from the same ones. The 2P macro is only in the kit.
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+PDK_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_1P = RM_IHPSG13_1P_256x64_c2_bm_bist
+SRAM_2P = RM_IHPSG13_2P_512x32_c2_bm_bist
+export TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export SC_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export MACRO_LEFS = $(PLATFORM_DIR)/lef/$(SRAM_1P).lef \
+                    $(PDK_REF)/sg13g2_sram/lef/$(SRAM_2P).lef
+export LIB_SLOW = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export LIB_FAST = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+export MACRO_LIBS_SLOW = $(PLATFORM_DIR)/lib/$(SRAM_1P)_slow_1p08V_125C.lib \
+                         $(PDK_REF)/sg13g2_sram/lib/$(SRAM_2P)_slow_1p08V_125C.lib
+export MACRO_LIBS_FAST = $(PLATFORM_DIR)/lib/$(SRAM_1P)_fast_1p32V_m55C.lib \
+                         $(PDK_REF)/sg13g2_sram/lib/$(SRAM_2P)_fast_1p32V_m55C.lib
+export SRAM_1P SRAM_2P
+
+# Cells
+# The clock gate without a test enable is barred, so that every gate opens in
+# scan shift. The bus keeper and sg13g2_dfrbp_2 are barred as in the kit's
+# flow platform.
+export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+export CLOCK_GATE_CELL = sg13g2_slgcp_1
+export SCAN_CELL_MAP = sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2 \
+                       sg13g2_dfrbp_1:sg13g2_sdfrbp_1
+export TIE_LOW_CELL = sg13g2_tielo
+
+# Synthesis
+export SYNTH_KEEP_MODULES = siso_engine
+export SYNTH_DONT_USE = $(DONT_USE_CELLS) sg13g2_sdf*
+
+# Outline
+export DIE_WIDTH = 3200
+export DIE_HEIGHT = 1600
+export CORE_MARGIN = 10
+export DIE_AREA_LIMIT = 7.0
+export TARGET_UTILIZATION = 62
+export MAX_BAND_UTILIZATION = 70
+
+# Macro rows
+export MACRO_HALO = 10
+export MACRO_GAP = 20
+# Six rows, for a channel of at least 20 um between the middle macro rows
+export CHANNEL_HEIGHT = 22.68
+export ENGINE_INSTANCE = engines\[%d\].u_engine
+export TOP_COLUMN_WIDTH = 160
+export LANE_COLUMN_WIDTH = 40
+
+# Pins
+export PIN_LAYER_HORIZONTAL = Metal3
+export PIN_LAYER_VERTICAL = Metal2
+export INPUT_PIN_SPAN = 300
+export TEST_PIN_SPAN = 400
+
+# Routing layers
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export TOP_SUPPLY_LAYER = TopMetal2
+
+# Power grid
+export SUPPLY_TAPS = 5
+export SUPPLY_TAP_WIDTH = 12
+export NORTH_BUS_WIDTH = 24
+export TOPMETAL1_STRAP_WIDTH = 10
+export TOPMETAL1_STRAP_PITCH = 47.6
+export TOPMETAL2_STRAP_WIDTH = 10
+export TOPMETAL2_STRAP_PITCH = 100
+export MACRO_STRAP_WIDTH = 2
+export MACRO_STRAP_PITCH = 20
+
+# Placement
+export PLACE_DENSITY = 0.68
+export SCAN_CHAINS = 16
+export SYNC_FLOPS = *_sync.stage*
+export TIMING_DERATE = 0.05

@@ -1,0 +1,186 @@
+# Placement of katsura_siso
+
+source $::env(FLOW_DIR)/setup.tcl
+set reports $build/reports
+file mkdir $reports
+
+# Swap flops for scan flops
+# Each flop is rebuilt on its scan twin under the same name and in the same
+# region. This runs before the grid and before the constraints are read.
+foreach pair $::env(SCAN_CELL_MAP) {
+  lassign [split $pair :] plain scan
+  set scan_master($plain) [[ord::get_db] findMaster $scan]
+}
+set scan_enable [[$block findBTerm scan_en] getNet]
+set swapped 0
+foreach inst [$block getInsts] {
+  set plain [[$inst getMaster] getName]
+  if {![info exists scan_master($plain)]} {
+    continue
+  }
+  set name [$inst getName]
+  set group [$inst getGroup]
+  set connections {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+  set flop [odb::dbInst_create $block $scan_master($plain) $name]
+  foreach {pin net} $connections {
+    [$flop findITerm $pin] connect $net
+  }
+  [$flop findITerm SCE] connect $scan_enable
+  if {$group ne "NULL"} {
+    $group addInst $flop
+  }
+  incr swapped
+}
+puts "place: $swapped flops swapped for scan flops"
+
+# Open clock gates in shift
+# Gates that synthesis inferred have their test enable tied low. Those in
+# siso_clock_gate already take scan_en, some through buffers.
+set opened 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(CLOCK_GATE_CELL)} {
+    continue
+  }
+  set enable [$inst findITerm SCE]
+  set net [$enable getNet]
+  if {$net eq $scan_enable} {
+    continue
+  }
+  set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] eq $::env(TIE_LOW_CELL)} {
+    $enable disconnect
+    $enable connect $scan_enable
+    incr opened
+  }
+}
+puts "place: $opened inferred clock gates take scan_en"
+
+# Remove unused tie cells
+proc remove_idle_ties {block} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(TIE_LOW_CELL)} {
+      continue
+    }
+    set net [[$inst getFirstOutput] getNet]
+    if {$net eq "NULL" || ([$net getITermCount] == 1 && [$net getBTermCount] == 0)} {
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+    }
+  }
+  return $removed
+}
+puts "place: [remove_idle_ties $block] idle tie cells removed"
+
+read_constraints
+
+# Build the grid
+source $::env(FLOW_DIR)/pdn.tcl
+
+# Place globally
+# The placer weights nets by timing but adds no buffers, because its buffers
+# would join no region. Repair follows once the chains are stitched.
+global_placement -timing_driven -density $::env(PLACE_DENSITY) -keep_resize_below_overflow 0
+
+# Stitch scan chains
+# Flops are taken in a snake through slices of the die and cut into chains
+# that differ by one flop at most. A falling-edge flop goes to the head of the
+# first chain, so that it loads half a cycle ahead of the flop behind it.
+set slice [expr {12 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+set die_top [[$block getDieArea] yMax]
+set scan_cells [lmap pair $::env(SCAN_CELL_MAP) {lindex [split $pair :] 1}]
+set flops {}
+set falling {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $scan_cells} {
+    continue
+  }
+  set clock_driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  if {$clock_driver ne "NULL" && [string match sg13g2_inv_* [[[$clock_driver getInst] getMaster] getName]]} {
+    lappend falling $inst
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set row [expr {($die_top - $y) / $slice}]
+  lappend flops [list $row [expr {$row % 2 == 0 ? $x : -$x}] $inst]
+}
+set flops [concat $falling [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $flops]] {lindex $item 2}]]
+set chains $::env(SCAN_CHAINS)
+set total [llength $flops]
+set start 0
+for {set c 0} {$c < $chains} {incr c} {
+  set length [expr {$total / $chains + ($c < $total % $chains ? 1 : 0)}]
+  set chain [lrange $flops $start [expr {$start + $length - 1}]]
+  incr start $length
+
+  # Keep synchronizer flops off the chain end
+  # The scan output would otherwise carry a possibly metastable value.
+  set last [expr {$length - 1}]
+  while {$last > 0 && [string match $::env(SYNC_FLOPS) [[lindex $chain $last] getName]]} {
+    incr last -1
+  }
+  if {$last != $length - 1} {
+    set tail [lindex $chain $last]
+    set chain [concat [lreplace $chain $last $last] [list $tail]]
+  }
+
+  set in_term [$block findBTerm "scan_in\[$c\]"]
+  set net [$in_term getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_in_net_$c"]
+    $in_term connect $net
+  }
+  set k 0
+  foreach flop $chain {
+    [$flop findITerm SCD] connect $net
+    set q [$flop findITerm Q]
+    set net [$q getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "scan_q_${c}_$k"]
+      $q connect $net
+    }
+    incr k
+  }
+  set out_term [$block findBTerm "scan_out\[$c\]"]
+  $out_term disconnect
+  $out_term connect $net
+  set lengths($c) $length
+}
+puts "place: $total scan flops in $chains chains of [lsort -unique [lmap c [array names lengths] {set lengths($c)}]]"
+puts "place: [remove_idle_ties $block] idle tie cells removed"
+
+# Repair design and setup
+# Hold waits for the clock tree, since ideal clocks tell nothing of it.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+puts "place: [join_regions $block] added cells joined their engine regions"
+
+# Place in detail
+detailed_placement
+check_placement
+
+# Report timing
+estimate_parasitics -placement
+report_checks -path_delay max -corner slow -group_path_count 50 -format full_clock_expanded \
+  -fields {fanout capacitance slew} > $reports/place_setup_slow.rpt
+report_checks -path_delay min -corner fast -group_path_count 20 > $reports/place_hold_fast.rpt
+report_wns > $reports/place_summary.rpt
+report_tns >> $reports/place_summary.rpt
+report_worst_slack -max >> $reports/place_summary.rpt
+report_worst_slack -min >> $reports/place_summary.rpt
+report_design_area >> $reports/place_summary.rpt
+puts [exec cat $reports/place_summary.rpt]
+
+# Write the placement
+write_db $build/place.odb
+write_def $build/place.def

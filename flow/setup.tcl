@@ -1,0 +1,78 @@
+# Design and library setup
+
+set design $::env(DESIGN)
+set build $::env(BUILD_DIR)
+
+# Read libraries
+define_corners slow fast
+read_liberty -corner slow $::env(LIB_SLOW)
+foreach lib $::env(MACRO_LIBS_SLOW) {
+  read_liberty -corner slow $lib
+}
+read_liberty -corner fast $::env(LIB_FAST)
+foreach lib $::env(MACRO_LIBS_FAST) {
+  read_liberty -corner fast $lib
+}
+
+# Read the design
+# The floorplan starts from the netlist and the kit's LEF; later stages read
+# the database of the stage before, which carries the LEF.
+if {$::env(INPUT_DB) eq ""} {
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(SC_LEF)
+  foreach lef $::env(MACRO_LEFS) {
+    read_lef $lef
+  }
+  read_verilog $::env(NETLIST)
+  link_design $design
+} else {
+  read_db $::env(INPUT_DB)
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Read constraints
+# A stage that replaces cells reads the constraints afterwards, so that no
+# constraint names a removed instance.
+proc read_constraints {} {
+  read_sdc $::env(FLOW_SDC)
+  set_timing_derate -early [expr {1.0 - $::env(TIMING_DERATE)}]
+  set_timing_derate -late [expr {1.0 + $::env(TIMING_DERATE)}]
+}
+
+# Set wire models
+set_wire_rc -signal -layers {Metal2 Metal3}
+set_wire_rc -clock -layers {Metal4 Metal5}
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Keep added cells in their regions
+# Buffers that repair and the clock tree add join no group, so the legalizer
+# would push them out of the engine regions. Each joins the region it lies in.
+proc join_regions {block} {
+  set boxes {}
+  foreach region [$block getRegions] {
+    set group [lindex [$region getGroups] 0]
+    foreach box [$region getBoundaries] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $group]
+    }
+  }
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+      continue
+    }
+    set bbox [$inst getBBox]
+    set x [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
+    set y [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1 group
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+        $group addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+  return $joined
+}

@@ -1,0 +1,15 @@
+date,commit,stage,cells,registers,area_mm2,wns_ns,tns_ns,hold_ns,overflow,drc,note
+2026-12-22 01:08,9f00e28 + working tree,synth,327120,27203,7.046,-1.76,-5028.3,,,,first synthesis at ENGINES=4; slack by ideal clocks and fan-out wires
+2026-12-22 01:12,9f00e28 + working tree,place,353203,27203,7.663,-2.04,-302.04,-0.68,,,trial outline 4800 x 2400 um; repair_design only; ideal clocks
+2026-12-22 01:15,9f00e28 + working tree,synth,325135,26783,6.991,-1.60,-5492.7,,,,RTL changing
+2026-12-22 01:17,9f00e28 + working tree,place,350800,26783,7.602,-1.07,-172.10,-0.69,,,outline 4800 x 2400 um
+2026-12-22 01:20,9f00e28 + working tree,synth,315733,27071,6.944,-1.69,-5067.1,,,,
+2026-12-22 01:21,9f00e28 + working tree,place,,27071,7.554,-0.64,-50.40,-0.68,,,
+2026-12-22 01:23,9f00e28 + working tree,synth,311479,26607,6.901,-1.84,-5599.4,,,,flow moved to the platform's tech LEF and views
+2026-12-22 01:25,9f00e28 + working tree,place,,26607,7.503,-0.90,-53.91,-0.68,,,early sign-off PARTIAL: lock sdc constrained exceptions pass
+2026-12-22 01:31,9f00e28 + working tree,synth,307622,26134,6.836,-1.78,-5593.7,,,,
+2026-12-22 01:32,9f00e28 + working tree,place,333736,26134,7.446,-0.53,-20.65,-0.48,,,floorplan check: all pass but die area 11.52 mm2
+2026-12-22 01:37,9f00e28 + working tree,place,333054,26134,7.364,-0.04,-0.04,-0.50,,,setup repair added to placement; one 2P read path misses; grid shorted VDD taps to VSS (north_bus.rst)
+2026-12-22 01:46,9f00e28 + working tree,place,333054,26134,7.364,-0.04,-0.04,-0.50,,,grid fixed; floorplan check all pass but die area; early sign-off PARTIAL with lock sdc constrained exceptions passing
+2026-12-22 01:56,ee83264,synth,137203,11533,3.180,-1.76,-1649.5,,,,ENGINES=2 with smaller engines
+2026-12-22 02:00,ee83264,place,146506,11533,3.397,0.10,0.00,-0.55,,,outline 3200 x 1600 um; floorplan check PASS; early sign-off PARTIAL with lock sdc constrained exceptions passing
