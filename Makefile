@@ -18,7 +18,7 @@ SCRIPTS = scripts
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place early check-floorplan check-floorplan-fails picture clean
+.PHONY: all synth floorplan place early check-floorplan check-floorplan-fails picture readme-picture clean
 .DELETE_ON_ERROR:
 
 all: place
@@ -82,6 +82,10 @@ check-floorplan-fails:
 picture: $(BUILD_DIR)/place.odb
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(SCRIPTS)/picture.tcl > $(LOG_DIR)/picture.log 2>&1
 	@grep "^picture:" $(LOG_DIR)/picture.log
+
+# README picture, committed as doc/layout.png
+readme-picture: picture
+	$(PYTHON_EXE) $(SCRIPTS)/shrink_picture.py $(BUILD_DIR)/place.png doc/layout.png --factor 2
 
 clean:
 	rm -rf $(BUILD_DIR) build/signoff/$(DESIGN).early

@@ -137,7 +137,8 @@ First review
      - moderate
      - A channel of rows at least 20 um tall between the middle macro rows
        holds the clock root and the trunk's buffers.
-     - the clock tree run's insertion delay and skew report
+     - the clock tree run's insertion delay and skew report; at two engines
+       the logic bands meet at the die centre, so the root has rows there
 
 Second review
 -------------

@@ -394,3 +394,136 @@ computed from a memory that the march has written.
 Spare-cell groups (a scan flop, two NAND2, two NOR2, two inverters, a MUX2,
 tie-high and tie-low) make up about 1% of the cell area, on a grid that
 leaves no cell more than 150 um from a group.
+
+Size and number of engines
+--------------------------
+
+Trial synthesis at four engines counted 327,120 cells, 80,275 an engine, and
+an outline of 11.4 mm2, against the 7 mm2 slot and the 150,000 cells that the
+sign-off machine takes at 130 nm. No value of ``ENGINES`` from 2 to 5 met
+both, so the engines were made smaller in the RTL (folded branch metrics, a
+smaller write queue below four engines) and ``ENGINES`` was set to 2. Two
+engines come to 137,203 cells, the value nearest 110,000 within the limit,
+since three would need about 200,000. The block then has two lanes, sustains
+two symbols per cycle (256 Msym/s), and keeps the rate of 128 Msym/s in each
+engine. The figures and runs are in ``runs/outline.rst``.
+
+Floorplan
+---------
+
+The die is 3,200 x 1,600 um (5.12 mm2), twice as wide as tall, with a core of
+3,179.5 x 1,576.3 um inside a 10 um margin. The outline follows from the
+synthesis at two engines:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area
+   * - macros: 8 of 685.49 x 219.77 um and 2 of 784.48 x 118.78 um
+     - 1.392 mm2
+   * - standard cells as synthesized, with scan flops
+     - 1.956 mm2
+   * - routed cells, 1.15 times that for the tree, repair and spares
+     - 2.249 mm2
+   * - core: macros plus routed cells over 0.62
+     - 5.02 mm2
+
+The engines lie in horizontal strips of about 788 um, engine 0 to the north.
+Each strip holds its four metric-store macros in a row against the east
+side, and its logic band beside them. Engine 0's row faces south and engine
+1's row is mirrored to face north, so both rows face their own logic. Each
+symbol buffer sits at the west end of its logic band, next to the correlator,
+acquisition and forward recursion, and the backward recursion and combine lie
+toward the east end, near the lane pins. Each engine's logic is fenced to its
+own strip from the east side to a column of 160 um kept at the west edge for
+the distributor, configuration unit, BIST controller and test access port, so
+the band is not crowded under the macro row. With two engines the two logic
+bands meet in the middle of the die, which leaves rows of cells at the centre
+for the clock root.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+   * - ``in_*``
+     - west, a 300 um span at mid-height, at the distributor
+   * - ``clk``, ``rst_n``
+     - west, at the south end
+   * - ``out_*`` of lane e
+     - east, within engine e's logic band
+   * - ``scan_*``, ``test_mode``, ``jtag_*``
+     - south, west of the engine 1 macro row
+   * - ``VDD``, ``VSS``
+     - north, five taps each on TopMetal2
+
+Signals route on Metal2 to TopMetal1, and the grid also uses TopMetal2.
+
+Power grid and drop
+-------------------
+
+Each rail is fed only from its five taps on the north edge. A TopMetal2 bus
+24 um wide runs along the north edge for each rail and joins its taps.
+TopMetal1 straps 10 um wide at a pitch of 47.6 um for each rail (21% of the
+layer a rail) carry the current south, TopMetal2 straps 10 um wide at a pitch
+of 100 um spread it east and west, Metal5 straps cross the macros' Metal4
+supply pins, and Metal1 rails feed the rows.
+
+The limit is 2% at 1.25 times the peak workload's power, which is 1.6% at the
+measured power. The grid was sized for 0.4 W, 0.33 A a rail at 1.2 V, which
+is above the estimate for two engines. At that current the budget splits as
+follows, with TopMetal1 at 0.021 ohm and TopMetal2 at 0.0145 ohm a square:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Estimate at 0.4 W
+   * - TopMetal1 straps: 4.9 mA each over 1,576 um, fed from one end
+     - 0.7%
+   * - north bus: 66 mA a tap, spread 320 um each way
+     - 0.3%
+   * - TopMetal2 straps, vias and Metal1 rails
+     - about 0.1%
+   * - total, against 1.6%
+     - about 1.1%
+
+The sign-off power and drop run on the routed database gives the figure that
+counts.
+
+Timing budget
+-------------
+
+The clock period is 7.8125 ns. At the slow corner the setup uncertainty of
+0.23 ns, the 5% derates and the scan flops' setup leave about 6.4 ns of logic
+for a flop-to-flop path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Plan
+     - Slack at placement
+   * - add-compare-select loops, three an engine
+     - one addition of a precomputed branch value, then two 4-way parallel
+       compares and a 2-way stage, in one cycle
+     - +0.14 to +0.17 ns
+   * - metric-store read to its register
+     - flop at the macro pins, no logic; the macros may be clocked up to
+       0.3 ns early within the skew limit
+     - +0.10 ns
+   * - combine
+     - five stages: ranking within each state, two merge levels, gap and
+       saturation, scale
+     - met
+   * - west inputs, east outputs
+     - first and last flop at the edge: 4.7 ns and 3.7 ns after the port
+       budgets
+     - met
+   * - distributor to engines
+     - a register in the distributor and another at the engine's entry
+     - met
+
+The slack figures are from the placement run of 02:00 in ``runs/`` (ideal
+clocks, estimated wires).

@@ -78,7 +78,7 @@ branch metrics, a write queue of 8 words). Synthesis at two engines gave
 
    * - Item
      - Area
-   * - macros (4 two-port, 2 single-port)
+   * - macros (8 two-port, 2 single-port)
      - 1.392 mm2
    * - standard cells, synthesized
      - 1.789 mm2

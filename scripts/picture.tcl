@@ -17,3 +17,4 @@ puts "picture: $::env(BUILD_DIR)/$stage.png"
 save_image -resolution 2.0 -display_option {Instances/StdCells/* false} -display_option {Nets/Signal false} \
   -display_option {Nets/Power true} -display_option {Nets/Ground true} $::env(BUILD_DIR)/${stage}_grid.png
 puts "picture: $::env(BUILD_DIR)/${stage}_grid.png"
+
