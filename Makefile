@@ -66,7 +66,7 @@ check-floorplan: $(BUILD_DIR)/place.odb
 	python3 $(SCRIPTS)/check_floorplan.py --def $(BUILD_DIR)/place.def --settings flow/config.mk \
 	  --lef $(SC_LEF) $(MACRO_LEFS) --scan-chains $(SCAN_CHAINS)
 
-# Show that the check catches a lane pin on the west edge
+# Show that the check catches a lane pin on the west edge and spares out of reach
 check-floorplan-fails:
 	@echo "check-floorplan-fails: expecting the floorplan check to reject tests/cases/floorplan_west_lane.def"
 	@mkdir -p $(LOG_DIR)
@@ -77,6 +77,14 @@ check-floorplan-fails:
 	@grep -q "out_valid\[0\] at .* wanted on the east edge" $(LOG_DIR)/check_floorplan_fails.log || \
 	  (echo "check-floorplan-fails: FAIL, the check failed for another reason"; exit 1)
 	@echo "check-floorplan-fails: PASS, the west-side lane pin was caught"
+	@echo "check-floorplan-fails: expecting the floorplan check to reject tests/cases/floorplan_far_spares.def"
+	@if python3 $(SCRIPTS)/check_floorplan.py --def tests/cases/floorplan_far_spares.def --settings flow/config.mk \
+	  --lef $(SC_LEF) --checks spares > $(LOG_DIR)/check_floorplan_spares_fails.log; then \
+	  cat $(LOG_DIR)/check_floorplan_spares_fails.log; echo "check-floorplan-fails: FAIL, the check passed spares out of reach"; exit 1; fi
+	@cat $(LOG_DIR)/check_floorplan_spares_fails.log
+	@grep -q "spare distance .*FAIL largest" $(LOG_DIR)/check_floorplan_spares_fails.log || \
+	  (echo "check-floorplan-fails: FAIL, the spare check failed for another reason"; exit 1)
+	@echo "check-floorplan-fails: PASS, the cell out of reach of every spare group was caught"
 
 # Layout picture
 picture: $(BUILD_DIR)/place.odb

@@ -81,3 +81,17 @@ export PLACE_DENSITY = 0.68
 export SCAN_CHAINS = 16
 export SYNC_FLOPS = *_sync.stage*
 export TIMING_DERATE = 0.05
+
+# Spare cells
+# Each group has its own tie-high and tie-low (TIE_LOW_CELL). Inputs of the
+# SPARE_TIED_HIGH cells go high and all others low, which holds the flop in
+# reset. SPARE_DISTANCE is measured from cell centre to group centre.
+export SPARE_PREFIX = spare_
+export SPARE_FLOP = sg13g2_sdfrbpq_1
+export SPARE_LOGIC = sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 \
+                     sg13g2_inv_1 sg13g2_inv_1 sg13g2_mux2_1
+export SPARE_TIE_HIGH = sg13g2_tiehi
+export SPARE_TIED_HIGH = sg13g2_nand2_1
+export SPARE_PITCH = 170
+export SPARE_DISTANCE = 150
+export SPARE_AREA_PERCENT = 1.0

@@ -158,6 +158,118 @@ for {set c 0} {$c < $chains} {incr c} {
 puts "place: $total scan flops in $chains chains of [lsort -unique [lmap c [array names lengths] {set lengths($c)}]]"
 puts "place: [remove_idle_ties $block] idle tie cells removed"
 
+# Add spare cell groups
+# Groups are added after stitching, so no spare flop is on a chain. The flop
+# is left free of dont_touch, because a dont_touch flop stops the clock tree
+# builder (ODB-0370). The tie nets are dont_touch instead, or repair buffers
+# the flop's pins off the tie-low.
+proc add_spare_group {block name x y orient} {
+  set high [odb::dbNet_create $block ${name}_high]
+  set low [odb::dbNet_create $block ${name}_low]
+  set masters [list $::env(SPARE_TIE_HIGH) $::env(TIE_LOW_CELL) $::env(SPARE_FLOP) {*}$::env(SPARE_LOGIC)]
+  set k 0
+  foreach master_name $masters {
+    set master [[ord::get_db] findMaster $master_name]
+    set inst [odb::dbInst_create $block $master ${name}_$k]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr x [$master getWidth]
+    incr k
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
+        continue
+      }
+      if {$master_name eq $::env(SPARE_TIE_HIGH)} {
+        $iterm connect $high
+      } elseif {$master_name eq $::env(TIE_LOW_CELL)} {
+        $iterm connect $low
+      } elseif {[$iterm isInputSignal]} {
+        $iterm connect [expr {$master_name in $::env(SPARE_TIED_HIGH) ? $high : $low}]
+      }
+    }
+    if {$master_name ne $::env(SPARE_FLOP)} {
+      $inst setDoNotTouch true
+    }
+  }
+  $high setDoNotTouch true
+  $low setDoNotTouch true
+}
+
+# Lay the spare grid
+# A grid point that falls on a macro or halo moves to the nearest row, and is
+# dropped when a group already lies within half a pitch of that spot.
+set group_width 0
+foreach master_name [list $::env(SPARE_TIE_HIGH) $::env(TIE_LOW_CELL) $::env(SPARE_FLOP) {*}$::env(SPARE_LOGIC)] {
+  incr group_width [[[ord::get_db] findMaster $master_name] getWidth]
+}
+set core [$block getCoreArea]
+set columns [expr {int(ceil([$core dx] / double($::env(SPARE_PITCH) * $dbu)))}]
+set grid_rows [expr {int(ceil([$core dy] / double($::env(SPARE_PITCH) * $dbu)))}]
+set x_step [expr {[$core dx] / double($columns)}]
+set y_step [expr {[$core dy] / double($grid_rows)}]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set free {}
+set moved {}
+for {set j 0} {$j < $grid_rows} {incr j} {
+  for {set i 0} {$i < $columns} {incr i} {
+    set x [expr {[$core xMin] + ($i + 0.5) * $x_step - $group_width / 2}]
+    set y [expr {[$core yMin] + ($j + 0.5) * $y_step}]
+    set best {}
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      set row_x [expr {min(max($x, [$box xMin]), [$box xMax] - $group_width)}]
+      set distance [expr {hypot($row_x - $x, max(0, [$box yMin] - $y, $y - [$box yMax]))}]
+      if {$best eq {} || $distance < [lindex $best 0]} {
+        set site_x [expr {[$box xMin] + int(($row_x - [$box xMin]) / $site_width) * $site_width}]
+        set best [list $distance $site_x [$box yMin] [$row getOrient]]
+      }
+    }
+    if {[lindex $best 0] == 0} {
+      lappend free [lrange $best 1 end]
+    } else {
+      lappend moved [lrange $best 1 end]
+    }
+  }
+}
+set spots $free
+foreach spot $moved {
+  lassign $spot x y
+  set near 0
+  foreach kept $spots {
+    if {hypot([lindex $kept 0] - $x, [lindex $kept 1] - $y) < min($x_step, $y_step) / 2} {
+      set near 1
+      break
+    }
+  }
+  if {!$near} {
+    lappend spots $spot
+  }
+}
+set g 0
+foreach spot $spots {
+  add_spare_group $block $::env(SPARE_PREFIX)$g {*}$spot
+  incr g
+}
+puts "place: $g spare groups on a $columns x $grid_rows grid, [llength $moved] points moved off macros"
+
+# Connect the spares to the supplies
+global_connect
+set floating 0
+foreach inst [$block getInsts] {
+  if {[string first $::env(SPARE_PREFIX) [$inst getName]] != 0} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr floating
+    }
+  }
+}
+if {$floating > 0} {
+  error "$floating spare supply pins are unconnected"
+}
+
 # Repair design and setup
 # Hold waits for the clock tree, since ideal clocks tell nothing of it.
 estimate_parasitics -placement

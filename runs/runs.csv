@@ -13,3 +13,4 @@ date,commit,stage,cells,registers,area_mm2,wns_ns,tns_ns,hold_ns,overflow,drc,no
 2026-12-22 01:46,9f00e28 + working tree,place,333054,26134,7.364,-0.04,-0.04,-0.50,,,grid fixed; floorplan check all pass but die area; early sign-off PARTIAL with lock sdc constrained exceptions passing
 2026-12-22 01:56,ee83264,synth,137203,11533,3.180,-1.76,-1649.5,,,,ENGINES=2 with smaller engines
 2026-12-22 02:00,ee83264,place,146506,11533,3.397,0.10,0.00,-0.55,,,outline 3200 x 1600 um; floorplan check PASS; early sign-off PARTIAL with lock sdc constrained exceptions passing
+2026-12-22 02:12,ad74be5 + working tree,place,147899,11533,3.417,0.10,0.00,-0.55,,,158 spare groups on a 170 um grid; 1.06% of cell area; farthest cell 130.0 um from a group; floorplan check PASS; early sign-off PARTIAL with lock exceptions constrained sdc passing

@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
-"""Floorplan and scan check of a placed katsura_siso."""
+"""Floorplan, scan and spare-cell check of a placed katsura_siso."""
 
 import argparse
 import fnmatch
 import re
 import sys
+
+import numpy
 
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 SUPPLY_LAYERS = SIGNAL_LAYERS + ["TopMetal2"]
@@ -260,6 +262,57 @@ def check_supply_pins(check, design, settings):
                      f"{wanted} wanted")
 
 
+def check_spares(check, design, settings, masters):
+    prefix = settings["SPARE_PREFIX"]
+    wanted = sorted([settings["SPARE_TIE_HIGH"], settings["TIE_LOW_CELL"], settings["SPARE_FLOP"]]
+                    + settings["SPARE_LOGIC"].split())
+    groups = {}
+    centres = []
+    spare_area = 0.0
+    cell_area = 0.0
+    for name, component in design["components"].items():
+        master = masters[component["master"]]
+        if not master["class"].startswith("CORE") or re.search(r"fill|decap", component["master"]):
+            continue
+        if not component["location"]:
+            continue
+        box = cell_box(component, masters)
+        area = (box[2] - box[0]) * (box[3] - box[1])
+        cell_area += area
+        centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+        centres.append(centre)
+        if name.startswith(prefix):
+            spare_area += area
+            groups.setdefault(name.rsplit("_", 1)[0], []).append((component["master"], centre))
+
+    # Check group contents
+    incomplete = [g for g, members in groups.items() if sorted(m for m, _ in members) != wanted]
+    check.report("spare groups", bool(groups) and not incomplete,
+                 f"{len(groups)} groups of {len(wanted)} cells, {len(incomplete)} incomplete"
+                 + (f", such as {incomplete[0]}" if incomplete else ""))
+
+    # Check the area share
+    target = float(settings["SPARE_AREA_PERCENT"])
+    share = 100 * spare_area / cell_area if cell_area else 0.0
+    check.report("spare area", 0.8 * target <= share <= 1.2 * target,
+                 f"{share:.2f}% ({spare_area:.0f} of {cell_area:.0f} um2 of cells), about {target:.1f}% wanted")
+
+    # Measure the distance to the nearest group
+    limit = float(settings["SPARE_DISTANCE"])
+    if not groups:
+        check.report("spare distance", False, "no spare groups placed")
+        return
+    spots = numpy.array([numpy.mean([c for _, c in members], axis=0) for members in groups.values()])
+    cells = numpy.array(centres)
+    nearest = numpy.full(len(cells), numpy.inf)
+    for spot in spots:
+        numpy.minimum(nearest, numpy.hypot(cells[:, 0] - spot[0], cells[:, 1] - spot[1]), out=nearest)
+    worst = int(numpy.argmax(nearest))
+    check.report("spare distance", nearest[worst] <= limit,
+                 f"largest {nearest[worst]:.1f} um at ({cells[worst][0]:.1f}, {cells[worst][1]:.1f}), "
+                 f"limit {limit:.0f} um")
+
+
 def lane_of(name):
     widths = {"out_valid": 1, "out_llr": 18, "out_index": 15, "out_frame": 3}
     match = re.match(r"(out_\w+)\[(\d+)\]$", name)
@@ -322,7 +375,8 @@ def check_layers(check, design, settings):
 
 def check_scan(check, design, settings, chains_wanted):
     scan_masters = {pair.split(":")[1] for pair in settings["SCAN_CELL_MAP"].split()}
-    flops = {n for n, c in design["components"].items() if c["master"] in scan_masters}
+    spare = settings["SPARE_PREFIX"]
+    flops = {n for n, c in design["components"].items() if c["master"] in scan_masters and not n.startswith(spare)}
     sinks = {}
     outputs = {}
     for net, connections in design["nets"].items():
@@ -401,7 +455,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--scan-chains", type=int, default=16)
-    parser.add_argument("--checks", default="outline,utilization,pins,supply,macros,layers,scan")
+    parser.add_argument("--checks", default="outline,utilization,pins,supply,macros,layers,scan,spares")
     args = parser.parse_args()
     checks = args.checks.split(",")
 
@@ -428,6 +482,8 @@ def main():
         check_layers(check, design, settings)
     if "scan" in checks and args.scan_chains > 0:
         check_scan(check, design, settings, args.scan_chains)
+    if "spares" in checks:
+        check_spares(check, design, settings, masters)
 
     if check.failures:
         print(f"check_floorplan: FAIL, {check.failures} checks missed", flush=True)
