@@ -287,6 +287,9 @@ A run passes through these states as seen at BIST_STATUS:
 * The clk side acknowledges when it takes the request. The acknowledge
   stays high until the result has been taken, so the TAP ignores a further
   ``BIST_RUN`` for the whole run, also after a ``jtag_trst_n``.
+* On a block that is idle when the request reaches the clk side,
+  ``in_ready`` is low for exactly 5,127 cycles: the march's 5,120
+  operations and 7 cycles to hold the input, start, finish and release it.
 * The result crosses with its own request and acknowledge. The state then
   reads done, with the fail bits. Bits 31 to 2 are 0 in every other state.
 * ``rst_n`` clears the handshake on both sides. A request still crossing, a

@@ -10,11 +10,13 @@ module katsura_siso_tb;
   localparam real TCK_PERIOD_NS = 50.0;
   localparam int STALL_LIMIT = 20000;
   localparam int MARCH_CYCLES = 10 * STORE_WORDS;
+  localparam int IDLE_BIST_CYCLES = MARCH_CYCLES + 7;
   localparam logic [31:0] BIST_PASS = 32'h0000_0002;
   localparam real ENGINE_RATE_LIMIT = 126.7;
   localparam int WORKLOAD_FRAMES = 12;
   localparam int FRAMES_5400 = 24;
   localparam int FRAMES_768 = 160;
+  localparam int HEAD_PAUSE = 400;
 
   typedef enum logic [3:0] {
     TEST_LOGIC_RESET, RUN_TEST_IDLE,
@@ -380,6 +382,16 @@ module katsura_siso_tb;
     $display("cycle %0d: BIST requested", cycle);
   endtask
 
+  // Update BIST_RUN with a 0, which must start nothing
+  task automatic decline_bist(logic [31:0] expected, string when);
+    logic [31:0] captured;
+    tap_instruction(IR_BIST_RUN);
+    tap_data(1, 32'h0, captured);
+    $display("cycle %0d: BIST_RUN updated with 0 %s", cycle, when);
+    expect_ready_held(300, $sformatf("after BIST_RUN with 0 %s", when));
+    expect_bist_status(expected, $sformatf("after BIST_RUN with 0 %s", when));
+  endtask
+
   task automatic expect_bist_status(logic [31:0] expected, string when);
     logic [31:0] status;
     read_bist_status(status);
@@ -468,6 +480,20 @@ module katsura_siso_tb;
     push_symbols(symbols, 1);
   endfunction
 
+  // Hold in_valid low after the own beats of every window, so that each head
+  // reaches its engine only after the window's forward pass has ended
+  task automatic push_frame_paused(int length, int pause);
+    logic [15:0] symbols[$];
+    for (int k = 0; k < length; k++)
+      symbols.push_back(channel.symbol(stimulus));
+    for (int first = 0; first < length; first += WINDOW_SYMBOLS) begin
+      int last = first + WINDOW_SYMBOLS < length ? first + WINDOW_SYMBOLS - 1 : length - 1;
+      push_symbols(symbols[first:last], first == 0);
+      wait_taken();
+      wait_cycles(pause);
+    end
+  endtask
+
   function automatic void push_data(int beats);
     logic [15:0] symbols[$];
     for (int k = 0; k < SYMBOLS_PER_BEAT * beats; k++)
@@ -543,10 +569,12 @@ module katsura_siso_tb;
     bist_watch = 1;
   endtask
 
-  task automatic check_bist_watch(string when);
+  task automatic check_bist_watch(string when, int exact = 0);
     bist_watch = 0;
     if (longest_low < MARCH_CYCLES)
       fail($sformatf("in_ready was low for at most %0d cycles %s, shorter than a march", longest_low, when));
+    else if (exact != 0 && longest_low != exact)
+      fail($sformatf("in_ready was low for %0d cycles %s, expected %0d", longest_low, when, exact));
     else
       $display("  in_ready low for %0d cycles %s", longest_low, when);
   endtask
@@ -825,6 +853,7 @@ module katsura_siso_tb;
     end
     tap_pause_paths();
     expect_bist_status({30'b0, BIST_IDLE}, "before any run");
+    decline_bist({30'b0, BIST_IDLE}, "before any run");
 
     // BIST on an idle block
     // Only a passing march is checked. The bench cannot make a macro word
@@ -834,7 +863,8 @@ module katsura_siso_tb;
     start_bist_watch();
     request_bist();
     wait_bist_done("on an idle block");
-    check_bist_watch("on an idle block");
+    check_bist_watch("on an idle block", IDLE_BIST_CYCLES);
+    decline_bist(BIST_PASS, "after a passing run");
     push_config(channel.settings(15'd4096, 8'd28));
     push_frame(4096);
     wait_drained();
@@ -959,6 +989,12 @@ module katsura_siso_tb;
     push_frame(512);
     push_register(REG_LLR_SCALE, 32'd30, 8, 1);
     push_frame(512);
+
+    // Heads that arrive after a long gap
+    $display("cycle %0d: heads after a gap of %0d cycles", cycle, HEAD_PAUSE);
+    push_config(channel.settings(15'd1000, 8'd30));
+    push_frame_paused(1000, HEAD_PAUSE);
+    push_frame(1000);
   endtask
 
   task automatic test_vectors();
