@@ -222,8 +222,8 @@ the window's first beat is taken at the input:
 
    * - Step
      - Cycles
-   * - Input register stages and transport to the engine
-     - 0 to 3
+   * - Input register, skid buffer, dealing and the engine's entry register
+     - 0 to 4
    * - Own words written to the symbol buffer, then the head
      - 3 to about 95
    * - Forward pass, symbols 0 to 255
@@ -235,7 +235,7 @@ the window's first beat is taken at the input:
    * - Combine pipeline and lane register
      - about 10 more
    * - Symbol 0's LLRs at the output
-     - at most 540, against the limit of 560
+     - 534 measured, against the limit of 560
 
 Symbol 0 of a window comes out last, because the backward pass runs in
 reverse. The figures are measured by the testbench (``FIGURE latency_cycles``)
