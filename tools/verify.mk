@@ -1,0 +1,158 @@
+# Verification commands
+
+SIM = poppy sim -nospecify --seed 1
+EQUIV = eqcheck
+VERIFY_DIR = build/verify
+
+# Cell and SRAM models
+# The kit's SRAM views keep the array in a behavioral core of their own.
+SRAM_MODELS = $(PDK_REF)/sg13g2_sram/verilog
+CELL_MODELS = $(PDK_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+              $(PDK_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+              $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+              $(SRAM_MODELS)/$(SRAM_1P).v \
+              $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+              $(SRAM_MODELS)/$(SRAM_2P).v
+
+.PHONY: scan-sim scan-sim-fails reset-x reset-x-layout reset-x-fails equiv equiv-layout equiv-fails
+
+# Layout netlist
+# The database is read as it is and never rebuilt from here, so these checks
+# can run beside the flow. Set LAYOUT_DB to check a later stage.
+LAYOUT_DB ?= $(BUILD_DIR)/place.odb
+LAYOUT_DIR = $(VERIFY_DIR)/layout
+define export_layout
+	@test -f $(LAYOUT_DB) || { echo "$@: FAIL, $(LAYOUT_DB) is missing"; exit 1; }
+	@mkdir -p $(LAYOUT_DIR)
+	@echo "$@: netlist and DEF of $(LAYOUT_DB)"
+	@LAYOUT_DB=$(LAYOUT_DB) LAYOUT_NETLIST=$(LAYOUT_DIR)/netlist.v LAYOUT_DEF=$(LAYOUT_DIR)/layout.def \
+	  $(PNR) $(SCRIPTS)/export_layout.tcl > $(LAYOUT_DIR)/export.log 2>&1 || { tail -20 $(LAYOUT_DIR)/export.log; exit 1; }
+endef
+
+# Scan shift through every chain
+SCAN_DIR = $(VERIFY_DIR)/scan
+SCAN_TRACE = python3 $(SCRIPTS)/scan_chains.py --def $(LAYOUT_DIR)/layout.def --lef $(SC_LEF) \
+  --chains $(SCAN_CHAINS) --include $(SCAN_DIR)/chains.svh --order $(SCAN_DIR)/order.txt
+SCAN_SIM = $(SIM) $(CELL_MODELS) tests/scan/scan_shift_tb.sv +incdir+$(SCAN_DIR) --top scan_shift_tb
+SCAN_CUT_CHAIN = 9
+
+scan-sim:
+	$(export_layout)
+	@mkdir -p $(SCAN_DIR)
+	$(SCAN_TRACE)
+	@echo "scan-sim: simulating, log in $(SCAN_DIR)/scan_sim.log"
+	@start=$$(date +%s); $(SCAN_SIM) $(LAYOUT_DIR)/netlist.v > $(SCAN_DIR)/scan_sim.log 2>&1; status=$$?; \
+	  grep "^scan:\|SCAN\|rror" $(SCAN_DIR)/scan_sim.log; \
+	  echo "scan-sim: simulation took $$(( $$(date +%s) - start )) s"; exit $$status
+
+# Show that a chain that skips a flop is caught
+scan-sim-fails:
+	$(export_layout)
+	@mkdir -p $(SCAN_DIR)
+	@echo "scan-sim-fails: expecting the scan simulation to reject a netlist whose chain $(SCAN_CUT_CHAIN) skips a flop"
+	$(SCAN_TRACE) --netlist $(LAYOUT_DIR)/netlist.v --cut-chain $(SCAN_CUT_CHAIN) --cut-netlist $(SCAN_DIR)/netlist_cut.v
+	@if $(SCAN_SIM) $(SCAN_DIR)/netlist_cut.v > $(SCAN_DIR)/scan_sim_fails.log 2>&1; then \
+	  cat $(SCAN_DIR)/scan_sim_fails.log; echo "scan-sim-fails: FAIL, the cut chain passed"; exit 1; fi
+	@grep "FAIL" $(SCAN_DIR)/scan_sim_fails.log
+	@grep -q "scan: FAIL chain $(SCAN_CUT_CHAIN), " $(SCAN_DIR)/scan_sim_fails.log || \
+	  (echo "scan-sim-fails: FAIL, the simulation failed for another reason"; exit 1)
+	@echo "scan-sim-fails: PASS, the cut chain was caught"
+
+# Known control outputs after reset
+RESET_X_DIR = $(VERIFY_DIR)/reset_x
+RESET_X_SIM = $(SIM) $(CELL_MODELS) tests/reset_x/reset_x_tb.sv --top reset_x_tb \
+  -GLANES=$(ENGINES) -GCHAINS=$(SCAN_CHAINS)
+RESET_X_PATCH = tests/cases/reset_x_in_ready.patch
+
+reset-x:
+	@mkdir -p $(RESET_X_DIR)
+	@echo "reset-x: RTL, log in $(RESET_X_DIR)/rtl.log"
+	@$(RESET_X_SIM) $(RTL_FILES) > $(RESET_X_DIR)/rtl.log 2>&1; status=$$?; \
+	  grep "^reset_x:\|RESET_X\|rror" $(RESET_X_DIR)/rtl.log; exit $$status
+	@test -f $(NETLIST) || { echo "reset-x: FAIL, $(NETLIST) is missing"; exit 1; }
+	@echo "reset-x: synthesized netlist, log in $(RESET_X_DIR)/netlist.log"
+	@$(RESET_X_SIM) $(NETLIST) > $(RESET_X_DIR)/netlist.log 2>&1; status=$$?; \
+	  grep "^reset_x:\|RESET_X\|rror" $(RESET_X_DIR)/netlist.log; exit $$status
+
+# The layout netlist drives scan_out from the chains
+reset-x-layout:
+	$(export_layout)
+	@mkdir -p $(RESET_X_DIR)
+	@echo "reset-x-layout: layout netlist, log in $(RESET_X_DIR)/layout.log"
+	@$(RESET_X_SIM) $(LAYOUT_DIR)/netlist.v > $(RESET_X_DIR)/layout.log 2>&1; status=$$?; \
+	  grep "^reset_x:\|RESET_X\|rror" $(RESET_X_DIR)/layout.log; exit $$status
+
+# Show that an RTL copy without the in_ready reset is caught
+reset-x-fails:
+	@rm -rf $(RESET_X_DIR)/bad
+	@mkdir -p $(RESET_X_DIR)/bad
+	@cp -r rtl $(RESET_X_DIR)/bad/
+	@patch -s -d $(RESET_X_DIR)/bad -p1 < $(RESET_X_PATCH)
+	@echo "reset-x-fails: expecting the reset simulation to reject the RTL with $(RESET_X_PATCH)"
+	@if $(RESET_X_SIM) $(addprefix $(RESET_X_DIR)/bad/,$(RTL_FILES)) > $(RESET_X_DIR)/bad.log 2>&1; then \
+	  cat $(RESET_X_DIR)/bad.log; echo "reset-x-fails: FAIL, the RTL without the reset passed"; exit 1; fi
+	@grep "unknown\|FAIL" $(RESET_X_DIR)/bad.log | head -3
+	@grep -q "unknown: in_ready x" $(RESET_X_DIR)/bad.log || \
+	  (echo "reset-x-fails: FAIL, the simulation failed for another reason"; exit 1)
+	@echo "reset-x-fails: PASS, the unknown in_ready was caught"
+
+# Equivalence of a netlist with the RTL
+# The checker refuses inputs in its own folder and paths through a symbolic
+# link, so it runs in the real folder with copies one folder below.
+define equiv_run
+	@echo "$@: reference from the RTL, log in $(EQUIV_DIR)/reference.log"
+	@$(SYNTH) ref --top $(DESIGN) -o $(EQUIV_DIR)/in/reference.v --findings $(EQUIV_DIR)/in/reference.findings \
+	  $(EQUIV_REFERENCE_OPTIONS) $(addprefix --lib ,$(LIB_SLOW) $(MACRO_LIBS_SLOW)) $(RTL_FILES) \
+	  > $(EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
+	@sed -e "s|@TOP@|$(DESIGN)|" -e "s|@LIBERTY@|$(foreach lib,$(LIB_SLOW) $(MACRO_LIBS_SLOW),'$(lib)',)|" \
+	  -e "s|,]|]|" tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
+	@printf "%s\n" $(EQUIV_JOB_LINES) >> $(EQUIV_DIR)/job.yaml
+	@echo "$@: proving $(EQUIV_NETLIST), log in $(EQUIV_DIR)/eqcheck.log"
+	@cd $$(realpath $(EQUIV_DIR)) && start=$$(date +%s) && { $(EQUIV) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+	  grep "Verdict" eqcheck.out | sed 's/^.*\] //'; \
+	  echo "$@: eqcheck exit $$status after $$(( $$(date +%s) - start )) s"; \
+	  test $$status -eq $(EQUIV_EXIT); }
+endef
+
+EQUIV_EXIT = 0
+
+# Synthesized netlist, with the synthesis stages as hints
+equiv: EQUIV_DIR = $(VERIFY_DIR)/equiv
+equiv: EQUIV_NETLIST = $(NETLIST)
+equiv: EQUIV_JOB_LINES = "hints: ['in/stages']"
+equiv:
+	@test -f $(NETLIST) -a -d $(SYNTH_DIR)/stages || { echo "$@: FAIL, $(NETLIST) or its stages are missing"; exit 1; }
+	@rm -rf $(EQUIV_DIR)
+	@mkdir -p $(EQUIV_DIR)/in
+	@cp $(NETLIST) $(EQUIV_DIR)/in/netlist.v
+	@cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	$(equiv_run)
+
+# Layout netlist in functional mode
+# scan_out carries the chains, which the RTL lacks, so both sides drop it.
+equiv-layout: EQUIV_DIR = $(VERIFY_DIR)/equiv_layout
+equiv-layout: EQUIV_NETLIST = $(LAYOUT_DB)
+equiv-layout: EQUIV_REFERENCE_OPTIONS = --remove-port scan_out
+equiv-layout: EQUIV_JOB_LINES = "constants: {scan_en: 0}"
+equiv-layout:
+	$(export_layout)
+	@rm -rf $(EQUIV_DIR)
+	@mkdir -p $(EQUIV_DIR)/in
+	python3 $(SCRIPTS)/drop_ports.py $(LAYOUT_DIR)/netlist.v $(EQUIV_DIR)/in/netlist.v scan_out
+	$(equiv_run)
+
+# Show that a netlist with one inverter made a buffer is refused
+# Only exit 1 counts, because a run that finds no answer exits 2.
+equiv-fails: EQUIV_DIR = $(VERIFY_DIR)/equiv_fails
+equiv-fails: EQUIV_NETLIST = a copy of $(NETLIST) with one inverter made a buffer
+equiv-fails: EQUIV_JOB_LINES = "hints: ['in/stages']"
+equiv-fails: EQUIV_EXIT = 1
+equiv-fails:
+	@test -f $(NETLIST) -a -d $(SYNTH_DIR)/stages || { echo "$@: FAIL, $(NETLIST) or its stages are missing"; exit 1; }
+	@rm -rf $(EQUIV_DIR)
+	@mkdir -p $(EQUIV_DIR)/in
+	python3 $(SCRIPTS)/invert_cell.py $(NETLIST) $(EQUIV_DIR)/in/netlist.v
+	@cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	@echo "equiv-fails: expecting the equivalence check to refuse the netlist"
+	$(equiv_run)
+	@echo "equiv-fails: PASS, the swapped inverter was caught"
