@@ -17,6 +17,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SCRIPTS = scripts
 
 include tools/tools.mk
+include tools/verify.mk
 
 .PHONY: all synth floorplan place early check-floorplan check-floorplan-fails picture readme-picture clean
 .DELETE_ON_ERROR:

@@ -77,7 +77,9 @@ Ports
      - ``scan_in``, ``scan_out``
      - 16 each
      - in, out
-     - scan chains (``scan_out`` is low until the chains are inserted)
+     - scan chains; in functional mode ``scan_out`` shows the last flop of
+       each chain and carries no meaning (it is low in the RTL, before the
+       chains are inserted)
    * - south
      - ``scan_en``
      - 1
