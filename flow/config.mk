@@ -79,7 +79,9 @@ export MACRO_STRAP_PITCH = 20
 # Placement
 export PLACE_DENSITY = 0.68
 export SCAN_CHAINS = 16
-export SYNC_FLOPS = *_sync.stage*
+# Synchronizer flops: siso_sync instances end in _sync, and siso_reset_sync
+# instances in _sync or _reset.
+export SYNC_FLOPS = *_sync.stage* *_reset.stage*
 export TIMING_DERATE = 0.05
 
 # Spare cells

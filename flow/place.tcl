@@ -115,6 +115,15 @@ foreach inst [$block getInsts] {
 }
 set flops [concat $falling [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $flops]] {lindex $item 2}]]
 set chains $::env(SCAN_CHAINS)
+proc is_synchronizer {name} {
+  foreach pattern $::env(SYNC_FLOPS) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set total [llength $flops]
 set start 0
 for {set c 0} {$c < $chains} {incr c} {
@@ -125,7 +134,7 @@ for {set c 0} {$c < $chains} {incr c} {
   # Keep synchronizer flops off the chain end
   # The scan output would otherwise carry a possibly metastable value.
   set last [expr {$length - 1}]
-  while {$last > 0 && [string match $::env(SYNC_FLOPS) [[lindex $chain $last] getName]]} {
+  while {$last > 0 && [is_synchronizer [[lindex $chain $last] getName]]} {
     incr last -1
   }
   if {$last != $length - 1} {
