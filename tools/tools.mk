@@ -3,6 +3,12 @@
 SYNTH = gatesyn
 PNR = laypnr -threads $(THREADS) -no_splash -exit
 
+# Router options beyond OpenROAD's
+# The tree builder spends skew on slack unless -max_skew bounds it, and
+# repair_design leaves nets under case analysis alone without -case_ports.
+export CTS_TOOL_ARGS = -max_skew $(CTS_MAX_SKEW)
+export REPAIR_HELD_ARGS = -case_ports
+
 # Synthesis
 $(BUILD_DIR)/synth/$(DESIGN).v: $(BUILD_DIR)/synth.sum
 	@echo "synthesis: $(DESIGN), log in $(LOG_DIR)/synth.log"
