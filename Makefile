@@ -19,7 +19,7 @@ SCRIPTS = scripts
 include tools/tools.mk
 include tools/verify.mk
 
-.PHONY: all synth floorplan place early check-floorplan check-floorplan-fails picture readme-picture clean
+.PHONY: all synth floorplan place cts route early check-floorplan check-floorplan-fails picture readme-picture clean
 .DELETE_ON_ERROR:
 
 all: place
@@ -27,6 +27,8 @@ all: place
 synth: $(NETLIST)
 floorplan: $(BUILD_DIR)/floorplan.odb
 place: $(BUILD_DIR)/place.odb
+cts: $(BUILD_DIR)/cts.odb
+route: $(BUILD_DIR)/route.odb
 
 # Stage inputs
 # Each stage reruns only when the content of its inputs changes. A sum file
@@ -40,6 +42,12 @@ floorplan_input =
 place_inputs = $(BUILD_DIR)/floorplan.odb flow/setup.tcl flow/place.tcl flow/pdn.tcl flow/config.mk $(FLOW_SDC)
 place_settings = $(LAYOUT_SETTINGS)
 place_input = $(BUILD_DIR)/floorplan.odb
+cts_inputs = $(BUILD_DIR)/place.odb flow/setup.tcl flow/cts.tcl flow/config.mk $(FLOW_SDC) constraints/ports.tcl
+cts_settings = $(LAYOUT_SETTINGS) CTS_TOOL_ARGS REPAIR_HELD_ARGS
+cts_input = $(BUILD_DIR)/place.odb
+route_inputs = $(BUILD_DIR)/cts.odb flow/setup.tcl flow/route.tcl flow/config.mk $(FLOW_SDC) constraints/ports.tcl
+route_settings = $(LAYOUT_SETTINGS)
+route_input = $(BUILD_DIR)/cts.odb
 
 $(BUILD_DIR)/%.sum: FORCE
 	@mkdir -p $(@D)
@@ -55,6 +63,8 @@ $(SYNTH_FILE_LIST): design.json
 
 $(BUILD_DIR)/floorplan.sum: $(NETLIST)
 $(BUILD_DIR)/place.sum: $(BUILD_DIR)/floorplan.odb
+$(BUILD_DIR)/cts.sum: $(BUILD_DIR)/place.odb
+$(BUILD_DIR)/route.sum: $(BUILD_DIR)/cts.odb
 
 FORCE:
 

@@ -22,6 +22,8 @@ export MACRO_LIBS_SLOW = $(PLATFORM_DIR)/lib/$(SRAM_1P)_slow_1p08V_125C.lib \
 export MACRO_LIBS_FAST = $(PLATFORM_DIR)/lib/$(SRAM_1P)_fast_1p32V_m55C.lib \
                          $(PDK_REF)/sg13g2_sram/lib/$(SRAM_2P)_fast_1p32V_m55C.lib
 export SRAM_1P SRAM_2P
+export WIRE_RC = $(PLATFORM_DIR)/setRC.tcl
+export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 
 # Cells
 # The clock gate without a test enable is barred, so that every gate opens in
@@ -97,3 +99,19 @@ export SPARE_TIED_HIGH = sg13g2_nand2_1
 export SPARE_PITCH = 170
 export SPARE_DISTANCE = 150
 export SPARE_AREA_PERCENT = 1.0
+
+# Clock tree
+export CTS_ROOT_CELL = sg13g2_buf_16
+export CTS_CLUSTER_SIZE = 8
+export CTS_MAX_SKEW = 0.3
+export HOLD_MARGIN = 0.1
+
+# Routing
+export CLOCK_TREE_LAYERS = Metal5-TopMetal1
+export ROUTE_ADJUST_METAL2 = 0.65
+export ROUTE_ADJUST_METAL3 = 0.5
+export ROUTE_ADJUST_UPPER = 0.15
+export DIODE_CELL = sg13g2_antennanp
+export ANTENNA_MARGIN = 10
+export DECAP_CELLS = sg13g2_decap_8 sg13g2_decap_4
+export FILL_CELLS = sg13g2_fill_2 sg13g2_fill_1

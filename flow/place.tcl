@@ -91,6 +91,44 @@ source $::env(FLOW_DIR)/pdn.tcl
 # would join no region. Repair follows once the chains are stitched.
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -keep_resize_below_overflow 0
 
+# Pull the read registers to the macro pins
+# The placer draws a read register toward its loads, up to 1.8 mm from the
+# macro, and the wire then eats the 0.5 ns that the read leaves. Each flop
+# that a macro output drives alone goes to the row just past the halo, in
+# front of its pin.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+set pulled 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  set box [$macro getBBox]
+  set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [llength [$net getITerms]] != 2} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      set flop [$load getInst]
+      if {$flop eq $macro || [[$load getMTerm] getName] ne "D"} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [[$flop getMaster] getWidth] / 2}]
+      if {[$pin yMin] < $middle} {
+        set y [expr {[$box yMin] - $halo - $row_height}]
+      } else {
+        set y [expr {[$box yMax] + $halo}]
+      }
+      $flop setLocation $x $y
+      incr pulled
+    }
+  }
+}
+puts "place: $pulled read registers pulled to their macro pins"
+
 # Stitch scan chains
 # Flops are taken in a snake through slices of the die and cut into chains
 # that differ by one flop at most. A falling-edge flop goes to the head of the

@@ -42,8 +42,10 @@ proc read_constraints {} {
 }
 
 # Set wire models
-set_wire_rc -signal -layers {Metal2 Metal3}
-set_wire_rc -clock -layers {Metal4 Metal5}
+# The kit flow's values were fitted to extraction with its rules. The LEF's
+# own layer values give about half the capacitance that extraction finds,
+# which left a placement that met timing 1 ns short once routed.
+source $::env(WIRE_RC)
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Keep added cells in their regions
@@ -75,4 +77,36 @@ proc join_regions {block} {
     }
   }
   return $joined
+}
+
+# Report slack at both corners
+proc report_corners {stage} {
+  foreach corner {slow fast} {
+    set setup [worst_slack -max -corner $corner]
+    set hold [worst_slack -min -corner $corner]
+    set total [sta::total_negative_slack -max -corner $corner]
+    puts [format "%s at %s: setup WNS %.3f ns, TNS %.2f ns, worst setup slack %.3f ns, hold WNS %.3f ns" \
+      $stage $corner [expr {min($setup, 0)}] $total $setup $hold]
+  }
+}
+
+# Report sink arrivals
+# Every rising clock pin counts, macros included. Late arrivals give the
+# insertion delay and their spread the skew, so the derates add to neither.
+proc report_sink_arrivals {stage clock corner} {
+  set head "($clock ^) r "
+  set late {}
+  set early {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
+    set at [string first $head $text]
+    if {$at >= 0 && [scan [string range $text $at+[string length $head] end] %f:%f min max] == 2} {
+      lappend early $min
+      lappend late $max
+    }
+  }
+  set first [tcl::mathfunc::min {*}$late]
+  set last [tcl::mathfunc::max {*}$late]
+  puts [format "%s: %s at %s, %d sinks, late arrival %.3f to %.3f ns, skew %.3f ns, earliest early arrival %.3f ns" \
+    $stage $clock $corner [llength $late] $first $last [expr {$last - $first}] [tcl::mathfunc::min {*}$early]]
 }

@@ -14,3 +14,10 @@ date,commit,stage,cells,registers,area_mm2,wns_ns,tns_ns,hold_ns,overflow,drc,no
 2026-12-22 01:56,ee83264,synth,137203,11533,3.180,-1.76,-1649.5,,,,ENGINES=2 with smaller engines
 2026-12-22 02:00,ee83264,place,146506,11533,3.397,0.10,0.00,-0.55,,,outline 3200 x 1600 um; floorplan check PASS; early sign-off PARTIAL with lock sdc constrained exceptions passing
 2026-12-22 02:12,ad74be5 + working tree,place,147899,11533,3.417,0.10,0.00,-0.55,,,158 spare groups on a 170 um grid; 1.06% of cell area; farthest cell 130.0 um from a group; floorplan check PASS; early sign-off PARTIAL with lock exceptions constrained sdc passing
+2026-12-22 02:20,133c0ce + working tree,cts,,11533,3.514,-0.35,-8.26,-0.43,,,first clock tree: the engine fences kept the tree builder out of the bands; skew 2.3 ns; 4132 hold buffers
+2026-12-22 02:32,133c0ce + working tree,cts,,11533,3.458,0.17,0.00,0.10,,,fences removed before the tree; skew bound 0.3 ns; skew 0.29 ns slow; 538 hold buffers
+2026-12-22 02:40,133c0ce + working tree,route,,11533,3.462,-0.98,-594.8,0.07,0,0,first route; estimates from the LEF's layer values gave half the extracted wire capacitance; +0.11 ns at global route
+2026-12-22 02:43,133c0ce + working tree,place,,11533,3.446,-0.43,-3.55,-0.48,,,kit flow's fitted wire values; metric store read registers up to 1.8 mm from their macros
+2026-12-22 02:49,fb7ec90 + working tree,place,152809,11533,3.471,0.31,0.00,-0.50,,,384 read registers pulled to their macro pins; floorplan check PASS; early sign-off PARTIAL with lock exceptions constrained sdc passing; scan-sim and reset-x-layout PASS
+2026-12-22 02:59,fb7ec90 + working tree,cts,154999,11533,3.530,0.26,0.00,0.04,,,ports buffered; clk 1.937 to 2.248 ns slow (skew 0.310) and 0.908 to 1.110 ns fast (skew 0.201); hold at fast
+2026-12-22 02:59,fb7ec90 + working tree,route,155077,11533,3.520,0.27,0.00,0.08,0,0,extracted with the kit's rules at both corners; hold at fast; clk skew 0.384 ns slow and 0.157 ns fast; 0 antenna violations
