@@ -460,6 +460,22 @@ for the clock root.
 
 Signals route on Metal2 to TopMetal1, and the grid also uses TopMetal2.
 
+Clock tree
+----------
+
+clk enters at the south end of the west edge. A trunk of four buffers takes
+it to a root buffer at the die centre, where the two logic bands meet, and
+its nets have twice the width and spacing on Metal5 (TopMetal1 keeps its own
+width of 1.64 um, which already exceeds twice the minimum spacing rule). A
+tree below the root reaches every rising-edge clk sink, the ten macros
+among them, with at most eight loads on a clock cell, as the library's
+fanout limit requires. The tree builder may spend up to 0.3 ns of skew on
+slack, which it uses to clock the metric-store macros early for their read
+paths. Insertion delay must be at most 3.0 ns and skew at most 0.6 ns over
+every clk sink at both corners. The 67 flops of the test access port run on
+``jtag_tck`` through the clock mux in ``siso_tap``, with a small tree of
+their own below it.
+
 Power grid and drop
 -------------------
 
@@ -508,11 +524,12 @@ for a flop-to-flop path.
    * - add-compare-select loops, three an engine
      - one addition of a precomputed branch value, then two 4-way parallel
        compares and a 2-way stage, in one cycle
-     - +0.14 to +0.17 ns
+     - met, among the paths with the least slack
    * - metric-store read to its register
      - flop at the macro pins, no logic; the macros may be clocked up to
-       0.3 ns early within the skew limit
-     - +0.10 ns
+       0.3 ns early within the skew limit; read registers are placed
+       in front of their macro pins
+     - met after the registers were placed at the pins
    * - combine
      - five stages: ranking within each state, two merge levels, gap and
        saturation, scale
@@ -525,5 +542,8 @@ for a flop-to-flop path.
      - a register in the distributor and another at the engine's entry
      - met
 
-The slack figures are from the placement run of 02:00 in ``runs/`` (ideal
-clocks, estimated wires).
+The slack figures are from the placement run of 02:49 in ``runs/`` (ideal
+clocks, wires estimated with the kit flow's fitted values). After the clock
+tree and routing the worst setup slack is +0.27 ns at the slow corner and
+the worst hold slack +0.08 ns at the fast corner, on extracted wires (run of
+02:59).
