@@ -18,9 +18,11 @@ CELL_MODELS = $(PDK_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 
 # Layout netlist
 # The database is read as it is and never rebuilt from here, so these checks
-# can run beside the flow. Set LAYOUT_DB to check a later stage.
+# can run beside the flow. Set LAYOUT_DB to check a later stage. Each
+# database gets folders of its own, so that two stages can be checked at once.
 LAYOUT_DB ?= $(BUILD_DIR)/place.odb
-LAYOUT_DIR = $(VERIFY_DIR)/layout
+LAYOUT_STAGE = $(basename $(notdir $(LAYOUT_DB)))
+LAYOUT_DIR = $(VERIFY_DIR)/layout/$(LAYOUT_STAGE)
 define export_layout
 	@test -f $(LAYOUT_DB) || { echo "$@: FAIL, $(LAYOUT_DB) is missing"; exit 1; }
 	@mkdir -p $(LAYOUT_DIR)
@@ -30,7 +32,7 @@ define export_layout
 endef
 
 # Scan shift through every chain
-SCAN_DIR = $(VERIFY_DIR)/scan
+SCAN_DIR = $(VERIFY_DIR)/scan/$(LAYOUT_STAGE)
 SCAN_TRACE = python3 $(SCRIPTS)/scan_chains.py --def $(LAYOUT_DIR)/layout.def --lef $(SC_LEF) \
   --chains $(SCAN_CHAINS) --include $(SCAN_DIR)/chains.svh --order $(SCAN_DIR)/order.txt
 SCAN_SIM = $(SIM) $(CELL_MODELS) tests/scan/scan_shift_tb.sv +incdir+$(SCAN_DIR) --top scan_shift_tb
@@ -78,9 +80,9 @@ reset-x:
 reset-x-layout:
 	$(export_layout)
 	@mkdir -p $(RESET_X_DIR)
-	@echo "reset-x-layout: layout netlist, log in $(RESET_X_DIR)/layout.log"
-	@$(RESET_X_SIM) $(LAYOUT_DIR)/netlist.v > $(RESET_X_DIR)/layout.log 2>&1; status=$$?; \
-	  grep "^reset_x:\|RESET_X\|rror" $(RESET_X_DIR)/layout.log; exit $$status
+	@echo "reset-x-layout: layout netlist, log in $(RESET_X_DIR)/$(LAYOUT_STAGE).log"
+	@$(RESET_X_SIM) $(LAYOUT_DIR)/netlist.v > $(RESET_X_DIR)/$(LAYOUT_STAGE).log 2>&1; status=$$?; \
+	  grep "^reset_x:\|RESET_X\|rror" $(RESET_X_DIR)/$(LAYOUT_STAGE).log; exit $$status
 
 # Show that an RTL copy without the in_ready reset is caught
 reset-x-fails:
@@ -130,7 +132,7 @@ equiv:
 
 # Layout netlist in functional mode
 # scan_out carries the chains, which the RTL lacks, so both sides drop it.
-equiv-layout: EQUIV_DIR = $(VERIFY_DIR)/equiv_layout
+equiv-layout: EQUIV_DIR = $(VERIFY_DIR)/equiv_layout/$(LAYOUT_STAGE)
 equiv-layout: EQUIV_NETLIST = $(LAYOUT_DB)
 equiv-layout: EQUIV_REFERENCE_OPTIONS = --remove-port scan_out
 equiv-layout: EQUIV_JOB_LINES = "constants: {scan_en: 0}"

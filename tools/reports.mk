@@ -1,0 +1,125 @@
+# Tool commands of the routed layout's reports
+
+.PHONY: clock-report clock-report-fails check-route check-route-fails bist-sim bist-sim-fails handoff-views
+
+SLOW_LIBS = $(LIB_SLOW) $(MACRO_LIBS_SLOW)
+FAST_LIBS = $(LIB_FAST) $(MACRO_LIBS_FAST)
+
+define require_route
+	@for file in $(ROUTE_DB) $(ROUTE_SPEF); do \
+	  test -f $$file || { echo "$@: FAIL, $$file is missing"; exit 1; }; done
+	@mkdir -p $(REPORT_DIR)
+endef
+
+# Clock insertion delay and skew, one session a corner
+slow_LIBS = $(SLOW_LIBS)
+fast_LIBS = $(FAST_LIBS)
+clock_run = CORNER=$(1) CORNER_LIBS="$($(1)_LIBS)" CLOCK_REPORT=$(REPORT_DIR)/$(2).rpt CLOCK_CHANGE=$(3) \
+  LAYOUT_DB=$(ROUTE_DB) LAYOUT_SPEF=$(ROUTE_SPEF) CLOCK_SDC=$(FLOW_SDC) CLOCK_NAME=clk \
+  CLOCK_MAX_INSERTION=$(CLOCK_MAX_INSERTION) CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) \
+  $(PNR) $(SCRIPTS)/clock_report.tcl > $(REPORT_DIR)/$(2).log 2>&1
+
+clock-report:
+	$(require_route)
+	@for corner in slow fast; do echo "clock-report: $$corner corner, log in $(REPORT_DIR)/clock_$$corner.log"; done
+	@$(call clock_run,slow,clock_slow); slow=$$?; grep "^clock_report:" $(REPORT_DIR)/clock_slow.log || \
+	  tail -20 $(REPORT_DIR)/clock_slow.log; \
+	  $(call clock_run,fast,clock_fast); fast=$$?; grep "^clock_report:" $(REPORT_DIR)/clock_fast.log || \
+	  tail -20 $(REPORT_DIR)/clock_fast.log; \
+	  test $$slow -eq 0 -a $$fast -eq 0
+
+# Show that a clock leaf with a heavy load is caught
+clock-report-fails:
+	$(require_route)
+	@echo "clock-report-fails: expecting the clock report to reject the tree with $(CLOCK_BAD_CASE)"
+	@if $(call clock_run,slow,clock_fails,$(CLOCK_BAD_CASE)); then \
+	  cat $(REPORT_DIR)/clock_fails.log; echo "clock-report-fails: FAIL, the loaded leaf passed"; exit 1; fi
+	@grep "^clock_report:" $(REPORT_DIR)/clock_fails.log || tail -20 $(REPORT_DIR)/clock_fails.log
+	@grep -q "^clock_report: slow clk skew .* FAIL" $(REPORT_DIR)/clock_fails.log || \
+	  (echo "clock-report-fails: FAIL, the report failed for another reason"; exit 1)
+	@echo "clock-report-fails: PASS, the late leaf was caught"
+
+# Routed layout gates, one session a mode and corner
+# The layout's own figures come from the functional session at the slow
+# corner, since they are the same in every session.
+route_run = CORNER=$(2) MODE=$(1) MODE_SDC=constraints/$(1).sdc CORNER_LIBS="$($(2)_LIBS)" \
+  ROUTE_PHYSICAL=$(if $(filter func-slow,$(1)-$(2)),1,0) ROUTE_CHANGE=$(3) \
+  LAYOUT_DB=$(ROUTE_DB) LAYOUT_SPEF=$(ROUTE_SPEF) $(PNR) $(SCRIPTS)/route_figures.tcl > $(REPORT_DIR)/$(4).log 2>&1
+route_logs = $(foreach mode,$(ROUTE_MODES),$(foreach corner,slow fast,$(REPORT_DIR)/route_$(mode)_$(corner).log))
+
+check-route:
+	$(require_route)
+	@echo "check-route: $(ROUTE_MODES) at slow and fast, logs in $(REPORT_DIR)/route_*.log"
+	@$(foreach mode,$(ROUTE_MODES),$(foreach corner,slow fast,$(call route_run,$(mode),$(corner),,route_$(mode)_$(corner)) &)) wait
+	python3 $(SCRIPTS)/check_route.py --design $(DESIGN) --logs $(route_logs) --drc $(ROUTE_DRC) --pending $(PENDING)
+
+# Show that a setup miss is caught unless a pending row lists it
+check-route-fails:
+	$(require_route)
+	@echo "check-route-fails: expecting the routed layout gates to reject the layout with $(ROUTE_BAD_CASE)"
+	@$(call route_run,func,slow,$(ROUTE_BAD_CASE),route_fails)
+	@if python3 $(SCRIPTS)/check_route.py --design $(DESIGN) --logs $(REPORT_DIR)/route_fails.log --drc $(ROUTE_DRC) \
+	  --pending /dev/null > $(REPORT_DIR)/check_route_fails.log; then \
+	  cat $(REPORT_DIR)/check_route_fails.log; echo "check-route-fails: FAIL, the setup miss passed"; exit 1; fi
+	@cat $(REPORT_DIR)/check_route_fails.log
+	@grep -q "^check_route: slack .*setup/func/slow .* FAIL$$" $(REPORT_DIR)/check_route_fails.log || \
+	  (echo "check-route-fails: FAIL, the gates failed for another reason"; exit 1)
+	@echo "check-route-fails: PASS, the setup miss was caught"
+	@echo "check-route-fails: expecting the same miss to pass when $(ROUTE_BAD_PENDING) lists it"
+	@python3 $(SCRIPTS)/check_route.py --design $(DESIGN) --logs $(REPORT_DIR)/route_fails.log --drc $(ROUTE_DRC) \
+	  --pending $(ROUTE_BAD_PENDING) > $(REPORT_DIR)/check_route_pending.log || { cat $(REPORT_DIR)/check_route_pending.log; \
+	  echo "check-route-fails: FAIL, the listed miss still failed"; exit 1; }
+	@grep "pending\|PASS" $(REPORT_DIR)/check_route_pending.log
+	@echo "check-route-fails: PASS, the pending row let the listed miss through"
+
+# Memory BIST through the test access port on the layout netlist
+BIST_DIR = $(VERIFY_DIR)/bist/$(LAYOUT_STAGE)
+BIST_SIM = $(SIM) $(CELL_MODELS) tests/bist/bist_tap_tb.sv --top bist_tap_tb -GENGINES=$(ENGINES) -GCHAINS=$(SCAN_CHAINS)
+
+bist-sim bist-sim-fails: LAYOUT_DB = $(ROUTE_DB)
+
+bist-sim:
+	$(export_layout)
+	@mkdir -p $(BIST_DIR)
+	@echo "bist-sim: simulating, log in $(BIST_DIR)/bist_sim.log"
+	@start=$$(date +%s); $(BIST_SIM) $(LAYOUT_DIR)/netlist.v > $(BIST_DIR)/bist_sim.log 2>&1; status=$$?; \
+	  grep "^bist:\|BIST\|rror" $(BIST_DIR)/bist_sim.log; \
+	  echo "bist-sim: simulation took $$(( $$(date +%s) - start )) s"; exit $$status
+
+# Show that a macro whose BIST enable is tied off is caught
+bist-sim-fails:
+	$(export_layout)
+	@mkdir -p $(BIST_DIR)
+	@echo "bist-sim-fails: expecting the BIST simulation to reject a netlist with $(BIST_CUT_MACRO)/$(BIST_CUT_PIN) tied off"
+	python3 $(SCRIPTS)/tie_pin.py $(LAYOUT_DIR)/netlist.v $(BIST_DIR)/netlist_tied.v \
+	  --instance '$(BIST_CUT_MACRO)' --pin $(BIST_CUT_PIN) --value 0
+	@if $(BIST_SIM) $(BIST_DIR)/netlist_tied.v > $(BIST_DIR)/bist_sim_fails.log 2>&1; then \
+	  cat $(BIST_DIR)/bist_sim_fails.log; echo "bist-sim-fails: FAIL, the tied macro passed"; exit 1; fi
+	@grep "FAIL" $(BIST_DIR)/bist_sim_fails.log
+	@grep -q "^bist: FAIL BIST_STATUS .* $(BIST_CUT_NAME) " $(BIST_DIR)/bist_sim_fails.log || \
+	  (echo "bist-sim-fails: FAIL, the simulation failed for another reason"; exit 1)
+	@echo "bist-sim-fails: PASS, the tied BIST enable was caught"
+
+# Hand-off views
+# Each corner's views come from a session of its own. The timing models read
+# a copy of the functional constraints without set_driving_cell.
+HANDOFF_WORK = $(REPORT_DIR)/handoff
+handoff_corner = CORNER=$(1) CORNER_LIBS="$($(1)_LIBS)" HANDOFF_SHARED=$(if $(filter slow,$(1)),1,0) \
+  LAYOUT_DB=$(HANDOFF_DB) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(HANDOFF_WORK)/constraints/$(notdir $(FLOW_SDC)) \
+  $(PNR) $(SCRIPTS)/handoff_corner.tcl > $(HANDOFF_WORK)/$(1).log 2>&1
+handoff_mode = MODE=$(1) MODE_SDC=constraints/$(1).sdc CORNER_LIBS="$(SLOW_LIBS)" LAYOUT_DB=$(HANDOFF_DB) \
+  HANDOFF_DIR=$(HANDOFF_DIR) $(PNR) $(SCRIPTS)/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$(1).log 2>&1
+
+handoff-views:
+	@test -f $(HANDOFF_DB) || { echo "handoff: FAIL, $(HANDOFF_DB) is missing"; exit 1; }
+	@rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
+	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)/constraints
+	@sed '/^ *set_driving_cell/d' constraints/ports.tcl > $(HANDOFF_WORK)/constraints/ports.tcl
+	@cp $(FLOW_SDC) $(HANDOFF_WORK)/constraints/
+	@echo "handoff: views of $(HANDOFF_DB), logs in $(HANDOFF_WORK)"
+	@$(foreach corner,slow fast,($(call handoff_corner,$(corner)) || echo $(corner) >> $(HANDOFF_WORK)/failed) &) \
+	  $(foreach mode,$(ROUTE_MODES),($(call handoff_mode,$(mode)) || echo $(mode) >> $(HANDOFF_WORK)/failed) &) wait
+	@grep -h "^handoff:" $(HANDOFF_WORK)/*.log
+	@if test -s $(HANDOFF_WORK)/failed; then for session in $$(cat $(HANDOFF_WORK)/failed); do \
+	  echo "handoff: FAIL, the $$session session stopped:"; tail -3 $(HANDOFF_WORK)/$$session.log $(HANDOFF_WORK)/sdc_$$session.log 2>/dev/null; \
+	  done; exit 1; fi
