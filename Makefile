@@ -10,6 +10,7 @@ export SYNTH_SDC ?= $(FLOW_SDC)
 export SYNTH_DIR = $(BUILD_DIR)/synth
 export SYNTH_FILE_LIST = $(SYNTH_DIR)/files.f
 export NETLIST = $(SYNTH_DIR)/$(DESIGN).v
+export FINAL_DIR = $(BUILD_DIR)/final
 export SIGNOFF_SDC_DIR = /opt/signoff
 
 LAYOUT_SETTINGS := $(shell sed -n 's/^export \([A-Z0-9_]*\).*/\1/p' flow/config.mk) FLOW_SDC
@@ -19,7 +20,8 @@ SCRIPTS = scripts
 include tools/tools.mk
 include tools/verify.mk
 
-.PHONY: all synth floorplan place cts route early check-floorplan check-floorplan-fails picture readme-picture clean
+.PHONY: all synth floorplan place cts route final gds density density-fails early check-floorplan check-floorplan-fails \
+  picture readme-picture clean
 .DELETE_ON_ERROR:
 
 all: place
@@ -29,6 +31,8 @@ floorplan: $(BUILD_DIR)/floorplan.odb
 place: $(BUILD_DIR)/place.odb
 cts: $(BUILD_DIR)/cts.odb
 route: $(BUILD_DIR)/route.odb
+final: $(FINAL_DIR)/$(DESIGN).def
+gds: $(FINAL_DIR)/$(DESIGN).gds
 
 # Stage inputs
 # Each stage reruns only when the content of its inputs changes. A sum file
@@ -48,6 +52,8 @@ cts_input = $(BUILD_DIR)/place.odb
 route_inputs = $(BUILD_DIR)/cts.odb flow/setup.tcl flow/route.tcl flow/config.mk $(FLOW_SDC) constraints/ports.tcl
 route_settings = $(LAYOUT_SETTINGS)
 route_input = $(BUILD_DIR)/cts.odb
+final_inputs = $(BUILD_DIR)/route.odb flow/setup.tcl flow/final.tcl flow/config.mk $(FLOW_SDC)
+final_settings = $(LAYOUT_SETTINGS)
 
 $(BUILD_DIR)/%.sum: FORCE
 	@mkdir -p $(@D)
@@ -65,8 +71,48 @@ $(BUILD_DIR)/floorplan.sum: $(NETLIST)
 $(BUILD_DIR)/place.sum: $(BUILD_DIR)/floorplan.odb
 $(BUILD_DIR)/cts.sum: $(BUILD_DIR)/place.odb
 $(BUILD_DIR)/route.sum: $(BUILD_DIR)/cts.odb
+$(BUILD_DIR)/final.sum: $(BUILD_DIR)/route.odb
 
 FORCE:
+
+# Final database
+# The routed database with its supplies connected once more, in a folder of
+# its own beside the GDS.
+$(FINAL_DIR)/$(DESIGN).def: $(BUILD_DIR)/final.sum
+	@echo "layout: final, log in $(LOG_DIR)/final.log"
+	@mkdir -p $(LOG_DIR) $(FINAL_DIR)
+	INPUT_DB=$(BUILD_DIR)/route.odb $(PNR) flow/final.tcl > $(LOG_DIR)/final.log 2>&1 || (tail -20 $(LOG_DIR)/final.log; exit 1)
+
+# GDS
+# The DEF is streamed with the kit's cell and SRAM layouts, and the metal,
+# Activ and GatPoly fill then goes into the top cell.
+$(FINAL_DIR)/$(DESIGN)_unfilled.gds: $(FINAL_DIR)/$(DESIGN).def flow/stream.py
+	@echo "gds: stream, log in $(LOG_DIR)/stream.log"
+	python3 flow/stream.py --def $< --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) --map $(GDS_LAYER_MAP) \
+	  --gds $(CELL_GDS) $(MACRO_GDS) --out $@ > $(LOG_DIR)/stream.log 2>&1 || (tail -20 $(LOG_DIR)/stream.log; exit 1)
+	@grep "^stream:" $(LOG_DIR)/stream.log
+
+$(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN)_unfilled.gds flow/fill.py flow/config.mk
+	@echo "gds: fill, log in $(LOG_DIR)/fill.log"
+	python3 flow/fill.py --gds $< --top $(DESIGN) --out $@ > $(LOG_DIR)/fill.log 2>&1 || \
+	  (tail -20 $(LOG_DIR)/fill.log; exit 1)
+	@grep "^fill:" $(LOG_DIR)/fill.log
+
+# Density windows of the final GDS
+density: $(FINAL_DIR)/$(DESIGN).gds
+	@mkdir -p $(LOG_DIR)
+	python3 $(SCRIPTS)/density_report.py --gds $< --top $(DESIGN) --threads $(THREADS) | tee $(LOG_DIR)/density.log
+
+# Show that the report catches the GDS before fill
+density-fails: $(FINAL_DIR)/$(DESIGN)_unfilled.gds
+	@mkdir -p $(LOG_DIR)
+	@echo "density-fails: expecting the density report to reject $<"
+	@if python3 $(SCRIPTS)/density_report.py --gds $< --top $(DESIGN) --threads $(THREADS) > $(LOG_DIR)/density_fails.log; then \
+	  cat $(LOG_DIR)/density_fails.log; echo "density-fails: FAIL, the report passed the GDS without fill"; exit 1; fi
+	@cat $(LOG_DIR)/density_fails.log
+	@grep -q "miss: Metal2 global" $(LOG_DIR)/density_fails.log || \
+	  (echo "density-fails: FAIL, the report failed for another reason"; exit 1)
+	@echo "density-fails: PASS, the thin Metal2 of the GDS without fill was caught"
 
 # Early sign-off on the placed design
 early: $(BUILD_DIR)/place.odb
@@ -108,3 +154,5 @@ readme-picture: picture
 
 clean:
 	rm -rf $(BUILD_DIR) build/signoff/$(DESIGN).early
+
+include reports.mk

@@ -87,14 +87,16 @@ export SYNC_FLOPS = *_sync.stage* *_reset.stage*
 export TIMING_DERATE = 0.05
 
 # Spare cells
-# Each group has its own tie-high and tie-low (TIE_LOW_CELL). Inputs of the
-# SPARE_TIED_HIGH cells go high and all others low, which holds the flop in
-# reset. SPARE_DISTANCE is measured from cell centre to group centre.
+# Each group has its own tie-high and tie-low cells (TIE_LOW_CELL), as many
+# as keep each within the kit's fanout limit of SPARE_TIE_FANOUT. Inputs of
+# the SPARE_TIED_HIGH cells go high and all others low, which holds the flop
+# in reset. SPARE_DISTANCE is measured from cell centre to group centre.
 export SPARE_PREFIX = spare_
 export SPARE_FLOP = sg13g2_sdfrbpq_1
 export SPARE_LOGIC = sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 \
                      sg13g2_inv_1 sg13g2_inv_1 sg13g2_mux2_1
 export SPARE_TIE_HIGH = sg13g2_tiehi
+export SPARE_TIE_FANOUT = 8
 export SPARE_TIED_HIGH = sg13g2_nand2_1
 export SPARE_PITCH = 170
 export SPARE_DISTANCE = 150
@@ -115,3 +117,11 @@ export DIODE_CELL = sg13g2_antennanp
 export ANTENNA_MARGIN = 10
 export DECAP_CELLS = sg13g2_decap_8 sg13g2_decap_4
 export FILL_CELLS = sg13g2_fill_2 sg13g2_fill_1
+
+# GDS
+# The flow platform's layer map puts pins on datatype 2 beside the drawing
+# and their names on datatype 25, as the kit's decks read them.
+export GDS_LAYER_MAP = $(PLATFORM_DIR)/sg13g2.map
+export CELL_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+export MACRO_GDS = $(PLATFORM_DIR)/gds/$(SRAM_1P).gds \
+                   $(PDK_REF)/sg13g2_sram/gds/$(SRAM_2P).gds

@@ -210,10 +210,32 @@ puts "place: [remove_idle_ties $block] idle tie cells removed"
 # is left free of dont_touch, because a dont_touch flop stops the clock tree
 # builder (ODB-0370). The tie nets are dont_touch instead, or repair buffers
 # the flop's pins off the tie-low.
-proc add_spare_group {block name x y orient} {
-  set high [odb::dbNet_create $block ${name}_high]
-  set low [odb::dbNet_create $block ${name}_low]
-  set masters [list $::env(SPARE_TIE_HIGH) $::env(TIE_LOW_CELL) $::env(SPARE_FLOP) {*}$::env(SPARE_LOGIC)]
+proc spare_ties {} {
+  set pins(high) 0
+  set pins(low) 0
+  foreach master_name [list $::env(SPARE_FLOP) {*}$::env(SPARE_LOGIC)] {
+    set level [expr {$master_name in $::env(SPARE_TIED_HIGH) ? "high" : "low"}]
+    foreach mterm [[[ord::get_db] findMaster $master_name] getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND} && [$mterm getIoType] eq "INPUT"} {
+        incr pins($level)
+      }
+    }
+  }
+  set fanout $::env(SPARE_TIE_FANOUT)
+  return [list [expr {($pins(high) + $fanout - 1) / $fanout}] [expr {($pins(low) + $fanout - 1) / $fanout}]]
+}
+
+# Each tie cell drives at most SPARE_TIE_FANOUT pins, the kit's fanout limit.
+lassign [spare_ties] tie_high_count tie_low_count
+set spare_masters [concat [lrepeat $tie_high_count $::env(SPARE_TIE_HIGH)] [lrepeat $tie_low_count $::env(TIE_LOW_CELL)] \
+  $::env(SPARE_FLOP) $::env(SPARE_LOGIC)]
+puts "place: each spare group has $tie_high_count tie-high and $tie_low_count tie-low cells"
+
+proc add_spare_group {block name x y orient masters} {
+  set nets(high) {}
+  set nets(low) {}
+  set used(high) -1
+  set used(low) -1
   set k 0
   foreach master_name $masters {
     set master [[ord::get_db] findMaster $master_name]
@@ -223,31 +245,38 @@ proc add_spare_group {block name x y orient} {
     $inst setPlacementStatus PLACED
     incr x [$master getWidth]
     incr k
+    if {$master_name in [list $::env(SPARE_TIE_HIGH) $::env(TIE_LOW_CELL)]} {
+      set level [expr {$master_name eq $::env(SPARE_TIE_HIGH) ? "high" : "low"}]
+      set net [odb::dbNet_create $block ${name}_${level}_[llength $nets($level)]]
+      [$inst getFirstOutput] connect $net
+      lappend nets($level) $net
+      $inst setDoNotTouch true
+      continue
+    }
+
+    # Deal the inputs over the tie nets in turn
+    set level [expr {$master_name in $::env(SPARE_TIED_HIGH) ? "high" : "low"}]
     foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
+      if {![$iterm isInputSignal]} {
         continue
       }
-      if {$master_name eq $::env(SPARE_TIE_HIGH)} {
-        $iterm connect $high
-      } elseif {$master_name eq $::env(TIE_LOW_CELL)} {
-        $iterm connect $low
-      } elseif {[$iterm isInputSignal]} {
-        $iterm connect [expr {$master_name in $::env(SPARE_TIED_HIGH) ? $high : $low}]
-      }
+      incr used($level)
+      $iterm connect [lindex $nets($level) [expr {$used($level) % [llength $nets($level)]}]]
     }
     if {$master_name ne $::env(SPARE_FLOP)} {
       $inst setDoNotTouch true
     }
   }
-  $high setDoNotTouch true
-  $low setDoNotTouch true
+  foreach net [concat $nets(high) $nets(low)] {
+    $net setDoNotTouch true
+  }
 }
 
 # Lay the spare grid
 # A grid point that falls on a macro or halo moves to the nearest row, and is
 # dropped when a group already lies within half a pitch of that spot.
 set group_width 0
-foreach master_name [list $::env(SPARE_TIE_HIGH) $::env(TIE_LOW_CELL) $::env(SPARE_FLOP) {*}$::env(SPARE_LOGIC)] {
+foreach master_name $spare_masters {
   incr group_width [[[ord::get_db] findMaster $master_name] getWidth]
 }
 set core [$block getCoreArea]
@@ -295,7 +324,7 @@ foreach spot $moved {
 }
 set g 0
 foreach spot $spots {
-  add_spare_group $block $::env(SPARE_PREFIX)$g {*}$spot
+  add_spare_group $block $::env(SPARE_PREFIX)$g {*}$spot $spare_masters
   incr g
 }
 puts "place: $g spare groups on a $columns x $grid_rows grid, [llength $moved] points moved off macros"

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Floorplan, scan and spare-cell check of a placed katsura_siso."""
+"""Floorplan, scan and spare-cell check of a placed or routed katsura_siso."""
 
 import argparse
 import fnmatch
@@ -264,8 +264,8 @@ def check_supply_pins(check, design, settings):
 
 def check_spares(check, design, settings, masters):
     prefix = settings["SPARE_PREFIX"]
-    wanted = sorted([settings["SPARE_TIE_HIGH"], settings["TIE_LOW_CELL"], settings["SPARE_FLOP"]]
-                    + settings["SPARE_LOGIC"].split())
+    ties = {settings["SPARE_TIE_HIGH"], settings["TIE_LOW_CELL"]}
+    wanted = sorted([settings["SPARE_FLOP"]] + settings["SPARE_LOGIC"].split())
     groups = {}
     centres = []
     spare_area = 0.0
@@ -286,9 +286,10 @@ def check_spares(check, design, settings, masters):
             groups.setdefault(name.rsplit("_", 1)[0], []).append((component["master"], centre))
 
     # Check group contents
-    incomplete = [g for g, members in groups.items() if sorted(m for m, _ in members) != wanted]
+    incomplete = [g for g, members in groups.items()
+                  if sorted(m for m, _ in members if m not in ties) != wanted or not ties <= {m for m, _ in members}]
     check.report("spare groups", bool(groups) and not incomplete,
-                 f"{len(groups)} groups of {len(wanted)} cells, {len(incomplete)} incomplete"
+                 f"{len(groups)} groups of {len(wanted)} cells and their ties, {len(incomplete)} incomplete"
                  + (f", such as {incomplete[0]}" if incomplete else ""))
 
     # Check the area share
@@ -334,7 +335,7 @@ def check_macros(check, design, settings, masters):
             count += 1
             engine = re.match(engine_pattern, name)
             group = groups.get(f"engine_{engine.group(1)}") if engine else None
-            members = [design["components"][m] for m in group["members"]] if group else []
+            members = [design["components"][m] for m in group["members"] if m in design["components"]] if group else []
             ys = [m["location"][1] for m in members if m["location"]]
             if not ys:
                 wrong.append(f"{name} has no engine logic to face")
@@ -456,6 +457,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--scan-chains", type=int, default=16)
     parser.add_argument("--checks", default="outline,utilization,pins,supply,macros,layers,scan,spares")
+    parser.add_argument("--bands-def", help="DEF whose engine regions and groups stand in for the checked DEF's, "
+                                            "which the clock tree stage removes")
     args = parser.parse_args()
     checks = args.checks.split(",")
 
@@ -463,6 +466,14 @@ def main():
     settings = read_settings(args.settings)
     masters = read_lef(args.lef)
     design = read_def(args.def_file)
+
+    # Take the engine bands from the placed design
+    if args.bands_def and not design["regions"]:
+        print(f"check_floorplan: reading the engine bands of {args.bands_def}", flush=True)
+        bands = read_def(args.bands_def)
+        design["regions"] = bands["regions"]
+        design["groups"] = bands["groups"]
+
     print(f"check_floorplan: {len(design['components'])} components, {len(design['pins'])} pins, "
           f"{len(design['regions'])} regions", flush=True)
 

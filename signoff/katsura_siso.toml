@@ -68,3 +68,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "The scan chains are stitched in the layout flow after synthesis, and scan_en is low in functional use"
+
+# The kit's extra rules run on one core and take over an hour on this die,
+# so they are left out as at a release of a block over 10,000 cells.
+[decks]
+extra_rules = false

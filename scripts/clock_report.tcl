@@ -1,0 +1,136 @@
+# Clock insertion delay and skew
+
+set corner $::env(CORNER)
+set clock $::env(CLOCK_NAME)
+set max_insertion $::env(CLOCK_MAX_INSERTION)
+set max_skew $::env(CLOCK_MAX_SKEW)
+
+# Read one corner
+# Each corner has a session of its own, because with several corners loaded
+# some latencies mix the corners.
+define_corners $corner
+foreach lib $::env(CORNER_LIBS) {
+  read_liberty -corner $corner $lib
+}
+read_db $::env(LAYOUT_DB)
+set block [ord::get_db_block]
+
+# Time against the built tree
+set ::clock_tree_built 1
+read_sdc $::env(CLOCK_SDC)
+set_propagated_clock [all_clocks]
+read_spef -corner $corner $::env(LAYOUT_SPEF)
+
+# Apply a change for the failing case
+if {[info exists ::env(CLOCK_CHANGE)] && $::env(CLOCK_CHANGE) ne ""} {
+  puts "clock_report: applying $::env(CLOCK_CHANGE)"
+  source $::env(CLOCK_CHANGE)
+}
+
+proc clock_names {pin} {
+  set names {}
+  foreach clock [get_property $pin clocks] {
+    lappend names [get_full_name $clock]
+  }
+  return $names
+}
+
+# Collect the sinks
+# Register clock pins come from the timer. A macro's BIST clock pins have no
+# check of their own in Liberty, so every macro input that carries the clock
+# is added.
+set macro_masters {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    dict set macro_masters [[$inst getMaster] getName] 1
+  }
+}
+set sinks {}
+foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+  dict set sinks [get_full_name $pin] $pin
+}
+set macros 0
+foreach master [dict keys $macro_masters] {
+  foreach cell [get_cells -hierarchical -filter "ref_name == $master" *] {
+    incr macros
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[lsearch -exact [clock_names $pin] $clock] >= 0} {
+        dict set sinks [get_full_name $pin] $pin
+      }
+    }
+  }
+}
+
+# Collect late rising arrivals
+# A register that this clock reaches only through the test clock mux, which
+# case analysis closes in this mode, has no arrival of it.
+set arrivals {}
+set untimed 0
+set macro_pins 0
+dict for {name pin} $sinks {
+  set arrival [get_property $pin arrival_max_rise]
+  if {[lsearch -exact [clock_names $pin] $clock] < 0 || ![string is double -strict $arrival] || abs($arrival) > 1e6} {
+    incr untimed
+    continue
+  }
+  set kind flop
+  if {[dict exists $macro_masters [get_property [get_cells -of_objects $pin] ref_name]]} {
+    set kind macro
+    incr macro_pins
+  }
+  lappend arrivals [list $arrival $kind $name]
+}
+if {[llength $arrivals] == 0} {
+  puts "clock_report: FAIL, no sink of $clock has an arrival at $corner"
+  exit 1
+}
+set arrivals [lsort -real -index 0 $arrivals]
+
+# Write every sink's arrival
+set report [open $::env(CLOCK_REPORT) w]
+puts $report "# $clock sinks at $corner, late rising arrival in ns"
+foreach item $arrivals {
+  lassign $item arrival kind name
+  puts $report [format "%.4f %-5s %s" $arrival $kind $name]
+}
+close $report
+
+# Summarize by kind
+set first [lindex $arrivals 0]
+set last [lindex $arrivals end]
+foreach kind {flop macro} {
+  set values {}
+  foreach item $arrivals {
+    if {[lindex $item 1] eq $kind} {
+      lappend values [lindex $item 0]
+    }
+  }
+  if {[llength $values]} {
+    puts [format "clock_report: %s %s, %d %s clock pins, arrival %.3f to %.3f ns" $corner $clock [llength $values] \
+      $kind [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  }
+}
+puts [format "clock_report: %s %s, %d sinks timed (%d macro clock pins on %d macros), %d reached only in test mode" \
+  $corner $clock [llength $arrivals] $macro_pins $macros $untimed]
+puts [format "clock_report: %s earliest %.3f ns at %s" $corner [lindex $first 0] [lindex $first 2]]
+puts [format "clock_report: %s latest %.3f ns at %s" $corner [lindex $last 0] [lindex $last 2]]
+
+# Judge against the limits
+set insertion [lindex $last 0]
+set skew [expr {[lindex $last 0] - [lindex $first 0]}]
+set failures 0
+foreach {figure value limit} [list "insertion delay" $insertion $max_insertion skew $skew $max_skew] {
+  set verdict ok
+  if {$value > $limit} {
+    set verdict FAIL
+    incr failures
+  }
+  puts [format "clock_report: %s %s %-15s %.3f ns, limit %.3f ns %s" $corner $clock $figure $value $limit $verdict]
+}
+if {$macro_pins == 0} {
+  puts "clock_report: FAIL, no macro clock pin among the sinks"
+  incr failures
+}
+if {$failures} {
+  exit 1
+}

@@ -1,0 +1,210 @@
+// Memory BIST through the test access port
+
+`timescale 1ns / 1ps
+
+module bist_tap_tb #(
+  parameter int ENGINES = 2,
+  parameter int CHAINS = 16
+);
+
+  localparam realtime CLK_PERIOD = 7.8125ns;
+  localparam realtime TCK_PERIOD = 50ns;
+  localparam logic [3:0] IR_IDCODE = 4'b0001;
+  localparam logic [3:0] IR_BIST_RUN = 4'b1000;
+  localparam logic [3:0] IR_BIST_STATUS = 4'b1001;
+  localparam logic [31:0] IDCODE_VALUE = 32'h1051_6001;
+  localparam logic [31:0] STATUS_PASS = 32'h0000_0002;
+  localparam int IDLE_BIST_CYCLES = 5127;
+  localparam int MAX_POLLS = 60;
+
+  logic clk = 1'b0;
+  logic jtag_tck = 1'b0;
+  logic rst_n = 1'b0;
+  logic jtag_trst_n = 1'b0;
+  logic jtag_tms = 1'b1;
+  logic jtag_tdi = 1'b0;
+
+  wire in_ready;
+  wire jtag_tdo;
+  wire [CHAINS-1:0] scan_out;
+
+  int cycle = 0;
+  int low_run = 0;
+  int longest_low = 0;
+  int failures = 0;
+
+  katsura_siso dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .in_data(64'd0),
+    .in_tag(2'd0),
+    .in_valid(1'b0),
+    .in_ready(in_ready),
+    .out_valid(),
+    .out_llr(),
+    .out_index(),
+    .out_frame(),
+    .out_status(),
+    .scan_in('0),
+    .scan_out(scan_out),
+    .scan_en(1'b0),
+    .test_mode(1'b0),
+    .jtag_tck(jtag_tck),
+    .jtag_tms(jtag_tms),
+    .jtag_tdi(jtag_tdi),
+    .jtag_trst_n(jtag_trst_n),
+    .jtag_tdo(jtag_tdo)
+  );
+
+  always #(CLK_PERIOD / 2) clk = ~clk;
+  always #(TCK_PERIOD / 2) jtag_tck = ~jtag_tck;
+
+  // Measure how long in_ready stays low
+  always @(posedge clk) begin
+    cycle++;
+    if (rst_n && in_ready === 1'b1) begin
+      low_run = 0;
+    end else if (rst_n) begin
+      low_run++;
+      if (low_run > longest_low) begin
+        longest_low = low_run;
+      end
+    end
+  end
+
+  task automatic fail(string message);
+    $display("bist: FAIL %s", message);
+    failures++;
+  endtask
+
+  // Move the TAP one step, and sample jtag_tdo on the rising edge
+  task automatic tap_step(input logic tms, input logic tdi, output logic tdo);
+    @(negedge jtag_tck);
+    jtag_tms = tms;
+    jtag_tdi = tdi;
+    @(posedge jtag_tck);
+    tdo = jtag_tdo;
+  endtask
+
+  // Load an instruction from Run-Test/Idle and return there
+  task automatic tap_instruction(input logic [3:0] code);
+    logic [3:0] captured;
+    logic ignored;
+    tap_step(1, 0, ignored);
+    tap_step(1, 0, ignored);
+    tap_step(0, 0, ignored);
+    tap_step(0, 0, ignored);
+    for (int i = 0; i < 4; i++) begin
+      tap_step(i == 3, code[i], captured[i]);
+    end
+    tap_step(1, 0, ignored);
+    tap_step(0, 0, ignored);
+    if (captured !== 4'b0101) begin
+      fail($sformatf("instruction register captured %b, expected 0101", captured));
+    end
+  endtask
+
+  // Shift a data register from Run-Test/Idle and return there
+  task automatic tap_data(input int bits, input logic [31:0] value, output logic [31:0] captured);
+    logic ignored;
+    captured = '0;
+    tap_step(1, 0, ignored);
+    tap_step(0, 0, ignored);
+    tap_step(0, 0, ignored);
+    for (int i = 0; i < bits; i++) begin
+      tap_step(i == bits - 1, value[i], captured[i]);
+    end
+    tap_step(1, 0, ignored);
+    tap_step(0, 0, ignored);
+  endtask
+
+  // Name the macros whose fail bit is set or unknown
+  function automatic string failed_macros(logic [31:0] status);
+    string names = "";
+    string macro;
+    for (int e = 0; e < ENGINES; e++) begin
+      for (int m = 0; m < 5; m++) begin
+        macro = m == 0 ? "symbol buffer" : $sformatf("metric store %0d", m - 1);
+        if (status[3 + 5 * e + m] === 1'b1) begin
+          names = {names, $sformatf(" engine %0d %s failed", e, macro)};
+        end else if (status[3 + 5 * e + m] !== 1'b0) begin
+          names = {names, $sformatf(" engine %0d %s unknown", e, macro)};
+        end
+      end
+    end
+    return names;
+  endfunction
+
+  initial begin
+    logic [31:0] captured;
+    logic [31:0] status;
+    int polls;
+    int started;
+
+    // Reset both domains, then release rst_n and jtag_trst_n on falling edges
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (3) @(negedge jtag_tck);
+    jtag_trst_n = 1'b1;
+    jtag_tms = 1'b0;
+    repeat (2) @(posedge jtag_tck);
+    $display("bist: cycle %0d, resets released", cycle);
+
+    // Read IDCODE, which reset selects
+    tap_data(32, 32'h0, captured);
+    if (captured !== IDCODE_VALUE) begin
+      fail($sformatf("IDCODE %h, expected %h", captured, IDCODE_VALUE));
+    end else begin
+      $display("bist: IDCODE %h", captured);
+    end
+
+    // Check that no run is reported before the request
+    tap_instruction(IR_BIST_STATUS);
+    tap_data(32, 32'h0, status);
+    if (status !== 32'h0) begin
+      fail($sformatf("BIST_STATUS %h before the request, expected 00000000", status));
+    end else begin
+      $display("bist: BIST_STATUS %h before the request", status);
+    end
+
+    // Request a run
+    tap_instruction(IR_BIST_RUN);
+    tap_data(1, 32'h1, captured);
+    started = cycle;
+    $display("bist: cycle %0d, BIST requested", cycle);
+
+    // Poll BIST_STATUS until the run reports
+    tap_instruction(IR_BIST_STATUS);
+    polls = 0;
+    do begin
+      tap_data(32, 32'h0, status);
+      polls++;
+      if (polls % 10 == 0) begin
+        $display("bist: cycle %0d, BIST_STATUS %h after %0d polls", cycle, status, polls);
+      end
+    end while ((status[1:0] === 2'd0 || status[1:0] === 2'd1) && polls < MAX_POLLS);
+    $display("bist: cycle %0d, BIST_STATUS %h after %0d polls, %0d cycles after the request", cycle, status, polls,
+             cycle - started);
+
+    // Judge the result and the time the input was held
+    if (status !== STATUS_PASS) begin
+      fail($sformatf("BIST_STATUS %h, expected %h;%s", status, STATUS_PASS, failed_macros(status)));
+    end
+    if (longest_low != IDLE_BIST_CYCLES) begin
+      fail($sformatf("in_ready low for %0d cycles, expected %0d", longest_low, IDLE_BIST_CYCLES));
+    end else begin
+      $display("bist: in_ready low for %0d cycles", longest_low);
+    end
+    if (jtag_tdo !== 1'b0 && jtag_tdo !== 1'b1) begin
+      fail("jtag_tdo is unknown");
+    end
+
+    if (failures == 0) begin
+      $display("BIST PASS: march passed on %0d macros through the test access port", 5 * ENGINES);
+    end else begin
+      $error("BIST FAIL: %0d findings", failures);
+    end
+    $finish;
+  end
+
+endmodule
