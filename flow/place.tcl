@@ -198,9 +198,27 @@ for {set c 0} {$c < $chains} {incr c} {
     incr k
   }
   set out_term [$block findBTerm "scan_out\[$c\]"]
+  set placeholder [$out_term getNet]
   $out_term disconnect
   $out_term connect $net
   set lengths($c) $length
+
+  # Remove the placeholder of the scan output
+  # Synthesis drives each scan output low through a buffer. Left in place,
+  # that buffer keeps driving a net of the port's name, which a netlist
+  # written from the layout then joins to the port beside the chain.
+  if {$placeholder ne "NULL" && [$placeholder getBTermCount] == 0} {
+    foreach iterm [$placeholder getITerms] {
+      set master_name [[[$iterm getInst] getMaster] getName]
+      if {![$iterm isOutputSignal] || !([string match *_buf_* $master_name] || [string match *_tie* $master_name])} {
+        error "scan_out\[$c\] has [[$iterm getInst] getName] ($master_name) on its placeholder net"
+      }
+    }
+    foreach iterm [$placeholder getITerms] {
+      odb::dbInst_destroy [$iterm getInst]
+    }
+    odb::dbNet_destroy $placeholder
+  }
 }
 puts "place: $total scan flops in $chains chains of [lsort -unique [lmap c [array names lengths] {set lengths($c)}]]"
 puts "place: [remove_idle_ties $block] idle tie cells removed"

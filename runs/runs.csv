@@ -21,3 +21,5 @@ date,commit,stage,cells,registers,area_mm2,wns_ns,tns_ns,hold_ns,overflow,drc,no
 2026-12-22 02:49,fb7ec90 + working tree,place,152809,11533,3.471,0.31,0.00,-0.50,,,384 read registers pulled to their macro pins; floorplan check PASS; early sign-off PARTIAL with lock exceptions constrained sdc passing; scan-sim and reset-x-layout PASS
 2026-12-22 02:59,fb7ec90 + working tree,cts,154999,11533,3.530,0.26,0.00,0.04,,,ports buffered; clk 1.937 to 2.248 ns slow (skew 0.310) and 0.908 to 1.110 ns fast (skew 0.201); hold at fast
 2026-12-22 02:59,fb7ec90 + working tree,route,155077,11533,3.520,0.27,0.00,0.08,0,0,extracted with the kit's rules at both corners; hold at fast; clk skew 0.384 ns slow and 0.157 ns fast; 0 antenna violations
+2026-12-22 04:20,94f6c42,signoff,155993,11533,3.547,0.141,0.00,0.060,0,0,first full sign-off on the filled GDS: FAIL on structure (16 scan outputs with a second driver) and rtl (28 registers of the LLR clamp); timing in every mode and corner passes; DRC with density and LVS pass; IR drop 0.65%; extra DRC rules not run
+2026-12-22 05:07,94f6c42 + working tree,signoff,155119,11533,3.524,0.031,0.00,0.059,0,0,full sign-off after the scan output fix with --record: OPEN on rtl alone (28 registers of the LLR clamp; pending); structure passes; timing in every mode and corner passes; DRC with density; LVS and routing pass; IR drop 0.65%
