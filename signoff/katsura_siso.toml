@@ -73,3 +73,13 @@ reason = "The scan chains are stitched in the layout flow after synthesis, and s
 # so they are left out as at a release of a block over 10,000 cells.
 [decks]
 extra_rules = false
+
+# Synthesis rebuilds the LLR clamp of the combine, so its output registers
+# and the saturation flags before them have no one-to-one counterpart in the
+# netlist. The equivalence checker proves the synthesized, placed and routed
+# netlists equal to the RTL with registers unpaired (make equiv, make
+# equiv-layout).
+[[retimed]]
+registers = ["engines[0].u_engine.u_combine.out_llr", "engines[0].u_engine.u_combine.stage4_saturate",
+             "engines[1].u_engine.u_combine.out_llr", "engines[1].u_engine.u_combine.stage4_saturate"]
+reason = "synthesis rebuilds the combine's LLR clamp; the equivalence checker proves the netlists equal to the RTL with registers unpaired"
