@@ -15,7 +15,8 @@ def main():
     text = open(args.source).read()
     for port in args.ports:
         name = re.escape(port)
-        text, declared = re.subn(rf"\n\s*output (\[\d+:\d+\] )?{name};", "", text)
+        # Keep the name as a wire, since cells of the layout may still drive it
+        text, declared = re.subn(rf"\n(\s*)output (\[\d+:\d+\] )?{name};", rf"\n\1wire \2{port};", text)
         text, driven = re.subn(rf"\n\s*assign {name}(\[\d+\])? = [^;]*;", "", text)
         text, listed = re.subn(rf",\s*{name}\b(?=[,)])", "", text, count=1)
         if not listed:
