@@ -156,3 +156,16 @@ clean:
 	rm -rf $(BUILD_DIR) build/signoff/$(DESIGN).early
 
 include reports.mk
+
+# Whole sign-off from a clean checkout
+# Builds every stage to the filled GDS and the hand-off views, runs the
+# sign-off command and then the project's own checks of the final layout.
+# It runs outside CI, and each failure is the next work.
+SIGNOFF_OUT = build/signoff/$(DESIGN)
+FINAL_DB = LAYOUT_DB=$(FINAL_DIR)/$(DESIGN).odb
+
+.PHONY: signoff
+signoff: gds handoff
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT)
+	$(MAKE) density density-fails clock-report check-layout LAYOUT_CHECK_DEF=$(FINAL_DIR)/$(DESIGN).def
+	$(MAKE) scan-sim bist-sim reset-x-layout equiv-layout $(FINAL_DB)

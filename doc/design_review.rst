@@ -105,7 +105,9 @@ First review
      - Two 4-way parallel compares and a 2-way stage. Trial synthesis at
        four engines sets ``ENGINES`` within 2 to 5, never above 150,000
        cells, and the floorplan scripts take ``ENGINES`` as a parameter.
-     - the trial synthesis count and placed slow-corner timing in ``runs/``
+     - the trial synthesis count and placed slow-corner timing in ``runs/``;
+       four engines needed about 300,000 cells, so ``ENGINES`` is 2 with
+       137,193 cells, and the loops meet timing at sign-off
    * - R10
      - The grid was sized for 0.2 W, but the macros and the flops' clock pins
        alone draw about 0.24 W, so the planned straps drop about 4% at 1.25
@@ -114,7 +116,7 @@ First review
      - The grid is planned for 0.4 W with wider TopMetal1 straps and north
        bus.
      - the sign-off power and IR run on the final database, fed only from
-       the five north taps of each rail
+       the five north taps of each rail: 0.65% at 241 mW
    * - R11
      - The outline did not give 62% utilization, and four engines can exceed
        the 7 mm2 slot.
@@ -123,22 +125,24 @@ First review
        from trial synthesis. Flops come down in the RTL first if it does not
        fit.
      - the outline derivation in the specification and the utilization
-       report of the floorplan check
+       report of the layout check: 58.6% on the routed layout, under the
+       62% target (listed as open)
    * - R12
      - At 62% overall, the bands under the macro rows would be near 78%
        dense and the west column near 25%.
      - moderate
      - Each engine's logic extends into the west column at its own height.
-     - the floorplan check (density for each band) and the global-route
-       congestion map
+     - the floorplan check (density for each band): 61.4% and 60.1% on the
+       routed layout; global route without overflow
    * - R13
      - The die centre, where the clock trunk ended, lies on the seam between
        two macro rows with no cell site near it.
      - moderate
      - A channel of rows at least 20 um tall between the middle macro rows
        holds the clock root and the trunk's buffers.
-     - the clock tree run's insertion delay and skew report; at two engines
-       the logic bands meet at the die centre, so the root has rows there
+     - the clock report: 2.26 ns and 0.38 ns at the slow corner over every
+       clk sink; at two engines the logic bands meet at the die centre, so
+       the root has rows there
 
 Second review
 -------------

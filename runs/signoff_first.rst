@@ -141,3 +141,51 @@ sign-off ran again with ``--record`` (``build/signoff/katsura_siso-final``,
    SIGNOFF OPEN katsura_siso (not signed off): 28 passed; open: rtl; not applicable: frozen, rebuilt, levels, faults, record
 
 The design is therefore not signed off.
+
+Third run: sign-off passes
+--------------------------
+
+The second run ended SIGNOFF OPEN with one pending item: ``rtl`` compared
+the final netlist with the RTL register by register and found 28 clamp
+registers of the combine (``out_llr`` and ``stage4_saturate`` in both
+engines) whose next states differ. Synthesis rebuilds that clamp, and the
+equivalence checker proves the synthesized, placed and routed netlists equal
+to the RTL with registers unpaired (``make equiv``, ``make equiv-layout``).
+Those registers are now listed under ``[[retimed]]`` with that reason, and
+the pending row is gone. The third run, on the same layout, passed every
+check:
+
+::
+
+   signoff run signoff/katsura_siso.toml --out build/signoff/katsura_siso-final2 --record
+
+   PASS  rtl          7 of 7 items passed, 1178 s
+           note: not a full proof: 151 of 37740 compare points rest on 20000 random cycles
+   PASS  slack        57 of 57 items passed, 582 s
+   PASS  ir           2 of 2 items passed, 1312 s
+   PASS  lvs          11 of 11 items passed, 1524 s
+   PASS  drc          3 of 3 items passed, 2018 s
+   SIGNOFF PASS katsura_siso: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, slow corner, func
+     - +0.031 ns
+   * - hold slack, fast corner
+     - +0.059 ns
+   * - clock latency and skew
+     - 1.91 ns and 0.23 ns
+   * - power at the workload
+     - 241 mW (macros 85 mW)
+   * - static drop
+     - 0.65% (7.7 mV)
+   * - DRC markers, router violations
+     - 0 and 0
+
+Not checked: the kit's extra DRC rules (``[decks] extra_rules = false``).
+The slow-corner setup margin is thin (31 ps), because the flow extracts
+with nominal wires and reads +0.30 ns, while sign-off scales the wire
+capacitance by 1.12 at the slow corner.
