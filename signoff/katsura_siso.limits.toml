@@ -82,3 +82,11 @@ min = 126.7
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 560
+
+# Outline at 62% utilization, fixed at RTL freeze: 2.121 mm2 of routed standard
+# cells (58.6% of 3.620 mm2 in the first signed-off layout) over 0.62, plus
+# 1.392 mm2 of macros, is a core of 4.813 mm2; with the 10 um core margin and
+# a die twice as wide as tall, about 3,137 x 1,568 um
+[[goal]]
+figure = "die_area_um2"
+max = 4930000
