@@ -1,6 +1,7 @@
 # Tool commands of the routed layout's reports
 
-.PHONY: clock-report clock-report-fails check-route check-route-fails bist-sim bist-sim-fails handoff-views
+.PHONY: clock-report clock-report-fails check-route check-route-fails bist-sim bist-sim-fails handoff-views \
+  check-port-timing check-port-timing-fails
 
 SLOW_LIBS = $(LIB_SLOW) $(MACRO_LIBS_SLOW)
 FAST_LIBS = $(LIB_FAST) $(MACRO_LIBS_FAST)
@@ -123,3 +124,37 @@ handoff-views:
 	@if test -s $(HANDOFF_WORK)/failed; then for session in $$(cat $(HANDOFF_WORK)/failed); do \
 	  echo "handoff: FAIL, the $$session session stopped:"; tail -3 $(HANDOFF_WORK)/$$session.log $(HANDOFF_WORK)/sdc_$$session.log 2>/dev/null; \
 	  done; exit 1; fi
+
+# Port timing of the models against the layout, one session a corner
+# Each session reads the corner's hand-off SPEF and the constraints that its
+# model was written from.
+define require_handoff
+	@for file in $(HANDOFF_DB) $(HANDOFF_WORK)/constraints/$(notdir $(FLOW_SDC)) \
+	  $(foreach corner,slow fast,$(HANDOFF_DIR)/lib/$(DESIGN)_$(corner).lib $(HANDOFF_DIR)/spef/$(DESIGN)_$(corner).spef); do \
+	  test -f $$file || { echo "$@: FAIL, $$file is missing"; exit 1; }; done
+endef
+port_timing_run = CORNER=$(1) CORNER_LIBS="$($(1)_LIBS)" LAYOUT_DB=$(HANDOFF_DB) \
+  LAYOUT_SPEF=$(HANDOFF_DIR)/spef/$(DESIGN)_$(1).spef PORT_SDC=$(HANDOFF_WORK)/constraints/$(notdir $(FLOW_SDC)) \
+  PORT_CHANGE=$(2) $(PNR) $(SCRIPTS)/port_timing.tcl > $(HANDOFF_WORK)/$(3).log 2>&1
+port_timing_check = python3 $(SCRIPTS)/check_port_timing.py --corner $(1) --lib $(HANDOFF_DIR)/lib/$(DESIGN)_$(1).lib \
+  --log $(HANDOFF_WORK)/$(2).log --tolerance $(PORT_TIMING_TOLERANCE) --derate $(TIMING_DERATE)
+
+check-port-timing:
+	$(require_handoff)
+	@echo "check-port-timing: slow and fast, logs in $(HANDOFF_WORK)/port_timing_*.log"
+	@$(foreach corner,slow fast,$(call port_timing_run,$(corner),,port_timing_$(corner)) &) wait
+	@status=0; for corner in slow fast; do \
+	  $(call port_timing_check,$$corner,port_timing_$$corner) || { tail -3 $(HANDOFF_WORK)/port_timing_$$corner.log; status=1; }; \
+	  done; exit $$status
+
+# Show that an output later than its model is caught
+check-port-timing-fails:
+	$(require_handoff)
+	@echo "check-port-timing-fails: expecting the port timing check to reject the slow model against the layout with $(PORT_TIMING_BAD_CASE)"
+	@$(call port_timing_run,slow,$(PORT_TIMING_BAD_CASE),port_timing_fails)
+	@if $(call port_timing_check,slow,port_timing_fails) > $(HANDOFF_WORK)/check_port_timing_fails.log; then \
+	  cat $(HANDOFF_WORK)/check_port_timing_fails.log; echo "check-port-timing-fails: FAIL, the late output passed"; exit 1; fi
+	@grep "FAIL" $(HANDOFF_WORK)/check_port_timing_fails.log
+	@grep -q "^port_timing: slow out_valid\[0\] clock-to-output rise max .* FAIL$$" $(HANDOFF_WORK)/check_port_timing_fails.log || \
+	  (echo "check-port-timing-fails: FAIL, the check failed for another reason"; exit 1)
+	@echo "check-port-timing-fails: PASS, the late lane output was caught"

@@ -9,6 +9,11 @@ PNR = laypnr -threads $(THREADS) -no_splash -exit
 export CTS_TOOL_ARGS = -max_skew $(CTS_MAX_SKEW)
 export REPAIR_HELD_ARGS = -case_ports
 
+# Setup repair after placement resizes every cell for slack and area alike,
+# which upsized 24,000 cells at the clock tree. -few_cells keeps it to the
+# cells of failing paths.
+export REPAIR_SETUP_ARGS = -few_cells
+
 # Synthesis
 $(BUILD_DIR)/synth/$(DESIGN).v: $(BUILD_DIR)/synth.sum
 	@echo "synthesis: $(DESIGN), log in $(LOG_DIR)/synth.log"
