@@ -20,7 +20,7 @@ SCRIPTS = scripts
 include tools/tools.mk
 include tools/verify.mk
 
-.PHONY: all synth floorplan place cts route final gds density density-fails early check-floorplan check-floorplan-fails \
+.PHONY: all synth floorplan place cts route eco final gds density density-fails spare-gds spare-gds-fails drc-extra early check-floorplan check-floorplan-fails \
   picture readme-picture clean
 .DELETE_ON_ERROR:
 
@@ -31,6 +31,7 @@ floorplan: $(BUILD_DIR)/floorplan.odb
 place: $(BUILD_DIR)/place.odb
 cts: $(BUILD_DIR)/cts.odb
 route: $(BUILD_DIR)/route.odb
+eco: $(BUILD_DIR)/eco.odb
 final: $(FINAL_DIR)/$(DESIGN).def
 gds: $(FINAL_DIR)/$(DESIGN).gds
 
@@ -47,12 +48,15 @@ place_inputs = $(BUILD_DIR)/floorplan.odb flow/setup.tcl flow/place.tcl flow/pdn
 place_settings = $(LAYOUT_SETTINGS)
 place_input = $(BUILD_DIR)/floorplan.odb
 cts_inputs = $(BUILD_DIR)/place.odb flow/setup.tcl flow/cts.tcl flow/config.mk $(FLOW_SDC) constraints/ports.tcl
-cts_settings = $(LAYOUT_SETTINGS) CTS_TOOL_ARGS REPAIR_HELD_ARGS
+cts_settings = $(LAYOUT_SETTINGS) CTS_TOOL_ARGS REPAIR_HELD_ARGS REPAIR_SETUP_ARGS
 cts_input = $(BUILD_DIR)/place.odb
-route_inputs = $(BUILD_DIR)/cts.odb flow/setup.tcl flow/route.tcl flow/config.mk $(FLOW_SDC) constraints/ports.tcl
-route_settings = $(LAYOUT_SETTINGS)
+route_inputs = $(BUILD_DIR)/cts.odb flow/setup.tcl flow/route.tcl flow/extract.tcl flow/extract_rc.tcl flow/config.mk $(FLOW_SDC) constraints/ports.tcl
+route_settings = $(LAYOUT_SETTINGS) REPAIR_SETUP_ARGS
 route_input = $(BUILD_DIR)/cts.odb
-final_inputs = $(BUILD_DIR)/route.odb flow/setup.tcl flow/final.tcl flow/config.mk $(FLOW_SDC)
+eco_inputs = $(BUILD_DIR)/route.odb flow/setup.tcl flow/eco.tcl flow/extract.tcl flow/extract_rc.tcl flow/config.mk $(FLOW_SDC) constraints/ports.tcl
+eco_settings = $(LAYOUT_SETTINGS) REPAIR_HELD_ARGS REPAIR_SETUP_ARGS
+eco_input = $(BUILD_DIR)/route.odb
+final_inputs = $(BUILD_DIR)/eco.odb flow/setup.tcl flow/final.tcl flow/config.mk $(FLOW_SDC)
 final_settings = $(LAYOUT_SETTINGS)
 
 $(BUILD_DIR)/%.sum: FORCE
@@ -71,7 +75,8 @@ $(BUILD_DIR)/floorplan.sum: $(NETLIST)
 $(BUILD_DIR)/place.sum: $(BUILD_DIR)/floorplan.odb
 $(BUILD_DIR)/cts.sum: $(BUILD_DIR)/place.odb
 $(BUILD_DIR)/route.sum: $(BUILD_DIR)/cts.odb
-$(BUILD_DIR)/final.sum: $(BUILD_DIR)/route.odb
+$(BUILD_DIR)/eco.sum: $(BUILD_DIR)/route.odb
+$(BUILD_DIR)/final.sum: $(BUILD_DIR)/eco.odb
 
 FORCE:
 
@@ -81,7 +86,7 @@ FORCE:
 $(FINAL_DIR)/$(DESIGN).def: $(BUILD_DIR)/final.sum
 	@echo "layout: final, log in $(LOG_DIR)/final.log"
 	@mkdir -p $(LOG_DIR) $(FINAL_DIR)
-	INPUT_DB=$(BUILD_DIR)/route.odb $(PNR) flow/final.tcl > $(LOG_DIR)/final.log 2>&1 || (tail -20 $(LOG_DIR)/final.log; exit 1)
+	INPUT_DB=$(BUILD_DIR)/eco.odb $(PNR) flow/final.tcl > $(LOG_DIR)/final.log 2>&1 || (tail -20 $(LOG_DIR)/final.log; exit 1)
 
 # GDS
 # The DEF is streamed with the kit's cell and SRAM layouts, and the metal,
@@ -92,16 +97,25 @@ $(FINAL_DIR)/$(DESIGN)_unfilled.gds: $(FINAL_DIR)/$(DESIGN).def flow/stream.py
 	  --gds $(CELL_GDS) $(MACRO_GDS) --out $@ > $(LOG_DIR)/stream.log 2>&1 || (tail -20 $(LOG_DIR)/stream.log; exit 1)
 	@grep "^stream:" $(LOG_DIR)/stream.log
 
+$(FINAL_DIR)/$(DESIGN).gds: fill_args = --margin $(FILL_MARGIN) --macros $(SRAM_1P) $(SRAM_2P) \
+  --macro-margin $(FILL_MACRO_MARGIN) --tiles $(FILL_TILE_LAYERS)
 $(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN)_unfilled.gds flow/fill.py flow/config.mk
 	@echo "gds: fill, log in $(LOG_DIR)/fill.log"
-	python3 flow/fill.py --gds $< --top $(DESIGN) --out $@ > $(LOG_DIR)/fill.log 2>&1 || \
-	  (tail -20 $(LOG_DIR)/fill.log; exit 1)
+	python3 flow/fill.py mark --gds $< --top $(DESIGN) $(fill_args) --out $(FINAL_DIR)/$(DESIGN)_fill_input.gds \
+	  > $(LOG_DIR)/fill.log 2>&1 || (tail -20 $(LOG_DIR)/fill.log; exit 1)
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_FILLER) $(KIT_FILL_OPTIONS) \
+	  -rd output_file=$(FINAL_DIR)/$(DESIGN)_kit_fill.gds $(FINAL_DIR)/$(DESIGN)_fill_input.gds \
+	  >> $(LOG_DIR)/fill.log 2>&1 || (tail -20 $(LOG_DIR)/fill.log; exit 1)
+	python3 flow/fill.py merge --gds $< --top $(DESIGN) $(fill_args) --fill $(FINAL_DIR)/$(DESIGN)_kit_fill.gds \
+	  --threads $(THREADS) --out $@ >> $(LOG_DIR)/fill.log 2>&1 || (tail -20 $(LOG_DIR)/fill.log; exit 1)
+	rm -f $(FINAL_DIR)/$(DESIGN)_fill_input.gds $(FINAL_DIR)/$(DESIGN)_kit_fill.gds
 	@grep "^fill:" $(LOG_DIR)/fill.log
 
 # Density windows of the final GDS
 density: $(FINAL_DIR)/$(DESIGN).gds
 	@mkdir -p $(LOG_DIR)
-	python3 $(SCRIPTS)/density_report.py --gds $< --top $(DESIGN) --threads $(THREADS) | tee $(LOG_DIR)/density.log
+	@python3 $(SCRIPTS)/density_report.py --gds $< --top $(DESIGN) --threads $(THREADS) > $(LOG_DIR)/density.log; \
+	  status=$$?; cat $(LOG_DIR)/density.log; exit $$status
 
 # Show that the report catches the GDS before fill
 density-fails: $(FINAL_DIR)/$(DESIGN)_unfilled.gds
@@ -113,6 +127,41 @@ density-fails: $(FINAL_DIR)/$(DESIGN)_unfilled.gds
 	@grep -q "miss: Metal2 global" $(LOG_DIR)/density_fails.log || \
 	  (echo "density-fails: FAIL, the report failed for another reason"; exit 1)
 	@echo "density-fails: PASS, the thin Metal2 of the GDS without fill was caught"
+
+# Spare cells of the final GDS
+SPARE_GDS_BAD = $(BUILD_DIR)/$(DESIGN)_spare_removed.gds
+
+spare-gds: $(FINAL_DIR)/$(DESIGN).gds
+	@mkdir -p $(LOG_DIR)
+	@python3 $(SCRIPTS)/spare_report.py --gds $< --top $(DESIGN) --settings flow/config.mk \
+	  --def $(FINAL_DIR)/$(DESIGN).def > $(LOG_DIR)/spare_gds.log; status=$$?; cat $(LOG_DIR)/spare_gds.log; exit $$status
+
+# Show that the report catches a GDS without one spare group
+# The copy lacks the group whose loss leaves a cell farthest from the others,
+# and is deleted once the check has failed as expected.
+spare-gds-fails: $(FINAL_DIR)/$(DESIGN).gds
+	@mkdir -p $(LOG_DIR) $(BUILD_DIR)
+	python3 $(SCRIPTS)/spare_report.py --gds $< --top $(DESIGN) --settings flow/config.mk --remove-group $(SPARE_GDS_BAD)
+	@echo "spare-gds-fails: expecting the spare report to reject $(SPARE_GDS_BAD)"
+	@if python3 $(SCRIPTS)/spare_report.py --gds $(SPARE_GDS_BAD) --top $(DESIGN) --settings flow/config.mk \
+	  --def $(FINAL_DIR)/$(DESIGN).def > $(LOG_DIR)/spare_gds_fails.log; then \
+	  cat $(LOG_DIR)/spare_gds_fails.log; echo "spare-gds-fails: FAIL, the report passed the GDS without a group"; exit 1; fi
+	@cat $(LOG_DIR)/spare_gds_fails.log
+	@grep -q "^spare_report: distance *FAIL largest" $(LOG_DIR)/spare_gds_fails.log || \
+	  (echo "spare-gds-fails: FAIL, the report failed for another reason"; exit 1)
+	@rm -f $(SPARE_GDS_BAD)
+	@echo "spare-gds-fails: PASS, the cell out of reach of every remaining group was caught"
+
+# The kit's extra DRC rules, once on the final GDS
+# They run on one core for over an hour, so they stay out of CI and of the
+# sign-off of record, which keeps the release setting. The settings are a
+# copy of the sign-off's with the extra rules turned on.
+DRC_EXTRA_TOML = build/signoff/$(DESIGN)_extra_rules.toml
+drc-extra: $(FINAL_DIR)/$(DESIGN).gds
+	@mkdir -p build/signoff
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$(DESIGN).toml > $(DRC_EXTRA_TOML)
+	@grep -q '^extra_rules = true$$' $(DRC_EXTRA_TOML) || (echo "drc-extra: FAIL, the settings have no extra_rules line to turn on"; exit 1)
+	signoff run $(DRC_EXTRA_TOML) --only drc --out build/signoff/$(DESIGN).drc-extra
 
 # Early sign-off on the placed design
 early: $(BUILD_DIR)/place.odb
@@ -167,5 +216,5 @@ FINAL_DB = LAYOUT_DB=$(FINAL_DIR)/$(DESIGN).odb
 .PHONY: signoff
 signoff: gds handoff
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT)
-	$(MAKE) density density-fails clock-report check-layout LAYOUT_CHECK_DEF=$(FINAL_DIR)/$(DESIGN).def
+	$(MAKE) density density-fails spare-gds spare-gds-fails clock-report check-layout LAYOUT_CHECK_DEF=$(FINAL_DIR)/$(DESIGN).def
 	$(MAKE) scan-sim bist-sim reset-x-layout equiv-layout $(FINAL_DB)

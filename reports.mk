@@ -1,8 +1,8 @@
 # Reports on the routed layout
 
-ROUTE_DB ?= $(BUILD_DIR)/route.odb
-ROUTE_DEF ?= $(BUILD_DIR)/route.def
-ROUTE_SPEF ?= $(BUILD_DIR)/route.spef
+ROUTE_DB ?= $(BUILD_DIR)/eco.odb
+ROUTE_DEF ?= $(BUILD_DIR)/eco.def
+ROUTE_SPEF ?= $(BUILD_DIR)/eco.spef
 REPORT_DIR = build/reports
 
 # Clock limits of the specification
@@ -12,7 +12,7 @@ CLOCK_BAD_CASE = tests/cases/clock_heavy_leaf.tcl
 
 # Routed layout gates
 ROUTE_MODES = func shift capture
-ROUTE_DRC = $(BUILD_DIR)/reports/route_drc.rpt
+ROUTE_DRC = $(BUILD_DIR)/reports/eco_drc.rpt
 PENDING = signoff/pending
 ROUTE_BAD_CASE = tests/cases/route_setup_miss.tcl
 ROUTE_BAD_PENDING = tests/cases/route_setup_miss.pending
@@ -36,7 +36,7 @@ check-layout:
 	@for file in $(LAYOUT_CHECK_DEF) $(LAYOUT_BANDS_DEF); do \
 	  test -f $$file || { echo "$@: FAIL, $$file is missing"; exit 1; }; done
 	python3 $(SCRIPTS)/check_floorplan.py --def $(LAYOUT_CHECK_DEF) --settings flow/config.mk \
-	  --lef $(SC_LEF) $(MACRO_LEFS) --scan-chains $(SCAN_CHAINS) --bands-def $(LAYOUT_BANDS_DEF)
+	  --lef $(SC_LEF) $(MACRO_LEFS) --scan-chains $(SCAN_CHAINS) --bands-def $(LAYOUT_BANDS_DEF) --final
 
 # Show that a chain one flop short of the others is caught
 check-layout-fails:
@@ -51,16 +51,25 @@ check-layout-fails:
 	@echo "check-layout-fails: PASS, the chain 10% shorter than the others was caught"
 
 # Hand-off views
-# Every view but the GDS is written from the routed database. The GDS is
-# taken from the final folder and must exist.
-HANDOFF_DB ?= $(ROUTE_DB)
+# Every view but the GDS is written from the final database, and the GDS is
+# copied from the final folder, so both must exist. The views are then held
+# to each other and to the layout's own timing.
+HANDOFF_DB ?= $(FINAL_DIR)/$(DESIGN).odb
 HANDOFF_DIR = $(BUILD_DIR)/handoff
 HANDOFF_GDS = $(FINAL_DIR)/$(DESIGN).gds
 HANDOFF_VIEWS = $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN).pins \
   lib/$(DESIGN)_slow.lib lib/$(DESIGN)_fast.lib spef/$(DESIGN)_slow.spef spef/$(DESIGN)_fast.spef \
   $(foreach mode,$(ROUTE_MODES),sdc/$(DESIGN)_$(mode).sdc)
 
-.PHONY: handoff
+# LEF, GDS and pin order agree to one database unit of the GDS
+VIEWS_TOLERANCE = 0.001
+VIEWS_BAD_CASE = tests/cases/views_moved_pin
+
+# Port timing tolerance of the specification, in ns
+PORT_TIMING_TOLERANCE = 0.010
+PORT_TIMING_BAD_CASE = tests/cases/port_timing_late_lane.tcl
+
+.PHONY: handoff handoff-check check-views check-views-fails
 
 handoff: handoff-views
 	@if test -f $(HANDOFF_GDS); then cp $(HANDOFF_GDS) $(HANDOFF_DIR)/; \
@@ -69,5 +78,27 @@ handoff: handoff-views
 	  if test -s $(HANDOFF_DIR)/$$view; then echo "handoff: $$view $$(du -h $(HANDOFF_DIR)/$$view | cut -f1)"; \
 	  else echo "handoff: FAIL, $$view was not written"; missing=$$((missing + 1)); fi; done; \
 	  test $$missing -eq 0
+	@$(MAKE) --no-print-directory handoff-check
+
+handoff-check: check-views check-port-timing
+
+# LEF against the GDS and the pin order
+check-views:
+	@for view in $(DESIGN).lef $(DESIGN).gds $(DESIGN).pins; do \
+	  test -f $(HANDOFF_DIR)/$$view || { echo "$@: FAIL, $(HANDOFF_DIR)/$$view is missing"; exit 1; }; done
+	python3 $(SCRIPTS)/check_views.py --lef $(HANDOFF_DIR)/$(DESIGN).lef --gds $(HANDOFF_DIR)/$(DESIGN).gds \
+	  --pins $(HANDOFF_DIR)/$(DESIGN).pins --map $(GDS_LAYER_MAP) --tolerance $(VIEWS_TOLERANCE)
+
+# Show that a LEF pin away from its GDS pin is caught
+check-views-fails:
+	@echo "check-views-fails: expecting the view check to reject $(VIEWS_BAD_CASE).lef, whose in_valid lies 0.5 um above its GDS pin"
+	@mkdir -p $(REPORT_DIR)
+	@if python3 $(SCRIPTS)/check_views.py --lef $(VIEWS_BAD_CASE).lef --gds $(VIEWS_BAD_CASE).gds.txt \
+	  --pins $(VIEWS_BAD_CASE).pins --map $(GDS_LAYER_MAP) --tolerance $(VIEWS_TOLERANCE) > $(REPORT_DIR)/check_views_fails.log; then \
+	  cat $(REPORT_DIR)/check_views_fails.log; echo "check-views-fails: FAIL, the check passed the moved pin"; exit 1; fi
+	@cat $(REPORT_DIR)/check_views_fails.log
+	@grep -q "^check_views: LEF pin in_valid shape Metal3 .* lies on no GDS pin shape, FAIL$$" $(REPORT_DIR)/check_views_fails.log || \
+	  (echo "check-views-fails: FAIL, the check failed for another reason"; exit 1)
+	@echo "check-views-fails: PASS, the LEF pin away from its GDS pin was caught"
 
 include tools/reports.mk

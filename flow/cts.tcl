@@ -81,7 +81,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Repair setup and hold
-repair_timing -setup
+repair_timing -setup {*}$::env(REPAIR_SETUP_ARGS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
 # Place in detail
@@ -96,7 +96,7 @@ foreach corner {slow fast} {
   report_sink_arrivals cts tck $corner
 }
 report_corners cts
-report_checks -path_delay max -corner slow -group_path_count 50 -format full_clock_expanded \
+report_checks -path_delay max -corner slow -group_path_count 50 -sort_by_slack -format full_clock_expanded \
   -fields {fanout capacitance slew} > $reports/cts_setup_slow.rpt
 report_checks -path_delay min -corner fast -group_path_count 20 -format full_clock_expanded > $reports/cts_hold_fast.rpt
 report_wns > $reports/cts_summary.rpt

@@ -57,7 +57,6 @@ set height_2p [expr {[$master_2p getHeight] / double($dbu)}]
 set width_1p [expr {[$master_1p getWidth] / double($dbu)}]
 set height_1p [expr {[$master_1p getHeight] / double($dbu)}]
 set halo $::env(MACRO_HALO)
-set gap $::env(MACRO_GAP)
 
 # Split the core into engine strips
 # Engines pair up back to back around their logic bands. A channel of rows
@@ -80,11 +79,38 @@ for {set e 0} {$e < $engines} {incr e} {
 }
 set strip_bottom([expr {$engines - 1}]) $core_y0
 
+# Size the west column
+# The column holds the top-level logic (distributor, configuration, BIST,
+# test access port and the input stage at the in_ pins). Its width comes
+# from that logic's synthesized area, grown by TOP_COLUMN_GROWTH for scan,
+# repair and the tree, at TOP_COLUMN_DENSITY over the full core height.
+set engine_prefixes {}
+for {set e 0} {$e < $engines} {incr e} {
+  lappend engine_prefixes [format $::env(ENGINE_INSTANCE) $e].
+}
+set top_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$inst getName]
+  if {[$master isBlock] || [lsearch -exact [lmap prefix $engine_prefixes {string first $prefix $name}] 0] >= 0} {
+    continue
+  }
+  set top_area [expr {$top_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+set column_width [expr {$top_area * $::env(TOP_COLUMN_GROWTH) / $::env(TOP_COLUMN_DENSITY) / ($core_y1 - $core_y0)}]
+set row_x0 [snap [expr {$core_x0 + $column_width + $halo}] $site_width $core_x0]
+puts [format "floorplan: top-level logic %.0f um2, west column %.1f um" $top_area [expr {$row_x0 - $core_x0 - $halo}]]
+
 # Place the metric store rows
-# Each row lies against the east side. Even engines keep their pins facing
-# south and odd ones are mirrored, so that both face their own logic band.
-set row_width [expr {4 * $width_2p + 3 * $gap}]
-set row_x0 [snap [expr {$core_x1 - $row_width}] $site_width $core_x0]
+# Each row runs from the west column to the east side, with the gaps between
+# macros shared out evenly. Even engines keep their pins facing south and odd
+# ones are mirrored, so that both face their own logic band.
+set gap [expr {floor(($core_x1 - $row_x0 - 4 * $width_2p) / 3 / $site_width) * $site_width}]
+if {$gap < $::env(MACRO_GAP)} {
+  error "the metric store row leaves gaps of $gap um, under MACRO_GAP = $::env(MACRO_GAP) um"
+}
+set row_x0 [snap [expr {$core_x1 - 4 * $width_2p - 3 * $gap}] $site_width $core_x0]
+puts [format "floorplan: metric store rows from x %.2f um, gaps of %.2f um" $row_x0 $gap]
 for {set e 0} {$e < $engines} {incr e} {
   set prefix [format $::env(ENGINE_INSTANCE) $e].
   set stores {}
@@ -127,10 +153,10 @@ for {set e 0} {$e < $engines} {incr e} {
   }
   if {$e % 2 == 0} {
     set orient MX
-    set y [expr {$strip_bottom($e) + $gap / 2.0}]
+    set y [expr {$strip_bottom($e) + $::env(MACRO_GAP) / 2.0}]
   } else {
     set orient R0
-    set y [expr {$strip_top($e) - $gap / 2.0 - $height_1p}]
+    set y [expr {$strip_top($e) - $::env(MACRO_GAP) / 2.0 - $height_1p}]
   }
   place_macro -macro_name $name -location [list $row_x0 $y] -orientation $orient -exact
 }
@@ -143,7 +169,7 @@ cut_rows -halo_width_x $halo -halo_width_y $halo
 # the distributor, configuration, BIST and test access logic, so each engine
 # spreads west at its own height. A lane box at the east end of each logic
 # band stays outside the region for the output lane, which is top-level logic.
-set fence_x0 [snap [expr {$core_x0 + $::env(TOP_COLUMN_WIDTH)}] $site_width $core_x0]
+set fence_x0 [snap [expr {$row_x0 - $halo}] $site_width $core_x0]
 set lane_x0 [snap [expr {$core_x1 - $::env(LANE_COLUMN_WIDTH)}] $site_width $core_x0]
 for {set e 0} {$e < $engines} {incr e} {
   set region [odb::dbRegion_create $block engine_$e]
@@ -181,8 +207,8 @@ set_io_pin_constraint -pin_names [get_ports {in_*}] \
 set_io_pin_constraint -pin_names [get_ports {clk rst_n}] \
   -region left:[expr {$core_y0 + 10}]-[expr {$core_y0 + 40}]
 set test_ports [get_ports {scan_* test_mode jtag_*}]
-set test_x1 [expr {min($core_x0 + 20 + $::env(TEST_PIN_SPAN), $row_x0 - $halo)}]
-set_io_pin_constraint -pin_names $test_ports -region bottom:[expr {$core_x0 + 20}]-$test_x1
+set test_x1 [expr {min($core_x0 + 10 + $::env(TEST_PIN_SPAN), $row_x0 - $halo)}]
+set_io_pin_constraint -pin_names $test_ports -region bottom:[expr {$core_x0 + 10}]-$test_x1
 for {set e 0} {$e < $engines} {incr e} {
   set lane [list "out_valid\[$e\]"]
   for {set i 0} {$i < 18} {incr i} {

@@ -22,7 +22,7 @@ set core_y1 [expr {[$core_box yMax] / double($dbu)}]
 # carries a tenth of a rail's current each way from every tap.
 set bus_width $::env(NORTH_BUS_WIDTH)
 set bus_spacing 5.0
-set vss_bus_y0 [expr {$core_y1 - 1.0 - $bus_width}]
+set vss_bus_y0 [expr {$core_y1 - 2.0 - $bus_width}]
 set vdd_bus_y0 [expr {$vss_bus_y0 - $bus_spacing - $bus_width}]
 
 # Lay the core grid
@@ -30,7 +30,12 @@ set vdd_bus_y0 [expr {$vss_bus_y0 - $bus_spacing - $bus_width}]
 # fifth of the layer for each rail. The rail vias keep to two columns so that
 # the stacks under the wide straps leave Metal2 and Metal4 tracks free.
 set strap1_width $::env(TOPMETAL1_STRAP_WIDTH)
-set strap1_pitch $::env(TOPMETAL1_STRAP_PITCH)
+
+# Fit the strap pitch to the taps
+# A whole number of straps fits each fifth of the core's width, so every tap
+# meets its rail's strap at the same place in its section.
+set strap1_pitch [expr {floor(($core_x1 - $core_x0) / ($::env(SUPPLY_TAPS) * $::env(TOPMETAL1_STRAPS_PER_TAP)) * 50) / 50.0}]
+puts [format "grid: TopMetal1 straps at a pitch of %.2f um" $strap1_pitch]
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap1_width -pitch $strap1_pitch \
@@ -49,7 +54,7 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # Lay the bus
 # The grid builder checks a strap's offset as if it were its lower edge, so
-# the bus straps may pass the core and the VSS bus keeps 1 um below its top.
+# the bus straps may pass the core and the VSS bus keeps 2 um below its top.
 foreach net_name {VSS VDD} bus_y0 [list $vss_bus_y0 $vdd_bus_y0] {
   add_pdn_stripe -grid core -layer TopMetal2 -width $bus_width -pitch [expr {4 * $bus_width}] -spacing $bus_spacing \
     -offset [expr {$bus_y0 + $bus_width / 2.0 - $core_y0}] -nets $net_name -number_of_straps 1 \

@@ -377,7 +377,7 @@ check_placement
 
 # Report timing
 estimate_parasitics -placement
-report_checks -path_delay max -corner slow -group_path_count 50 -format full_clock_expanded \
+report_checks -path_delay max -corner slow -group_path_count 50 -sort_by_slack -format full_clock_expanded \
   -fields {fanout capacitance slew} > $reports/place_setup_slow.rpt
 report_checks -path_delay min -corner fast -group_path_count 20 > $reports/place_hold_fast.rpt
 report_wns > $reports/place_summary.rpt

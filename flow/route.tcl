@@ -24,12 +24,12 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 global_route -congestion_report_file $reports/route_congestion.rpt
 estimate_parasitics -global_routing
 report_corners "route: global route"
-report_checks -path_delay max -corner slow -group_path_count 50 -format full_clock_expanded \
+report_checks -path_delay max -corner slow -group_path_count 50 -sort_by_slack -format full_clock_expanded \
   -fields {fanout capacitance slew} > $reports/route_global_setup_slow.rpt
 
 # Repair timing on the global routes
 global_route -start_incremental
-repair_timing -setup
+repair_timing -setup {*}$::env(REPAIR_SETUP_ARGS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental
@@ -61,15 +61,14 @@ write_db $build/route.odb
 write_def $build/route.def
 
 # Extract and time
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $build/route.spef
-read_spef $build/route.spef
+source $::env(FLOW_DIR)/extract.tcl
+extract_corners $build/route
 report_corners "route: detailed route"
-report_checks -path_delay max -corner slow -group_path_count 50 -format full_clock_expanded \
+report_checks -path_delay max -corner slow -group_path_count 50 -sort_by_slack -format full_clock_expanded \
   -fields {fanout capacitance slew} > $reports/route_setup_slow.rpt
 report_checks -path_delay max -corner fast -group_path_count 20 > $reports/route_setup_fast.rpt
 report_checks -path_delay min -corner slow -group_path_count 20 > $reports/route_hold_slow.rpt
-report_checks -path_delay min -corner fast -group_path_count 50 -format full_clock_expanded > $reports/route_hold_fast.rpt
+report_checks -path_delay min -corner fast -group_path_count 50 -sort_by_slack -format full_clock_expanded > $reports/route_hold_fast.rpt
 foreach corner {slow fast} {
   report_clock_latency -corner $corner -clock clk
   report_sink_arrivals route clk $corner

@@ -46,6 +46,21 @@ proc read_constraints {} {
 # own layer values give about half the capacitance that extraction finds,
 # which left a placement that met timing 1 ns short once routed.
 source $::env(WIRE_RC)
+
+# Scale wire capacitance by corner
+# Sign-off scales extracted capacitance by RC_SCALE of each corner, so the
+# estimates repeat the kit's wire values for each corner with the same scale.
+set file [open $::env(WIRE_RC)]
+set wire_values [read $file]
+close $file
+foreach corner {slow fast} {
+  set scale $::env(RC_SCALE_[string toupper $corner])
+  foreach line [split $wire_values "\n"] {
+    if {[regexp {^\s*(set_layer_rc -layer \S+|set_wire_rc -\w+) -resistance (\S+) -capacitance (\S+)} $line -> head r c]} {
+      {*}$head -corner $corner -resistance $r -capacitance [expr {$c * $scale}]
+    }
+  }
+}
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Keep added cells in their regions

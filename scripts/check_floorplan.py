@@ -159,7 +159,7 @@ def check_outline(check, design, settings):
     check.report("die from settings", same, f"settings {settings['DIE_WIDTH']} x {settings['DIE_HEIGHT']} um")
 
 
-def check_utilization(check, design, settings, masters):
+def check_utilization(check, design, settings, masters, final):
     x0, y0, x1, y1 = design["die"]
     margin = float(settings["CORE_MARGIN"])
     core = (x0 + margin, y0 + margin, x1 - margin, y1 - margin)
@@ -172,9 +172,12 @@ def check_utilization(check, design, settings, masters):
     cell_area = sum((b[2] - b[0]) * (b[3] - b[1]) for b, _ in cells)
     free = (core[2] - core[0]) * (core[3] - core[1]) - macro_area
     target = float(settings["TARGET_UTILIZATION"])
+    tolerance = float(settings["UTILIZATION_TOLERANCE"])
     overall = 100 * cell_area / free
-    check.report("utilization", overall <= target,
-                 f"{overall:.1f}% ({cell_area / 1e6:.3f} mm2 of cells, {free / 1e6:.3f} mm2 free), target {target:.0f}%")
+    low = target - tolerance if final else 0.0
+    check.report("utilization", low <= overall <= target + tolerance,
+                 f"{overall:.2f}% ({cell_area / 1e6:.3f} mm2 of cells, {free / 1e6:.3f} mm2 free), "
+                 f"{low:.1f}% to {target + tolerance:.1f}% wanted")
     band_limit = float(settings["MAX_BAND_UTILIZATION"])
     for region, boxes in sorted(design["regions"].items()):
         area = sum((b[2] - b[0]) * (b[3] - b[1]) for b in boxes)
@@ -457,6 +460,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--scan-chains", type=int, default=16)
     parser.add_argument("--checks", default="outline,utilization,pins,supply,macros,layers,scan,spares")
+    parser.add_argument("--final", action="store_true",
+                        help="the layout is routed, so utilization must also reach the target less the tolerance")
     parser.add_argument("--bands-def", help="DEF whose engine regions and groups stand in for the checked DEF's, "
                                             "which the clock tree stage removes")
     args = parser.parse_args()
@@ -481,7 +486,7 @@ def main():
     if "outline" in checks:
         check_outline(check, design, settings)
     if "utilization" in checks:
-        cells, _ = check_utilization(check, design, settings, masters)
+        cells, _ = check_utilization(check, design, settings, masters, args.final)
         check_keepouts(check, design, settings, masters, cells)
     if "pins" in checks:
         check_pins(check, design, settings)

@@ -19,7 +19,7 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)
 set_propagated_clock [all_clocks]
-read_spef -corner $corner $::env(LAYOUT_SPEF)
+read_spef -corner $corner [file rootname $::env(LAYOUT_SPEF)]_$corner.spef
 
 # Apply a change for the failing case
 if {[info exists ::env(CLOCK_CHANGE)] && $::env(CLOCK_CHANGE) ne ""} {

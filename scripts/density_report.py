@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import math
 import os
 import sys
 import time
@@ -12,7 +13,8 @@ import klayout.db as db
 # Layers and their rules
 # Each layer counts its drawing and its fill (datatype 22). The rule names
 # are the keys of the kit's rule values: global minimum and maximum, then the
-# window minimum, maximum and size, where the kit has a window rule.
+# window minimum, maximum and size, where the kit has a window rule. Layers
+# without a window rule still show their extreme windows.
 LAYERS = [
     ("Activ", 1, ("AFil_g", "AFil_g1"), ("AFil_g2", "AFil_g3", "AFil_g_w")),
     ("GatPoly", 5, ("GFil_g", None), None),
@@ -23,6 +25,7 @@ LAYERS = [
     ("Metal5", 67, ("Mn_j", "Mn_k"), ("MFil_h", "MFil_k", "MFil_h_w")),
     ("TopMetal1", 126, ("TM1_c", "TM1_d"), None),
     ("TopMetal2", 134, ("TM2_c", "TM2_d"), None),
+    ("LBE", 157, (None, "LBE_i"), None),
 ]
 FILL_DATATYPE = 22
 RULES = "ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json"
@@ -46,13 +49,14 @@ def read_rules():
     return rules
 
 
-def tile_areas(layout, top, number, step, threads):
+def tile_areas(layout, top, number, origin, step, count, threads):
     processor = db.TilingProcessor()
     processor.threads = threads
     processor.dbu = layout.dbu
-    processor.frame = top.dbbox()
+    processor.frame = db.DBox(origin[0], origin[1], origin[0] + count[0] * step, origin[1] + count[1] * step)
     processor.tile_size(step, step)
-    processor.tile_origin(top.dbbox().left, top.dbbox().bottom)
+    processor.tile_origin(*origin)
+    processor.tiles(*count)
     inputs = []
     for datatype in (0, FILL_DATATYPE):
         index = layout.find_layer(number, datatype)
@@ -66,6 +70,47 @@ def tile_areas(layout, top, number, step, threads):
     processor.queue(f"_output(areas, (({shapes}) & _tile).area)")
     processor.execute(f"density of layer {number}")
     return receiver.areas
+
+
+def window_starts(low, length, size, step):
+    # Step from the lower left, and add a window flush with the far edge
+    # where the steps fall short of it, as the kit's deck does
+    count = max(1 + int((length - size) // step), 1)
+    starts = [low + i * step for i in range(count)]
+    if length > size + (count - 1) * step + 1e-6:
+        starts.append(low + length - size)
+    return starts
+
+
+def window_densities(layout, top, number, die, size, step, threads):
+    # Sum each window from four tiles of half its size, with one tiling for
+    # the stepped windows and one for each strip flush with an edge. The first
+    # tiling covers the whole die and gives the global area too.
+    x_starts = window_starts(die.left, die.width(), size, step)
+    y_starts = window_starts(die.bottom, die.height(), size, step)
+    x_base = [x for x in x_starts if abs((x - die.left) / step - round((x - die.left) / step)) < 1e-6]
+    y_base = [y for y in y_starts if abs((y - die.bottom) / step - round((y - die.bottom) / step)) < 1e-6]
+    densities = {}
+    total = None
+    for x_group in (x_base, [x for x in x_starts if x not in x_base]):
+        for y_group in (y_base, [y for y in y_starts if y not in y_base]):
+            if not x_group or not y_group:
+                continue
+            origin = (x_group[0], y_group[0])
+            count = (round((x_group[-1] - origin[0]) / step) + 2, round((y_group[-1] - origin[1]) / step) + 2)
+            if total is None:
+                count = (max(count[0], math.ceil(die.width() / step - 1e-6)),
+                         max(count[1], math.ceil(die.height() / step - 1e-6)))
+            areas = tile_areas(layout, top, number, origin, step, count, threads)
+            if total is None:
+                total = sum(areas.values())
+            for x in x_group:
+                for y in y_group:
+                    i = round((x - origin[0]) / step)
+                    j = round((y - origin[1]) / step)
+                    area = sum(areas.get((i + di, j + dj), 0.0) for di in (0, 1) for dj in (0, 1))
+                    densities[(x, y)] = 100 * area / (size * size)
+    return densities, total
 
 
 def main():
@@ -84,22 +129,18 @@ def main():
     print(f"density: {args.gds}, {args.top}, {die.width():.0f} x {die.height():.0f} um", flush=True)
 
     # Step windows by half their size from the lower left corner
-    # Windows then tile the die exactly, so none is cut at its edge.
     size = rules["MFil_h_w"]
     if rules["AFil_g_w"] != size:
         sys.exit("density: FAIL, the Activ and metal windows differ in size, which this report does not handle")
+    if die.width() < size or die.height() < size:
+        sys.exit(f"density: FAIL, the die is smaller than the {size:g} um window")
     step = size / 2
-    if die.width() % step or die.height() % step or die.width() < size or die.height() < size:
-        sys.exit(f"density: FAIL, the die is no multiple of the {step:g} um window step")
-    columns = round(die.width() / step)
-    rows = round(die.height() / step)
 
     failed = []
-    lines = []
     for name, number, (low_key, high_key), window in LAYERS:
-        areas = tile_areas(layout, top, number, step, args.threads)
-        total = 100 * sum(areas.values()) / die.area()
-        low = 100 * rules[low_key]
+        densities, area = window_densities(layout, top, number, die, size, step, args.threads)
+        total = 100 * area / die.area()
+        low = 100 * rules[low_key] if low_key else 0.0
         high = 100 * rules[high_key] if high_key else 100.0
         verdict = "PASS" if low <= total <= high else "FAIL"
         if verdict == "FAIL":
@@ -107,24 +148,21 @@ def main():
         line = f"{name:<10} global {total:5.1f}% ({low:.0f} to {high:.0f})"
 
         # Check every window
+        least = min(densities, key=densities.get)
+        most = max(densities, key=densities.get)
         if window:
             window_low, window_high = 100 * rules[window[0]], 100 * rules[window[1]]
-            densities = {}
-            for i in range(columns - 1):
-                for j in range(rows - 1):
-                    area = sum(areas.get((i + di, j + dj), 0.0) for di in (0, 1) for dj in (0, 1))
-                    densities[(die.left + i * step, die.bottom + j * step)] = 100 * area / (size * size)
-            least = min(densities, key=densities.get)
-            most = max(densities, key=densities.get)
             for corner, density in densities.items():
                 if not window_low <= density <= window_high:
                     failed.append(f"{name} window at ({corner[0]:.0f}, {corner[1]:.0f}) {density:.1f}% "
                                   f"outside {window_low:.0f} to {window_high:.0f}%")
                     verdict = "FAIL"
-            line += (f", windows {densities[least]:5.1f}% at ({least[0]:.0f}, {least[1]:.0f}) to "
-                     f"{densities[most]:5.1f}% at ({most[0]:.0f}, {most[1]:.0f}) ({window_low:.0f} to {window_high:.0f})")
+            limits = f"({window_low:.0f} to {window_high:.0f})"
+        else:
+            limits = "(no window rule)"
+        line += (f", {len(densities)} windows {densities[least]:5.1f}% at ({least[0]:.0f}, {least[1]:.0f}) to "
+                 f"{densities[most]:5.1f}% at ({most[0]:.0f}, {most[1]:.0f}) {limits}")
         line += f"  {verdict}"
-        lines.append(line)
         print(f"density: {line}", flush=True)
 
     print(f"density: {len(LAYERS)} layers in {time.time() - start:.0f} s", flush=True)

@@ -16,10 +16,11 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Extract the routed wires
+# Extraction and scaling are those of sign-off, so the SPEF and the timing
+# model of this corner describe the wires as sign-off sees them.
+source $::env(FLOW_DIR)/extract.tcl
 file mkdir $out/spef $out/lib
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $out/spef/${design}_$corner.spef
-read_spef -corner $corner $out/spef/${design}_$corner.spef
+extract_corner $corner $out/spef/${design}_$corner.spef
 puts "handoff: $out/spef/${design}_$corner.spef"
 
 # Write the timing model

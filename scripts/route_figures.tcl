@@ -111,7 +111,7 @@ puts "route_figures: reading $::env(MODE_SDC)"
 read_sdc $::env(MODE_SDC)
 puts "route_figures: read $::env(MODE_SDC)"
 set_propagated_clock [all_clocks]
-read_spef -corner $corner $::env(LAYOUT_SPEF)
+read_spef -corner $corner [file rootname $::env(LAYOUT_SPEF)]_$corner.spef
 
 # Apply a change for the failing case
 if {[info exists ::env(ROUTE_CHANGE)] && $::env(ROUTE_CHANGE) ne ""} {
