@@ -1,0 +1,149 @@
+#!/usr/bin/env python3
+# Share of clamped LLRs by SNR
+
+import argparse
+import math
+import os
+import random
+import sys
+import time
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import siso_model as model
+
+# The testbench's workload channel and LLR scale
+H0 = complex(0.92, 0.12)
+H1 = complex(0.38, -0.22)
+AMPLITUDE = 40.0
+LLR_SCALE = 24
+FRAME_SYMBOLS = 21600
+ENGINES = 2
+SYMBOL_RATE_MSYM_S = 128.0 * ENGINES
+
+
+def quantize(value):
+    return model.saturate(model.round_half_up(value), 8)
+
+
+def bench_config(scale):
+    # Repeat the testbench's taps and energy table for the channel
+    coupling = H0 * H1.conjugate()
+    energy = []
+    for d in range(8):
+        angle = math.pi * d / 4
+        value = AMPLITUDE * (abs(coupling) + coupling.real * math.cos(angle) - coupling.imag * math.sin(angle))
+        energy.append(max(0, min(255, model.round_half_up(value))))
+    tap0 = (quantize(64 * H0.real), quantize(64 * H0.imag))
+    tap1 = (quantize(64 * H1.real), quantize(64 * H1.imag))
+    return model.Config(FRAME_SYMBOLS, tap0, tap1, tuple(energy), scale)
+
+
+def bench_symbols(count, es_n0_db, generator):
+    # Draw noise as the testbench does, from a sum of twelve uniform values
+    sigma = AMPLITUDE * math.sqrt((abs(H0) ** 2 + abs(H1) ** 2) / (2 * 10 ** (es_n0_db / 10)))
+    previous = 0
+    sent = []
+    received = []
+    for _ in range(count):
+        current = generator.randrange(8)
+        value = AMPLITUDE * (H0 * model.point(current) + H1 * model.point(previous))
+        noise_i = sum(generator.random() for _ in range(12)) - 6
+        noise_q = sum(generator.random() for _ in range(12)) - 6
+        received.append((quantize(value.real + sigma * noise_i), quantize(value.imag + sigma * noise_q)))
+        sent.append(current)
+        previous = current
+    return received, sent
+
+
+# Count how the four listed paths end
+class ListedPaths:
+    def __init__(self):
+        self.combine = model.combine
+        self.clear()
+
+    def clear(self):
+        self.unopposed = 0
+        self.one_state = 0
+        self.adjacent = 0
+
+    def __call__(self, alpha_prev, gammas, beta, scale):
+        llrs = self.combine(alpha_prev, gammas, beta, scale)
+        kept = model.rank_branches(model.branch_sums(alpha_prev, gammas, beta))
+        best = kept[0] >> 3
+        self.one_state += all(n >> 3 == best for n in kept[1:])
+        self.adjacent += all(((n >> 3) - best) % 8 in (0, 1, 7) for n in kept[1:])
+        for i in range(3):
+            if all((model.gray(n >> 3) ^ model.gray(best)) >> i & 1 == 0 for n in kept[1:]):
+                self.unopposed += 1
+        return llrs
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Share of LLRs at the clamp value from the reference model.")
+    parser.add_argument("--snr", type=float, nargs="+", default=[4.0, 6.0, 8.0, 10.0], help="Es/N0 in dB")
+    parser.add_argument("--symbols", type=int, default=FRAME_SYMBOLS, help="symbols a point, a multiple of 4")
+    parser.add_argument("--scale", type=int, default=LLR_SCALE)
+    parser.add_argument("--seed", type=int, default=1)
+    args = parser.parse_args()
+
+    config = bench_config(args.scale)
+    config.frame_length = args.symbols
+    print(f"clamp_share: taps {config.tap0} {config.tap1}, energy {config.energy}, scale {config.scale}, "
+          f"{args.symbols} symbols a point, seed {args.seed}", flush=True)
+
+    # Count inside the model's own combine
+    # The counter takes the place of combine in the model module, so the
+    # frames run through the model's window code unchanged.
+    counter = ListedPaths()
+    model.combine = counter
+
+    rows = []
+    for es_n0_db in args.snr:
+        start = time.time()
+        generator = random.Random(f"{args.seed}:{es_n0_db}")
+        received, sent = bench_symbols(args.symbols, es_n0_db, generator)
+        counter.clear()
+        results = model.detect_frame(received, config)
+
+        # Sort LLRs at the clamp value by sign
+        clamped = 0
+        wrong = 0
+        errors = 0
+        for index, *llrs in results:
+            label = model.gray(sent[index])
+            for i, llr in enumerate(llrs):
+                mistaken = (llr < 0) != bool(label >> i & 1)
+                errors += mistaken
+                if abs(llr) == model.LLR_LIMIT:
+                    clamped += 1
+                    wrong += mistaken
+        total = 3 * len(results)
+        rows.append((es_n0_db, len(results), total, clamped, counter.unopposed, counter.one_state, counter.adjacent,
+                     wrong, errors))
+        print(f"clamp_share: {es_n0_db:g} dB, {100 * clamped / total:.1f}% clamped, "
+              f"{time.time() - start:.1f} s", flush=True)
+
+    # Print the table
+    rate_title = f"clamped at {SYMBOL_RATE_MSYM_S:g} Msym/s"
+    print()
+    print(f"{'Es/N0':>6} {'LLRs':>7} {'clamped':>8} {'unopposed':>10} {'large gap':>10} {'one state':>10} "
+          f"{'adjacent':>9} {'wrong':>7} {'bit errors':>11} {rate_title:>24}")
+    for es_n0_db, symbols, total, clamped, unopposed, one_state, adjacent, wrong, errors in rows:
+        rate = 3 * SYMBOL_RATE_MSYM_S * clamped / total
+        print(f"{es_n0_db:4.0f} dB {total:7d} {100 * clamped / total:7.2f}% {100 * unopposed / total:9.2f}% "
+              f"{100 * (clamped - unopposed) / total:9.2f}% {100 * one_state / symbols:9.2f}% "
+              f"{100 * adjacent / symbols:8.2f}% {100 * wrong / max(clamped, 1):6.2f}% "
+              f"{100 * errors / total:10.2f}% {rate:16.0f} M LLR/s")
+    print()
+    print("clamped: |LLR| = 31, of all LLRs")
+    print("unopposed: clamped because no other listed path differs in the bit, of all LLRs")
+    print("large gap: clamped because the scaled gap reaches 31, of all LLRs")
+    print("one state: symbols whose four listed paths all end in one state, of all symbols")
+    print("adjacent: symbols whose listed paths all end in the best path's state or a neighbouring point, of all symbols")
+    print("wrong: clamped LLRs whose sign contradicts the sent bit, of the clamped LLRs")
+    print("bit errors: LLRs whose sign contradicts the sent bit (0 counts as a 0 bit), of all LLRs")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
