@@ -7,17 +7,17 @@ katsura_siso,bench_throughput_5400_msym_s,254.6
 katsura_siso,bench_throughput_768_msym_s,254.5
 katsura_siso,bench_throughput_msym_s,255.3
 katsura_siso,bench_throughput_per_engine_msym_s,127.65
-katsura_siso,cell_area_um2,2.13269e+06
-katsura_siso,core_area_um2,5.01175e+06
-katsura_siso,die_area_um2,5.12e+06
-katsura_siso,excepted_endpoints,46360
+katsura_siso,cell_area_um2,2.14892e+06
+katsura_siso,core_area_um2,4.82284e+06
+katsura_siso,die_area_um2,4.9298e+06
+katsura_siso,excepted_endpoints,46348
 katsura_siso,exceptions,10
-katsura_siso,hold_slack_ns,0.058729
+katsura_siso,hold_slack_ns,0.086729
 katsura_siso,max_delays_ns,7.8
 katsura_siso,period_ns,7.8125
-katsura_siso,power_mw,241.073
-katsura_siso,setup_slack_ns,0.031144
+katsura_siso,power_mw,236.136
+katsura_siso,setup_slack_ns,0.208091
 katsura_siso,synth_cells,137193
 katsura_siso,throughput_per_engine_msym_s,127.65
 katsura_siso,timed_endpoints,107501
-katsura_siso,wire_length_um,8.49777e+06
+katsura_siso,wire_length_um,8.50089e+06
