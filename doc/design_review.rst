@@ -107,7 +107,8 @@ First review
        cells, and the floorplan scripts take ``ENGINES`` as a parameter.
      - the trial synthesis count and placed slow-corner timing in ``runs/``;
        four engines needed about 300,000 cells, so ``ENGINES`` is 2 with
-       137,193 cells, and the loops meet timing at sign-off
+       137,193 cells, and the loops meet timing at sign-off (run of record
+       ``katsura_siso-record1``, worst setup +0.208 ns on a macro read)
    * - R10
      - The grid was sized for 0.2 W, but the macros and the flops' clock pins
        alone draw about 0.24 W, so the planned straps drop about 4% at 1.25
@@ -116,7 +117,8 @@ First review
      - The grid is planned for 0.4 W with wider TopMetal1 straps and north
        bus.
      - the sign-off power and IR run on the final database, fed only from
-       the five north taps of each rail: 0.65% at 241 mW
+       the five north taps of each rail: 0.661% at 236.1 mW (run of record
+       ``katsura_siso-record1``)
    * - R11
      - The outline did not give 62% utilization, and four engines can exceed
        the 7 mm2 slot.
@@ -125,23 +127,24 @@ First review
        from trial synthesis. Flops come down in the RTL first if it does not
        fit.
      - the outline derivation in the specification and the utilization
-       report of the layout check: 58.6% on the routed layout, under the
-       62% target (listed as open)
+       report of the layout check: 62.39% on the final layout at
+       3,140 x 1,570 um (run f1, ``runs/closure.rst``)
    * - R12
      - At 62% overall, the bands under the macro rows would be near 78%
        dense and the west column near 25%.
      - moderate
-     - Each engine's logic extends into the west column at its own height.
-     - the floorplan check (density for each band): 61.4% and 60.1% on the
-       routed layout; global route without overflow
+     - The west column is sized to the top-level logic alone, and each
+       engine's logic is fenced to its own strip east of it.
+     - the floorplan check (density for each band): 64.3% and 63.3% on the
+       final layout (run f1, ``runs/closure.rst``); detailed routing clean
    * - R13
      - The die centre, where the clock trunk ended, lies on the seam between
        two macro rows with no cell site near it.
      - moderate
      - A channel of rows at least 20 um tall between the middle macro rows
        holds the clock root and the trunk's buffers.
-     - the clock report: 2.26 ns and 0.38 ns at the slow corner over every
-       clk sink; at two engines the logic bands meet at the die centre, so
+     - the clock report: 2.427 ns and 0.205 ns at the slow corner over
+       every clk sink (run f1); at two engines the logic bands meet at the die centre, so
        the root has rows there
 
 Second review

@@ -393,7 +393,11 @@ computed from a memory that the march has written.
 
 Spare-cell groups (a scan flop, two NAND2, two NOR2, two inverters, a MUX2,
 tie-high and tie-low) make up about 1% of the cell area, on a grid that
-leaves no cell more than 150 um from a group.
+leaves no cell more than 150 um from a group. The grid's pitch is at most
+170 um, so the 3,119.52 x 1,546.02 um core takes 19 x 10 groups at steps of
+164.2 x 154.6 um. A cell in a grid cell is then at most half the diagonal,
+112.8 um, from its group, which leaves 37 um for the groups that move off the
+macro rows into the gaps between the macros.
 
 Size and number of engines
 --------------------------
@@ -411,36 +415,57 @@ engine. The figures and runs are in ``runs/outline.rst``.
 Floorplan
 ---------
 
-The die is 3,200 x 1,600 um (5.12 mm2), twice as wide as tall, with a core of
-3,179.5 x 1,576.3 um inside a 10 um margin. The outline follows from the
-synthesis at two engines:
+The die is 3,140 x 1,570 um (4.930 mm2, 4,929,800 um2), twice as wide as
+tall, within the specification's outline of 4,930,000 um2. The core is
+3,119.52 x 1,546.02 um inside a 10 um margin. The outline was fixed at RTL freeze from the first
+signed-off layout, whose routed standard cells covered 2.121 mm2 (58.6% of
+its core less the macros):
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Area
+   * - routed standard cells of the first signed-off layout
+     - 2.121 mm2
+   * - the same at 62% utilization
+     - 3.421 mm2
    * - macros: 8 of 685.49 x 219.77 um and 2 of 784.48 x 118.78 um
      - 1.392 mm2
-   * - standard cells as synthesized, with scan flops
-     - 1.956 mm2
-   * - routed cells, 1.15 times that for the tree, repair and spares
-     - 2.249 mm2
-   * - core: macros plus routed cells over 0.62
-     - 5.02 mm2
+   * - core
+     - 4.813 mm2
+   * - die with the 10 um margin, 2:1 (3,132.6 x 1,566.3 um), taken to
+       the largest 2:1 die on a 10 um grid within the limit, 3,140 x 1,570 um
+     - 4.930 mm2
 
-The engines lie in horizontal strips of about 788 um, engine 0 to the north.
-Each strip holds its four metric-store macros in a row against the east
-side, and its logic band beside them. Engine 0's row faces south and engine
-1's row is mirrored to face north, so both rows face their own logic. Each
-symbol buffer sits at the west end of its logic band, next to the correlator,
-acquisition and forward recursion, and the backward recursion and combine lie
-toward the east end, near the lane pins. Each engine's logic is fenced to its
-own strip from the east side to a column of 160 um kept at the west edge for
-the distributor, configuration unit, BIST controller and test access port, so
-the band is not crowded under the macro row. With two engines the two logic
-bands meet in the middle of the die, which leaves rows of cells at the centre
-for the clock root.
+Utilization counts the standard cells, spares and tie cells included and fill
+and decap cells left out, over the core less the macros. The core edges snap
+inward to whole sites (0.48 um) and rows (3.78 um), which moves the core by
+less than one row and one site, 0.3% of its area or 0.2 points of
+utilization. The layout check therefore holds the routed layout within half
+a point of the target, from 61.5% to 62.5%, and the placed layout at no more
+than 62.5%, since the tree and repair still add cells after placement.
+
+The engines lie in horizontal strips of 771 um, engine 0 to the north. Each
+strip holds its four metric-store macros in a row that runs from the west
+column to the east side, with the three gaps between macros shared out
+evenly (81.60 um), and its logic band beside them. Engine 0's row faces south
+and engine 1's row is mirrored to face north, so both rows face their own
+logic. Each symbol buffer sits at the west end of its logic band, against the
+west column and next to the correlator, acquisition and forward recursion,
+and the backward recursion and combine lie toward the east end, near the
+lane pins. The two buffers meet back to back at the middle of the die, where
+the in_ pins enter.
+
+The west column holds only the top-level logic: the distributor, the
+configuration unit, the BIST controller, the test access port and the input
+stage at the in_ pins. Its width is derived from that logic's synthesized
+area (86,959 um2), grown by 1.3 for scan flops, repair and the tree and
+placed at 60% density over the full core height, which gives 121.5 um plus
+the 10 um macro halo. Each engine's logic is fenced to its own strip east of
+the column during global placement. With two engines the logic bands meet in
+the middle of the die, which leaves rows of cells at the centre for the
+clock root.
 
 .. list-table::
    :header-rows: 1
@@ -454,7 +479,7 @@ for the clock root.
    * - ``out_*`` of lane e
      - east, within engine e's logic band
    * - ``scan_*``, ``test_mode``, ``jtag_*``
-     - south, west of the engine 1 macro row
+     - south, under the west column, west of the engine 1 macro row
    * - ``VDD``, ``VSS``
      - north, five taps each on TopMetal2
 
@@ -469,9 +494,10 @@ its nets have twice the width and spacing on Metal5 (TopMetal1 keeps its own
 width of 1.64 um, which already exceeds twice the minimum spacing rule). A
 tree below the root reaches every rising-edge clk sink, the ten macros
 among them, with at most eight loads on a clock cell, as the library's
-fanout limit requires. The tree builder may spend up to 0.3 ns of skew on
-slack, which it uses to clock the metric-store macros early for their read
-paths. Insertion delay must be at most 3.0 ns and skew at most 0.6 ns over
+fanout limit requires. The tree builder's skew bound is 0.15 ns: at 0.3 ns
+it clocked the metric store's read registers 0.39 ns after the combine's
+registers that they feed, on the worst path of the design (run n1 in
+``runs/closure.rst``). Insertion delay must be at most 3.0 ns and skew at most 0.6 ns over
 every clk sink at both corners. The 67 flops of the test access port run on
 ``jtag_tck`` through the clock mux in ``siso_tap``, with a small tree of
 their own below it.
@@ -481,13 +507,21 @@ Power grid and drop
 
 Each rail is fed only from its five taps on the north edge. A TopMetal2 bus
 24 um wide runs along the north edge for each rail and joins its taps.
-TopMetal1 straps 10 um wide at a pitch of 47.6 um for each rail (21% of the
-layer a rail) carry the current south, TopMetal2 straps 10 um wide at a pitch
-of 100 um spread it east and west, Metal5 straps cross the macros' Metal4
-supply pins, and Metal1 rails feed the rows.
+TopMetal1 straps 10 um wide for each rail (21% of the layer a rail) carry the
+current south. Their pitch is derived from the core's width so that each
+fifth of it, one tap's section, holds exactly 13 straps of each rail, and
+every tap then meets its strap at the same place in its section:
+3,119.52 um / 65 = 47.99 um, taken down to 47.98 um so that the strap offset
+of a quarter pitch stays on the 5 nm grid. TopMetal2 straps 10 um wide at a
+pitch of 100 um spread the current east and west, Metal5 straps cross the
+macros' Metal4 supply pins, and Metal1 rails feed the rows.
 
-The limit is 2% at 1.25 times the peak workload's power, which is 1.6% at the
-measured power. The grid was sized for 0.4 W, 0.33 A a rail at 1.2 V, which
+The limit of 2% is set at 1.25 times the peak workload's power. Static drop
+is linear in the current, so the limit at the measured power is
+2% / 1.25 = 1.6%, and the sign-off drop check is held to 1.6% at the power of
+the workload run.
+
+The grid was sized for 0.4 W, 0.33 A a rail at 1.2 V, which
 is above the estimate for two engines. At that current the budget splits as
 follows, with TopMetal1 at 0.021 ohm and TopMetal2 at 0.0145 ohm a square:
 
@@ -496,7 +530,7 @@ follows, with TopMetal1 at 0.021 ohm and TopMetal2 at 0.0145 ohm a square:
 
    * - Part
      - Estimate at 0.4 W
-   * - TopMetal1 straps: 4.9 mA each over 1,576 um, fed from one end
+   * - TopMetal1 straps: 4.9 mA each over 1,546 um, fed from one end
      - 0.7%
    * - north bus: 66 mA a tap, spread 320 um each way
      - 0.3%
@@ -526,9 +560,9 @@ for a flop-to-flop path.
        compares and a 2-way stage, in one cycle
      - met, among the paths with the least slack
    * - metric-store read to its register
-     - flop at the macro pins, no logic; the macros may be clocked up to
-       0.3 ns early within the skew limit; read registers are placed
-       in front of their macro pins
+     - flop at the macro pins, no logic; read registers are placed in front
+       of their macro pins, and the tree's skew bound of 0.15 ns keeps
+       them from being clocked late against the combine
      - met after the registers were placed at the pins
    * - combine
      - five stages: ranking within each state, two merge levels, gap and
@@ -542,8 +576,38 @@ for a flop-to-flop path.
      - a register in the distributor and another at the engine's entry
      - met
 
-The slack figures are from the placement run of 02:49 in ``runs/`` (ideal
-clocks, wires estimated with the kit flow's fitted values). After the clock
-tree and routing the worst setup slack is +0.27 ns at the slow corner and
-the worst hold slack +0.08 ns at the fast corner, on extracted wires (run of
-02:59).
+The slack figures at placement are from the placement run of 02:49 in
+``runs/`` (ideal clocks, wires estimated with the kit flow's fitted values).
+
+Extraction and repair by corner
+-------------------------------
+
+The kit's extraction rules are nominal. Sign-off scales wire capacitance by
+1.12 at the slow corner and by 0.88 at the fast one, and the flow does the
+same everywhere: its wire estimates before routing take the kit's values with
+the capacitance scaled for each corner, and after routing the flow writes the
+layout as DEF, extracts it with the nominal rules as sign-off does, and reads
+each corner's SPEF with its capacitance scaled. Setup and hold repair after
+routing therefore works on the figures that sign-off reads. The last stage of
+the flow is an ECO on the routed database: it extracts the routed wires,
+repairs slew and capacitance with 10% of each limit in hand, repairs setup
+and hold to keep 0.05 ns at every corner, legalizes, and reroutes the changed
+nets. Setup is judged at the slow corner and hold at the fast corner, in
+every mode; the flow's last slack and sign-off's are compared in
+``runs/runs.csv`` for every run of record. The figures of the final layout
+are in the README and ``runs/closure.rst``.
+
+Timing models
+-------------
+
+The hand-off Liberty model of each corner is written in a session that has
+only that corner loaded, from the routed database with the corner's scaled
+SPEF and the functional constraints without the port driver. Its setup and
+hold of the ``in_`` pins and its clock-to-output of the ``out_`` pins and
+``in_ready`` must agree with the block's own timing of the same boundary, at
+the same corner and on the same SPEF, within 0.010 ns. That tolerance is
+larger than the rounding of the model's tables and smaller than the errors
+that the check is there to catch: a model written from wires without the
+corner's scaling, or with another corner loaded. The check's failing case
+loads the net before one lane output's port buffer with 0.2 pF, which makes
+the layout 0.21 to 0.27 ns later than the model, and is caught.

@@ -1,25 +1,33 @@
-date,commit,stage,cells,registers,area_mm2,wns_ns,tns_ns,hold_ns,overflow,drc,note
-2026-12-22 01:08,9f00e28 + working tree,synth,327120,27203,7.046,-1.76,-5028.3,,,,first synthesis at ENGINES=4; slack by ideal clocks and fan-out wires
-2026-12-22 01:12,9f00e28 + working tree,place,353203,27203,7.663,-2.04,-302.04,-0.68,,,trial outline 4800 x 2400 um; repair_design only; ideal clocks
-2026-12-22 01:15,9f00e28 + working tree,synth,325135,26783,6.991,-1.60,-5492.7,,,,RTL changing
-2026-12-22 01:17,9f00e28 + working tree,place,350800,26783,7.602,-1.07,-172.10,-0.69,,,outline 4800 x 2400 um
-2026-12-22 01:20,9f00e28 + working tree,synth,315733,27071,6.944,-1.69,-5067.1,,,,
-2026-12-22 01:21,9f00e28 + working tree,place,,27071,7.554,-0.64,-50.40,-0.68,,,
-2026-12-22 01:23,9f00e28 + working tree,synth,311479,26607,6.901,-1.84,-5599.4,,,,flow moved to the platform's tech LEF and views
-2026-12-22 01:25,9f00e28 + working tree,place,,26607,7.503,-0.90,-53.91,-0.68,,,early sign-off PARTIAL: lock sdc constrained exceptions pass
-2026-12-22 01:31,9f00e28 + working tree,synth,307622,26134,6.836,-1.78,-5593.7,,,,
-2026-12-22 01:32,9f00e28 + working tree,place,333736,26134,7.446,-0.53,-20.65,-0.48,,,floorplan check: all pass but die area 11.52 mm2
-2026-12-22 01:37,9f00e28 + working tree,place,333054,26134,7.364,-0.04,-0.04,-0.50,,,setup repair added to placement; one 2P read path misses; grid shorted VDD taps to VSS (north_bus.rst)
-2026-12-22 01:46,9f00e28 + working tree,place,333054,26134,7.364,-0.04,-0.04,-0.50,,,grid fixed; floorplan check all pass but die area; early sign-off PARTIAL with lock sdc constrained exceptions passing
-2026-12-22 01:56,ee83264,synth,137203,11533,3.180,-1.76,-1649.5,,,,ENGINES=2 with smaller engines
-2026-12-22 02:00,ee83264,place,146506,11533,3.397,0.10,0.00,-0.55,,,outline 3200 x 1600 um; floorplan check PASS; early sign-off PARTIAL with lock sdc constrained exceptions passing
-2026-12-22 02:12,ad74be5 + working tree,place,147899,11533,3.417,0.10,0.00,-0.55,,,158 spare groups on a 170 um grid; 1.06% of cell area; farthest cell 130.0 um from a group; floorplan check PASS; early sign-off PARTIAL with lock exceptions constrained sdc passing
-2026-12-22 02:20,133c0ce + working tree,cts,,11533,3.514,-0.35,-8.26,-0.43,,,first clock tree: the engine fences kept the tree builder out of the bands; skew 2.3 ns; 4132 hold buffers
-2026-12-22 02:32,133c0ce + working tree,cts,,11533,3.458,0.17,0.00,0.10,,,fences removed before the tree; skew bound 0.3 ns; skew 0.29 ns slow; 538 hold buffers
-2026-12-22 02:40,133c0ce + working tree,route,,11533,3.462,-0.98,-594.8,0.07,0,0,first route; estimates from the LEF's layer values gave half the extracted wire capacitance; +0.11 ns at global route
-2026-12-22 02:43,133c0ce + working tree,place,,11533,3.446,-0.43,-3.55,-0.48,,,kit flow's fitted wire values; metric store read registers up to 1.8 mm from their macros
-2026-12-22 02:49,fb7ec90 + working tree,place,152809,11533,3.471,0.31,0.00,-0.50,,,384 read registers pulled to their macro pins; floorplan check PASS; early sign-off PARTIAL with lock exceptions constrained sdc passing; scan-sim and reset-x-layout PASS
-2026-12-22 02:59,fb7ec90 + working tree,cts,154999,11533,3.530,0.26,0.00,0.04,,,ports buffered; clk 1.937 to 2.248 ns slow (skew 0.310) and 0.908 to 1.110 ns fast (skew 0.201); hold at fast
-2026-12-22 02:59,fb7ec90 + working tree,route,155077,11533,3.520,0.27,0.00,0.08,0,0,extracted with the kit's rules at both corners; hold at fast; clk skew 0.384 ns slow and 0.157 ns fast; 0 antenna violations
-2026-12-22 04:20,94f6c42,signoff,155993,11533,3.547,0.141,0.00,0.060,0,0,first full sign-off on the filled GDS: FAIL on structure (16 scan outputs with a second driver) and rtl (28 registers of the LLR clamp); timing in every mode and corner passes; DRC with density and LVS pass; IR drop 0.65%; extra DRC rules not run
-2026-12-22 05:07,94f6c42 + working tree,signoff,155119,11533,3.524,0.031,0.00,0.059,0,0,full sign-off after the scan output fix with --record: OPEN on rtl alone (28 registers of the LLR clamp; pending); structure passes; timing in every mode and corner passes; DRC with density; LVS and routing pass; IR drop 0.65%
+date,commit,stage,cells,registers,area_mm2,wns_ns,tns_ns,hold_ns,overflow,drc,note,signoff_setup_ns,signoff_hold_ns
+2026-12-22 01:08,9f00e28 + working tree,synth,327120,27203,7.046,-1.76,-5028.3,,,,first synthesis at ENGINES=4; slack by ideal clocks and fan-out wires,,
+2026-12-22 01:12,9f00e28 + working tree,place,353203,27203,7.663,-2.04,-302.04,-0.68,,,trial outline 4800 x 2400 um; repair_design only; ideal clocks,,
+2026-12-22 01:15,9f00e28 + working tree,synth,325135,26783,6.991,-1.60,-5492.7,,,,RTL changing,,
+2026-12-22 01:17,9f00e28 + working tree,place,350800,26783,7.602,-1.07,-172.10,-0.69,,,outline 4800 x 2400 um,,
+2026-12-22 01:20,9f00e28 + working tree,synth,315733,27071,6.944,-1.69,-5067.1,,,,,,
+2026-12-22 01:21,9f00e28 + working tree,place,,27071,7.554,-0.64,-50.40,-0.68,,,,,
+2026-12-22 01:23,9f00e28 + working tree,synth,311479,26607,6.901,-1.84,-5599.4,,,,flow moved to the platform's tech LEF and views,,
+2026-12-22 01:25,9f00e28 + working tree,place,,26607,7.503,-0.90,-53.91,-0.68,,,early sign-off PARTIAL: lock sdc constrained exceptions pass,,
+2026-12-22 01:31,9f00e28 + working tree,synth,307622,26134,6.836,-1.78,-5593.7,,,,,,
+2026-12-22 01:32,9f00e28 + working tree,place,333736,26134,7.446,-0.53,-20.65,-0.48,,,floorplan check: all pass but die area 11.52 mm2,,
+2026-12-22 01:37,9f00e28 + working tree,place,333054,26134,7.364,-0.04,-0.04,-0.50,,,setup repair added to placement; one 2P read path misses; grid shorted VDD taps to VSS (north_bus.rst),,
+2026-12-22 01:46,9f00e28 + working tree,place,333054,26134,7.364,-0.04,-0.04,-0.50,,,grid fixed; floorplan check all pass but die area; early sign-off PARTIAL with lock sdc constrained exceptions passing,,
+2026-12-22 01:56,ee83264,synth,137203,11533,3.180,-1.76,-1649.5,,,,ENGINES=2 with smaller engines,,
+2026-12-22 02:00,ee83264,place,146506,11533,3.397,0.10,0.00,-0.55,,,outline 3200 x 1600 um; floorplan check PASS; early sign-off PARTIAL with lock sdc constrained exceptions passing,,
+2026-12-22 02:12,ad74be5 + working tree,place,147899,11533,3.417,0.10,0.00,-0.55,,,158 spare groups on a 170 um grid; 1.06% of cell area; farthest cell 130.0 um from a group; floorplan check PASS; early sign-off PARTIAL with lock exceptions constrained sdc passing,,
+2026-12-22 02:20,133c0ce + working tree,cts,,11533,3.514,-0.35,-8.26,-0.43,,,first clock tree: the engine fences kept the tree builder out of the bands; skew 2.3 ns; 4132 hold buffers,,
+2026-12-22 02:32,133c0ce + working tree,cts,,11533,3.458,0.17,0.00,0.10,,,fences removed before the tree; skew bound 0.3 ns; skew 0.29 ns slow; 538 hold buffers,,
+2026-12-22 02:40,133c0ce + working tree,route,,11533,3.462,-0.98,-594.8,0.07,0,0,first route; estimates from the LEF's layer values gave half the extracted wire capacitance; +0.11 ns at global route,,
+2026-12-22 02:43,133c0ce + working tree,place,,11533,3.446,-0.43,-3.55,-0.48,,,kit flow's fitted wire values; metric store read registers up to 1.8 mm from their macros,,
+2026-12-22 02:49,fb7ec90 + working tree,place,152809,11533,3.471,0.31,0.00,-0.50,,,384 read registers pulled to their macro pins; floorplan check PASS; early sign-off PARTIAL with lock exceptions constrained sdc passing; scan-sim and reset-x-layout PASS,,
+2026-12-22 02:59,fb7ec90 + working tree,cts,154999,11533,3.530,0.26,0.00,0.04,,,ports buffered; clk 1.937 to 2.248 ns slow (skew 0.310) and 0.908 to 1.110 ns fast (skew 0.201); hold at fast,,
+2026-12-22 02:59,fb7ec90 + working tree,route,155077,11533,3.520,0.27,0.00,0.08,0,0,extracted with the kit's rules at both corners; hold at fast; clk skew 0.384 ns slow and 0.157 ns fast; 0 antenna violations,,
+2026-12-22 04:20,94f6c42,signoff,155993,11533,3.547,0.141,0.00,0.060,0,0,first full sign-off on the filled GDS: FAIL on structure (16 scan outputs with a second driver) and rtl (28 registers of the LLR clamp); timing in every mode and corner passes; DRC with density and LVS pass; IR drop 0.65%; extra DRC rules not run,,
+2026-12-22 05:07,94f6c42 + working tree,signoff,155119,11533,3.524,0.031,0.00,0.059,0,0,full sign-off after the scan output fix with --record: OPEN on rtl alone (28 registers of the LLR clamp; pending); structure passes; timing in every mode and corner passes; DRC with density; LVS and routing pass; IR drop 0.65%,,
+2026-12-22,265ce0b + working tree,eco,,11533,,0.052,0.00,,,0,run n1: die 3136 x 1568; estimates scaled by corner; router's own extraction; utilization 63.08%; electrical FAIL on 8 clock-gate test-enable pins,0.1425,0.0594
+2026-12-22,265ce0b + working tree,eco,,11533,,0.168,0.00,0.094,,0,run n2: setup repair after placement on failing paths only; extraction as sign-off's; utilization 62.30%; electrical FAIL on one net at 303.7 fF; skew 0.358 ns,0.16908,0.0792
+2026-12-22,265ce0b + working tree,eco,,11533,,0.153,0.00,0.097,,0,run n3: skew bound 0.15 ns; utilization 62.53% over the 62.5% check; skew 0.246 ns slow,0.15342,0.0964
+2026-12-22,265ce0b + working tree,place,,11533,,-2.57,,,,,run n4: restricted setup repair at placement too; dropped,,
+2026-12-22,265ce0b + working tree,eco,,11533,,0.207,0.00,0.087,,0,run n5: die 3140 x 1570; ECO keeps 10% of slew and capacitance limits; utilization 62.39%; chosen,,
+2026-12-22,265ce0b + working tree,eco,,11533,,0.067,0.00,,,,run n6: power recovery at routing left -0.243 ns at route; dropped,,
+2026-12-22 14:37,bbdb683,eco,,11533,,0.207,0.00,0.087,99,0,run f1: rebuild of n5 on this machine; 99 gcell edges over adjusted capacity with free tracks; utilization 62.39% (bands 64.3% and 63.3%),,
+2026-12-22 17:09,d69db44,signoff,,11533,,0.207,0.00,0.087,,0,whole sign-off of record on the filled GDS of f1: SIGNOFF PASS; IR drop 0.661%; 236.1 mW; extra DRC rules not in this run,0.20809,0.086729
