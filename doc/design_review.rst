@@ -16,13 +16,14 @@ First review
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 40 8 30 17
+   :widths: 5 36 8 27 14 10
 
    * - Id
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Release run
    * - R1
      - With strict rotation, the partial windows of 5,400-symbol frames land
        on the same two engines, which then get 2,816 cycles of work per
@@ -35,6 +36,7 @@ First review
        loaded latency is reported apart.
      - ``test=workload`` (21,600-symbol frames) and ``test=frames``
        (5,400-symbol frames), with their throughput and latency figures
+     - ``katsura_siso-release1``: bench
    * - R2
      - A frame whose last window is under 32 symbols leaves the window
        before it short of head beats, so its acquisition crosses into the
@@ -46,6 +48,7 @@ First review
        symbols.
      - ``test=frames``: a 5,400-symbol frame followed by a pause, by a
        configuration packet and by another frame
+     - ``katsura_siso-release1``: bench
    * - R3
      - A configuration packet waits for idle engines while ``in_ready``
        stays high, so with back-to-back frames it is never applied, or is
@@ -55,6 +58,7 @@ First review
        every engine and lane has drained, the values apply from the next
        frame, and the status word follows the last LLR.
      - ``test=config``, with every LLR checked under the old and new values
+     - ``katsura_siso-release1``: bench
    * - R4
      - The acquisition, started near cycle 80, reads head words that the
        write queue has not yet written, so it uses stale ring data at full
@@ -63,6 +67,7 @@ First review
      - The acquisition starts only once the last head word is written.
      - ``test=workload`` at full input rate, every LLR checked against the
        model
+     - ``katsura_siso-release1``: bench
    * - R5
      - The LLR was the unsigned scaled gap, and a bit with no disagreeing
        path was clamped before scaling, so it could come out weaker than a
@@ -73,6 +78,7 @@ First review
        from -31 to +31.
      - the model's self-test, and ``test=config`` at LLR scales below and
        above 1
+     - ``katsura_siso-release1``: bench
    * - R6
      - The BIST start crossed as a toggle, so a reset of either domain alone
        read as a start and blocked the input for 5,120 cycles.
@@ -82,6 +88,7 @@ First review
        aborts it.
      - ``test=resets``: each reset alone after a completed BIST and in
        mid-BIST, with traffic, and an access in the first cycle after it
+     - ``katsura_siso-release1``: bench
    * - R7
      - A BIST started mid-frame overwrites the metric store under running
        engines, or waits for idle engines that never come.
@@ -91,6 +98,7 @@ First review
        march runs.
      - ``test=bist``: BIST through the TAP in mid-frame and when idle, with
        every LLR checked and the result read back
+     - ``katsura_siso-release1``: bench
    * - R8
      - One bit of frame parity cannot tell frames apart when three are on
        the lanes, as with 256-symbol frames.
@@ -98,6 +106,7 @@ First review
      - Frame numbers are three bits wide (see S3), and a frame start waits
        while the frame eight before it still has LLRs to leave.
      - ``test=small``: back-to-back frames of 256 and 512 symbols
+     - ``katsura_siso-release1``: bench
    * - R9
      - No add-compare-select of the plan fitted both the period and the cell
        budget.
@@ -109,6 +118,7 @@ First review
        four engines needed about 300,000 cells, so ``ENGINES`` is 2 with
        137,193 cells, and the loops meet timing at sign-off (run of record
        ``katsura_siso-record1``, worst setup +0.208 ns on a macro read)
+     - ``katsura_siso-release1``: slack
    * - R10
      - The grid was sized for 0.2 W, but the macros and the flops' clock pins
        alone draw about 0.24 W, so the planned straps drop about 4% at 1.25
@@ -119,6 +129,7 @@ First review
      - the sign-off power and IR run on the final database, fed only from
        the five north taps of each rail: 0.661% at 236.1 mW (run of record
        ``katsura_siso-record1``)
+     - ``katsura_siso-release1``: power, ir
    * - R11
      - The outline did not give 62% utilization, and four engines can exceed
        the 7 mm2 slot.
@@ -129,6 +140,7 @@ First review
      - the outline derivation in the specification and the utilization
        report of the layout check: 62.39% on the final layout at
        3,140 x 1,570 um (run f1, ``runs/closure.rst``)
+     - ``katsura_siso-release1``: goals (die area); utilization is the project's own layout check
    * - R12
      - At 62% overall, the bands under the macro rows would be near 78%
        dense and the west column near 25%.
@@ -137,6 +149,7 @@ First review
        engine's logic is fenced to its own strip east of it.
      - the floorplan check (density for each band): 64.3% and 63.3% on the
        final layout (run f1, ``runs/closure.rst``); detailed routing clean
+     - not covered by the release run; the project's own layout check
    * - R13
      - The die centre, where the clock trunk ended, lies on the seam between
        two macro rows with no cell site near it.
@@ -146,19 +159,21 @@ First review
      - the clock report: 2.427 ns and 0.205 ns at the slow corner over
        every clk sink (run f1); at two engines the logic bands meet at the die centre, so
        the root has rows there
+     - ``katsura_siso-release1``: clocks
 
 Second review
 -------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 40 8 30 17
+   :widths: 5 36 8 27 14 10
 
    * - Id
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Release run
    * - S1
      - ``rst_n`` pulsed while the TAP still holds its BIST request clears
        the clk side only. After release the request passes the synchronizer
@@ -171,6 +186,7 @@ Second review
        alone turns a run cleared this way into aborted.
      - ``test=resets``: ``rst_n`` while the request is in flight and in
        mid-march
+     - ``katsura_siso-release1``: bench
    * - S2
      - Two windows for one engine back to back (its window and, right after,
        the next frame's first window and its head) keep writes coming for
@@ -180,6 +196,7 @@ Second review
      - The distributor holds a credit for every write-queue place and every
        ring word of each engine, and takes no beat without both.
      - ``test=review``: 280-symbol frames back to back without gaps
+     - ``katsura_siso-release1``: bench
    * - S3
      - With one parity bit, the frame-start hold binds up to about
        1,870-symbol frames and cuts 768-symbol frames to 298 Msym/s.
@@ -187,6 +204,7 @@ Second review
      - ``out_frame`` is three bits (the frame number modulo 8), and the hold
        waits only for the frame eight before.
      - ``test=review``: continuous 768-symbol frames at full rate
+     - ``katsura_siso-release1``: bench
    * - S4
      - With two engines, excluding the previous window's engine forces
        strict alternation, so the 24-symbol windows of 5,400-symbol frames
@@ -195,8 +213,9 @@ Second review
      - serious
      - The exclusion applies only where the previous window takes a head,
        so the first window of a frame may go to any engine.
-     - the dealing rule of the specification, run in ``test=frames`` at the
-       chosen ``ENGINES``; a two-engine build is not run
+     - the dealing rule of the specification, run in ``test=frames`` at
+       ``ENGINES`` = 2, the built design
+     - ``katsura_siso-release1``: bench
    * - S5
      - A frame cut short (the demodulator loses lock) followed by a
        configuration packet hangs the block, because the open window waits
@@ -208,3 +227,4 @@ Second review
        head being collected is shortened or dropped.
      - ``test=review``: a frame cut after 2,000 symbols and followed by a
        packet; ``test=small``: the error cases
+     - ``katsura_siso-release1``: bench

@@ -455,11 +455,11 @@ logic. Each symbol buffer sits at the west end of its logic band, against the
 west column and next to the correlator, acquisition and forward recursion,
 and the backward recursion and combine lie toward the east end, near the
 lane pins. The two buffers meet back to back at the middle of the die, where
-the in_ pins enter.
+the ``in_`` pins enter.
 
 The west column holds only the top-level logic: the distributor, the
 configuration unit, the BIST controller, the test access port and the input
-stage at the in_ pins. Its width is derived from that logic's synthesized
+stage at the ``in_`` pins. Its width is derived from that logic's synthesized
 area (86,959 um2), grown by 1.3 for scan flops, repair and the tree and
 placed at 60% density over the full core height, which gives 121.5 um plus
 the 10 um macro halo. Each engine's logic is fenced to its own strip east of

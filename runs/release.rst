@@ -1,0 +1,132 @@
+Release 1.0
+===========
+
+Release 1.0 is the layout of run f1 (``runs/closure.rst``), built from
+commit bbdb683 and signed off by the run of record
+``build/signoff/katsura_siso-record1`` on commit d69db44. Every figure below
+is measured on the files that are handed off: the final database
+(``build/katsura_siso/final/katsura_siso.odb``), the filled GDS streamed from
+it, and the netlist written from it.
+
+Exit criteria
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Criterion
+     - Figure
+     - Source
+   * - spare-cell spacing
+     - 160 groups of 8 cells and their ties, the largest distance from a
+       standard cell to a group 113.2 um (limit 150 um), groups 1.07% of
+       cell area
+     - ``make spare-gds`` on the final GDS
+   * - density of every layer
+     - every layer within its global and window limits, lowest window
+       Metal5 26.8%, lowest global Metal2 36.0% (table in ``runs/fill.rst``)
+     - ``make density`` on the final GDS
+   * - static IR drop at the workload's power (236.1 mW)
+     - VDD 0.622% (7.46 mV), VSS 0.661% (7.94 mV), against 1.6%, which is
+       the 2% limit at 1.25 times the power (the specification, Power grid
+       and drop)
+     - sign-off ``ir`` of the run of record
+   * - memory BIST through the test access port at 128 MHz
+     - BIST_STATUS done (00000002) 5,511 cycles after the request, no fail,
+       on all 10 macros
+     - ``make bist-sim`` on the final netlist
+   * - scan shift through all 16 chains
+     - 16 chains of 720 and 721 flops shifted 977 cycles with every bit
+       unchanged
+     - ``make scan-sim`` on the final netlist
+   * - four-state reset check
+     - no control output unknown in 400 cycles
+     - ``make reset-x-layout`` on the final netlist
+
+Lines of the logs:
+
+::
+
+   spare_report: distance         ok   largest 113.2 um from engines[1].u_engine._103022_ (sg13g2_nand2_1) at (2309.3, 478.2), limit 150 um
+   density: Metal5     global  47.4% (35 to 60), 21 windows  26.8% at (1600, 400) to  58.5% at (0, 770) (25 to 75)  PASS
+   bist: cycle 6180, BIST_STATUS 00000002 after 23 polls, 5511 cycles after the request
+   BIST PASS: march passed on 10 macros through the test access port
+   SCAN PASS: 16 chains shifted 977 cycles
+   RESET_X PASS: no control output unknown in 400 cycles
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views from the final database, one session a
+corner for the timing model and SPEF, and then runs the two view checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+   * - layout
+     - ``katsura_siso.gds`` (the signed-off filled GDS)
+   * - abstract
+     - ``katsura_siso.lef``
+   * - timing models
+     - ``lib/katsura_siso_slow.lib``, ``lib/katsura_siso_fast.lib``
+   * - netlist
+     - ``katsura_siso.v``
+   * - parasitics, extracted and scaled as sign-off does
+     - ``spef/katsura_siso_slow.spef``, ``spef/katsura_siso_fast.spef``
+   * - constraints
+     - ``sdc/katsura_siso_func.sdc``, ``_shift.sdc``, ``_capture.sdc``
+   * - pin order
+     - ``katsura_siso.pins``
+
+::
+
+   check_views: LEF size equals the GDS die outline, 3140.000 by 1570.000 um
+   check_views: 194 LEF pin shapes compared with the GDS
+   check_views: 184 LEF signal pins compared with 184 pins of the pin order
+   check_views: PASS within a tolerance of 1 nm
+   port_timing: slow clock-to-output, 304 figures, largest difference +0.0029 ns at out_index[6] rise max (model 3.1827 ns, layout 3.1798 ns)
+   port_timing: slow 572 figures within 0.010 ns: PASS
+   port_timing: fast setup, 134 figures, largest difference +0.0015 ns at in_tag[1] rise max (model -0.3016 ns, layout -0.3031 ns)
+   port_timing: fast 572 figures within 0.010 ns: PASS
+
+Each check fails on its bad input: ``make check-views-fails`` catches a LEF
+pin moved off its GDS shape, and ``make check-port-timing-fails`` catches
+``out_valid[0]`` made 0.21 to 0.27 ns later than its model by 0.2 pF.
+
+Release run
+-----------
+
+``signoff run signoff/katsura_siso.toml --release`` on the same GDS, commit
+d69db44, 12 cores, 36 minutes (``build/signoff/katsura_siso-release1``):
+
+::
+
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS katsura_siso: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its ``record`` item compares 24 figures with ``runs/signoff.csv`` and finds
+them all within the record's 2%. The notes that the run prints, and which
+stand as open points of the release:
+
+::
+
+   note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+   note: not a full proof: 152 of 37740 compare points rest on 20000 random cycles (engines[0].u_engine.u_acquisition_correlator.out_products[0], ...)
+   note: compared only with scan_en = 0
+   note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+   note: static, with ideal supplies: VDD over its 5 pin shapes on TopMetal2; VSS over its 5 pin shapes on TopMetal2
+   note: activity comes from a run without cell delays, so glitch power is left out
+
+Reproduction
+------------
+
+The build folder was empty at the start of this work, and every result
+above was rebuilt from committed files by ``make final``, ``make gds``,
+``make handoff``, the sign-off runs and the checks, one after another. The
+whole ``make signoff`` was not run as one command from a clean checkout in
+this work. CI (``.ci/run``) passed on a clean clone of commit d69db44 with an
+empty HOME: 27 steps passed, 0 failed, in 22 minutes 48 seconds, beside the
+release run.
