@@ -211,10 +211,12 @@ include reports.mk
 # sign-off command and then the project's own checks of the final layout.
 # It runs outside CI, and each failure is the next work.
 SIGNOFF_OUT = build/signoff/$(DESIGN)
+# Cores of the sign-off run, all when empty
+SIGNOFF_JOBS ?=
 FINAL_DB = LAYOUT_DB=$(FINAL_DIR)/$(DESIGN).odb
 
 .PHONY: signoff
 signoff: gds handoff
-	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT)
+	signoff run signoff/$(DESIGN).toml $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) --out $(SIGNOFF_OUT)
 	$(MAKE) density density-fails spare-gds spare-gds-fails clock-report check-layout LAYOUT_CHECK_DEF=$(FINAL_DIR)/$(DESIGN).def
 	$(MAKE) scan-sim bist-sim reset-x-layout equiv-layout $(FINAL_DB)
