@@ -159,5 +159,6 @@ after detailed routing and after the ECO find 0 net and 0 pin violations.
 What was not done
 -----------------
 
-The kit's extra DRC rules are recorded in ``runs/drc_extra_rules.rst``.
+The kit's extra DRC rules ran once on the final GDS with 0 markers
+(``runs/drc_extra_rules.rst``).
 The f1 figures were not rerun with other seeds or thread counts.

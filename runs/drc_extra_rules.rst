@@ -9,6 +9,28 @@ on, on the final filled GDS, with its own output folder
 into six decks that run on one core each, beside the main deck and the
 density rules.
 
+Result
+------
+
+The second run, alone on the machine apart from a reproduction run of the
+sign-off on three cores, started at 17:52 on the same GDS (run f1, commit
+bbdb683, signed off on commit d69db44) and ended after 3,875 s. The drc check
+passes with the extra rules, 862 KLayout rules and the density rules, with no
+marker:
+
+::
+
+   PASS  drc          3 of 3 items passed, 3875 s
+   deck pass ran 862 KLayout rules, density; markers in .../katsura_siso.drc-extra/drc
+   Number of DRC errors for maximum rule set: 0
+   KLayout DRC run for maximum ruleSet completed in 3511.02 seconds
+
+The largest deck (``extra0``, 194 rules from NW.a on) took 3,511 s and 7.1 GB.
+The fill rules of every metal (M1Fil to M5Fil, TM1Fil, TM2Fil: width, space
+and density) and the slot rules all report 0 errors. The SRAM macros are
+black boxes in this check, as in the sign-off of record. The sign-off of
+record keeps the release setting (``extra_rules = false``).
+
 First attempt
 -------------
 
