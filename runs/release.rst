@@ -125,8 +125,18 @@ Reproduction
 
 The build folder was empty at the start of this work, and every result
 above was rebuilt from committed files by ``make final``, ``make gds``,
-``make handoff``, the sign-off runs and the checks, one after another. The
-whole ``make signoff`` was not run as one command from a clean checkout in
-this work. CI (``.ci/run``) passed on a clean clone of commit d69db44 with an
-empty HOME: 27 steps passed, 0 failed, in 22 minutes 48 seconds, beside the
-release run.
+``make handoff``, the sign-off runs and the checks, one after another.
+
+``make signoff SIGNOFF_JOBS=3`` was then started at 18:33 on a clean clone of
+commit 43bf243 with an empty HOME, beside the extra-rules run, so its
+sign-off had three cores. It rebuilt the layout from synthesis to the filled
+GDS. The final DEF equals that of run f1 line for line apart from its header,
+the ECO ends at the same slack (setup +0.207 ns slow, hold +0.087 ns fast),
+and the fill draws the same tiles (87,953 on Metal2 to 104,305 on Metal5).
+Its sign-off run had not ended when this record was written (12 of its checks
+had passed, none failed, after 45 minutes), so the reproduction of the
+sign-off figures by ``make signoff`` as one command is not shown.
+
+CI (``.ci/run``) passed on a clean clone of commit d69db44 with an empty
+HOME (27 steps, 0 failed, 22 minutes 48 seconds, beside the release run), and
+again on commit 6dd64c8 (27 steps, 0 failed, 17 minutes 10 seconds).
