@@ -133,9 +133,13 @@ sign-off had three cores. It rebuilt the layout from synthesis to the filled
 GDS. The final DEF equals that of run f1 line for line apart from its header,
 the ECO ends at the same slack (setup +0.207 ns slow, hold +0.087 ns fast),
 and the fill draws the same tiles (87,953 on Metal2 to 104,305 on Metal5).
-Its sign-off run had not ended when this record was written (12 of its checks
-had passed, none failed, after 45 minutes), so the reproduction of the
-sign-off figures by ``make signoff`` as one command is not shown.
+Its sign-off ends SIGNOFF PASS (29 passed, the record's figures within 2%;
+``lock`` has nothing to compare in a clone without the specification's lock
+folder beside it), and every own check after it passes: density and its
+failing case, spare-gds and its failing case, the clock report (skew
+0.205 ns slow, 0.095 ns fast), check-layout, scan shift, BIST and the reset
+check on the final netlist, and equivalence of the final netlist with the
+RTL. The whole command took 93 minutes 41 seconds.
 
 CI (``.ci/run``) passed on a clean clone of commit d69db44 with an empty
 HOME (27 steps, 0 failed, 22 minutes 48 seconds, beside the release run), and
