@@ -55,6 +55,9 @@ check-layout-fails:
 # copied from the final folder, so both must exist. The views are then held
 # to each other and to the layout's own timing.
 HANDOFF_DB ?= $(FINAL_DIR)/$(DESIGN).odb
+# The final database has the ECO's wires, so the ECO's slow-corner extraction
+# resolves the hand-off constraints' port budgets.
+HANDOFF_SPEF_SLOW ?= $(basename $(ROUTE_SPEF))_slow.spef
 HANDOFF_DIR = $(BUILD_DIR)/handoff
 HANDOFF_GDS = $(FINAL_DIR)/$(DESIGN).gds
 HANDOFF_VIEWS = $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN).pins \

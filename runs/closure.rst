@@ -102,6 +102,56 @@ From n2 on, the flow's last slack equals sign-off's within 15 ps:
 Sign-off figures of n1 to n3 come from runs with ``--only slack,electrical``;
 those of f1 from the whole run of record (``build/signoff/katsura_siso-record1``).
 
+Every corner of f1
+~~~~~~~~~~~~~~~~~~
+
+The table above holds the binding figure of each check. At every corner and
+in the functional mode, the flow's last figures of the f1 layout are those of
+the routed layout gates (``make check-route``, one session a mode and corner,
+on ``eco.odb`` of ``make signoff`` from commit a7bf775 on a new machine, whose
+ECO stage ends at f1's figures), and sign-off's those of the whole run
+``build/signoff/katsura_siso-s4`` that the same command made on that layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check, corner
+     - Flow (routed gates)
+     - Sign-off (s4)
+     - Difference
+   * - setup, slow
+     - +0.2070
+     - +0.2081
+     - 1 ps
+   * - hold, slow
+     - +0.2565
+     - +0.2559
+     - 1 ps
+   * - setup, fast
+     - +3.1428
+     - +3.2060
+     - 63 ps
+   * - hold, fast
+     - +0.0868
+     - +0.0867
+     - 0 ps
+
+Setup at the fast corner misses the 25 ps: its worst path is an output port
+(``out_llr[7]``, 3.9 ns of budget), and the two timers time a port
+differently against the reference register that the port budgets count from.
+Sign-off takes the register's late clock arrival with no reconvergence credit
+(1.0355 ns at ``queue_tail[2]`` of engine 0); the router's timer takes its
+early arrival with 0.04 ns of credit (0.94 ns at ``out_gamma[393]`` of engine
+1). The same output reads +2.17 ns in the flow and +2.318 ns in sign-off at
+the slow corner, where it does not bind. On this output the flow is the
+pessimistic one at both corners; the other ports were not compared one by
+one. The gates used to resolve the port budgets before reading the
+wires, on unextracted clock arrivals; they now read the wires first, as
+sign-off does (fast setup +3.1438 before, +3.1428 after). The ECO stage
+itself still resolves them before its extraction, with both corners loaded,
+and reads +3.144 ns at the fast corner; changing that would rebuild the
+signed-off layout, and is left open (README, Open items).
+
 Worst path and skew
 -------------------
 

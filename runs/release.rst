@@ -144,3 +144,41 @@ RTL. The whole command took 93 minutes 41 seconds.
 CI (``.ci/run``) passed on a clean clone of commit d69db44 with an empty
 HOME (27 steps, 0 failed, 22 minutes 48 seconds, beside the release run), and
 again on commit 6dd64c8 (27 steps, 0 failed, 17 minutes 10 seconds).
+
+Rebuild on a new machine
+------------------------
+
+The machine of the runs above was replaced, and its build folders are gone.
+On the new machine, with an empty build folder, ``make signoff
+SIGNOFF_JOBS=6 SIGNOFF_OUT=build/signoff/katsura_siso-s4`` ran on commit
+a7bf775 from 20:44 to 22:33, beside a CI run. The sign-off command was
+version 1.6d. Its ECO stage ends at f1's figures (setup +0.207 ns slow, hold
++0.087 ns fast, fast setup +3.144 ns), and the whole sign-off on the filled
+GDS ends:
+
+::
+
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS katsura_siso: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its figures equal the run of record's: setup +0.208091 ns, hold
++0.086729 ns, 236.136 mW, IR drop 0.661% (7.936 mV), clock latency
+2.242 ns and skew 0.161 ns. Every own check after it passes: density
+(lowest window Metal5 26.8%) and its failing case, spare-gds (113.2 um) and
+its failing case, the clock report (2.427 ns and 0.205 ns slow), check-layout
+(62.39%), scan shift, BIST, the reset check and equivalence of the final
+netlist with the RTL. The hand-off views, built before the sign-off, passed
+both view checks. The per-corner comparison
+of the flow with this run is in ``runs/closure.rst`` (Every corner of f1).
+CI passed on a clean clone of a7bf775 with an empty HOME on the same
+machine (27 steps, 0 failed, 26 minutes, beside this run).
+
+The hand-off constraints of each mode now resolve their port budgets on the
+ECO's extracted slow-corner wires; the reference register of the functional
+mode's stream ports moved from ``forward_advance`` to ``data_index[7]`` of
+engine 0's controller. ``make handoff`` was rerun on the same database
+after that change, and both view checks pass again (LEF at 1 nm; Liberty
+572 figures a corner within 0.010 ns, largest 0.0029 ns slow and 0.0015 ns
+fast).
+

@@ -31,3 +31,4 @@ date,commit,stage,cells,registers,area_mm2,wns_ns,tns_ns,hold_ns,overflow,drc,no
 2026-12-22,265ce0b + working tree,eco,,11533,,0.067,0.00,,,,run n6: power recovery at routing left -0.243 ns at route; dropped,,
 2026-12-22 14:37,bbdb683,eco,,11533,,0.207,0.00,0.087,99,0,run f1: rebuild of n5 on this machine; 99 gcell edges over adjusted capacity with free tracks; utilization 62.39% (bands 64.3% and 63.3%),,
 2026-12-22 17:09,d69db44,signoff,,11533,,0.207,0.00,0.087,,0,whole sign-off of record on the filled GDS of f1: SIGNOFF PASS; IR drop 0.661%; 236.1 mW; extra DRC rules not in this run,0.20809,0.086729
+2026-12-22 22:33,a7bf775,signoff,,11533,,0.207,0.00,0.087,,0,run s4: make signoff on a new machine rebuilds f1 (ECO figures equal) and the whole sign-off passes (30 checks; record within 2%); flow per corner from the routed gates with wires read before constraints: setup 0.2070 slow and 3.1428 fast; hold 0.2565 slow and 0.0868 fast; sign-off: setup 0.2081 slow and 3.2060 fast; hold 0.2559 slow and 0.0867 fast,0.208091,0.086729

@@ -15,11 +15,13 @@ foreach lib $::env(CORNER_LIBS) {
 read_db $::env(LAYOUT_DB)
 set block [ord::get_db_block]
 
-# Time against the built tree
+# Read the corner's wires, then time against the built tree
+# The constraints are read after the wires, as in sign-off, so that their
+# port budgets resolve on the extracted clock arrivals.
+read_spef -corner $corner [file rootname $::env(LAYOUT_SPEF)]_$corner.spef
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)
 set_propagated_clock [all_clocks]
-read_spef -corner $corner [file rootname $::env(LAYOUT_SPEF)]_$corner.spef
 
 # Apply a change for the failing case
 if {[info exists ::env(CLOCK_CHANGE)] && $::env(CLOCK_CHANGE) ne ""} {

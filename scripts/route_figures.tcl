@@ -103,15 +103,21 @@ if {$::env(ROUTE_PHYSICAL)} {
   figure routing unrouted_nets [llength $unrouted] "of $nets signal nets[expr {[llength $unrouted] ? ", such as [lindex $unrouted 0]" : ""}]"
 }
 
-# Read the mode's constraints against the built tree
-# Warnings printed between these two lines are read as names that match
-# nothing.
+# Read the corner's wires, then the mode's constraints against the built tree
+# The port budgets count from the registers' mean clock arrival, which the
+# constraints resolve to a reference register when they are read. Sign-off
+# reads its wires first, so the register is chosen here on extracted clock
+# arrivals too, not on unextracted ones. The two timers still time a port
+# against that register differently (see the closure record, Flow against
+# sign-off), so port paths read up to 0.15 ns less slack here.
+# Warnings printed between the two lines around read_sdc are read as names
+# that match nothing.
+read_spef -corner $corner [file rootname $::env(LAYOUT_SPEF)]_$corner.spef
 set ::clock_tree_built 1
 puts "route_figures: reading $::env(MODE_SDC)"
 read_sdc $::env(MODE_SDC)
 puts "route_figures: read $::env(MODE_SDC)"
 set_propagated_clock [all_clocks]
-read_spef -corner $corner [file rootname $::env(LAYOUT_SPEF)]_$corner.spef
 
 # Apply a change for the failing case
 if {[info exists ::env(ROUTE_CHANGE)] && $::env(ROUTE_CHANGE) ne ""} {
