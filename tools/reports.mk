@@ -109,7 +109,7 @@ handoff_corner = CORNER=$(1) CORNER_LIBS="$($(1)_LIBS)" HANDOFF_SHARED=$(if $(fi
   LAYOUT_DB=$(HANDOFF_DB) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(HANDOFF_WORK)/constraints/$(notdir $(FLOW_SDC)) \
   $(PNR) $(SCRIPTS)/handoff_corner.tcl > $(HANDOFF_WORK)/$(1).log 2>&1
 handoff_mode = MODE=$(1) MODE_SDC=constraints/$(1).sdc CORNER_LIBS="$(SLOW_LIBS)" LAYOUT_DB=$(HANDOFF_DB) \
-  HANDOFF_DIR=$(HANDOFF_DIR) $(PNR) $(SCRIPTS)/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$(1).log 2>&1
+  LAYOUT_SPEF=$(HANDOFF_SPEF_SLOW) HANDOFF_DIR=$(HANDOFF_DIR) $(PNR) $(SCRIPTS)/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$(1).log 2>&1
 
 handoff-views:
 	@test -f $(HANDOFF_DB) || { echo "handoff: FAIL, $(HANDOFF_DB) is missing"; exit 1; }
