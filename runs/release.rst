@@ -172,7 +172,19 @@ netlist with the RTL. The hand-off views, built before the sign-off, passed
 both view checks. The per-corner comparison
 of the flow with this run is in ``runs/closure.rst`` (Every corner of f1).
 CI passed on a clean clone of a7bf775 with an empty HOME on the same
-machine (27 steps, 0 failed, 26 minutes, beside this run).
+machine (27 steps, 0 failed, 26 minutes, beside this run), and on a clean
+clone of 002907f (27 steps, 0 failed, 30 minutes, beside the release run
+below on six cores; 17 minutes alone on 6dd64c8).
+
+``signoff run signoff/katsura_siso.toml --release -j 6`` then ran on the
+same final GDS from 22:45 to 00:16 (``build/signoff/katsura_siso-release2``,
+commit 002907f, whose layout is unchanged from a7bf775):
+
+::
+
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS katsura_siso: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 The hand-off constraints of each mode now resolve their port budgets on the
 ECO's extracted slow-corner wires; the reference register of the functional
