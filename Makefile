@@ -17,6 +17,14 @@ LAYOUT_SETTINGS := $(shell sed -n 's/^export \([A-Z0-9_]*\).*/\1/p' flow/config.
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SCRIPTS = scripts
 
+# Bad layouts that the layout checks must reject
+# Layout files are built, never committed: the script writes them here.
+BAD_CASES_DIR = build/cases
+BAD_CASES = $(addprefix $(BAD_CASES_DIR)/,floorplan_west_lane.def floorplan_far_spares.def \
+  layout_short_chain.def views_moved_pin.lef views_moved_pin.gds.txt views_moved_pin.pins)
+$(BAD_CASES) &: tests/cases/make_bad_layouts.py
+	python3 tests/cases/make_bad_layouts.py $(BAD_CASES_DIR)
+
 include tools/tools.mk
 include tools/verify.mk
 
@@ -173,18 +181,18 @@ check-floorplan: $(BUILD_DIR)/place.odb
 	  --lef $(SC_LEF) $(MACRO_LEFS) --scan-chains $(SCAN_CHAINS)
 
 # Show that the check catches a lane pin on the west edge and spares out of reach
-check-floorplan-fails:
-	@echo "check-floorplan-fails: expecting the floorplan check to reject tests/cases/floorplan_west_lane.def"
+check-floorplan-fails: $(BAD_CASES)
+	@echo "check-floorplan-fails: expecting the floorplan check to reject $(BAD_CASES_DIR)/floorplan_west_lane.def"
 	@mkdir -p $(LOG_DIR)
-	@if python3 $(SCRIPTS)/check_floorplan.py --def tests/cases/floorplan_west_lane.def --settings flow/config.mk \
+	@if python3 $(SCRIPTS)/check_floorplan.py --def $(BAD_CASES_DIR)/floorplan_west_lane.def --settings flow/config.mk \
 	  --lef $(SC_LEF) $(MACRO_LEFS) --checks pins > $(LOG_DIR)/check_floorplan_fails.log; then \
 	  cat $(LOG_DIR)/check_floorplan_fails.log; echo "check-floorplan-fails: FAIL, the check passed a west-side lane pin"; exit 1; fi
 	@cat $(LOG_DIR)/check_floorplan_fails.log
 	@grep -q "out_valid\[0\] at .* wanted on the east edge" $(LOG_DIR)/check_floorplan_fails.log || \
 	  (echo "check-floorplan-fails: FAIL, the check failed for another reason"; exit 1)
 	@echo "check-floorplan-fails: PASS, the west-side lane pin was caught"
-	@echo "check-floorplan-fails: expecting the floorplan check to reject tests/cases/floorplan_far_spares.def"
-	@if python3 $(SCRIPTS)/check_floorplan.py --def tests/cases/floorplan_far_spares.def --settings flow/config.mk \
+	@echo "check-floorplan-fails: expecting the floorplan check to reject $(BAD_CASES_DIR)/floorplan_far_spares.def"
+	@if python3 $(SCRIPTS)/check_floorplan.py --def $(BAD_CASES_DIR)/floorplan_far_spares.def --settings flow/config.mk \
 	  --lef $(SC_LEF) --checks spares > $(LOG_DIR)/check_floorplan_spares_fails.log; then \
 	  cat $(LOG_DIR)/check_floorplan_spares_fails.log; echo "check-floorplan-fails: FAIL, the check passed spares out of reach"; exit 1; fi
 	@cat $(LOG_DIR)/check_floorplan_spares_fails.log

@@ -28,7 +28,7 @@ BIST_CUT_NAME = engine 1 metric store 2
 FINAL_DIR ?= $(BUILD_DIR)/final
 LAYOUT_CHECK_DEF ?= $(firstword $(wildcard $(FINAL_DIR)/$(DESIGN).def) $(ROUTE_DEF))
 LAYOUT_BANDS_DEF = $(BUILD_DIR)/place.def
-LAYOUT_BAD_CASE = tests/cases/layout_short_chain.def
+LAYOUT_BAD_CASE = $(BAD_CASES_DIR)/layout_short_chain.def
 
 .PHONY: check-layout check-layout-fails
 
@@ -39,7 +39,7 @@ check-layout:
 	  --lef $(SC_LEF) $(MACRO_LEFS) --scan-chains $(SCAN_CHAINS) --bands-def $(LAYOUT_BANDS_DEF) --final
 
 # Show that a chain one flop short of the others is caught
-check-layout-fails:
+check-layout-fails: $(BAD_CASES)
 	@echo "check-layout-fails: expecting the layout check to reject $(LAYOUT_BAD_CASE)"
 	@mkdir -p $(REPORT_DIR)
 	@if python3 $(SCRIPTS)/check_floorplan.py --def $(LAYOUT_BAD_CASE) --settings flow/config.mk \
@@ -66,7 +66,7 @@ HANDOFF_VIEWS = $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN).pins \
 
 # LEF, GDS and pin order agree to one database unit of the GDS
 VIEWS_TOLERANCE = 0.001
-VIEWS_BAD_CASE = tests/cases/views_moved_pin
+VIEWS_BAD_CASE = $(BAD_CASES_DIR)/views_moved_pin
 
 # Port timing tolerance of the specification, in ns
 PORT_TIMING_TOLERANCE = 0.010
@@ -93,7 +93,7 @@ check-views:
 	  --pins $(HANDOFF_DIR)/$(DESIGN).pins --map $(GDS_LAYER_MAP) --tolerance $(VIEWS_TOLERANCE)
 
 # Show that a LEF pin away from its GDS pin is caught
-check-views-fails:
+check-views-fails: $(BAD_CASES)
 	@echo "check-views-fails: expecting the view check to reject $(VIEWS_BAD_CASE).lef, whose in_valid lies 0.5 um above its GDS pin"
 	@mkdir -p $(REPORT_DIR)
 	@if python3 $(SCRIPTS)/check_views.py --lef $(VIEWS_BAD_CASE).lef --gds $(VIEWS_BAD_CASE).gds.txt \

@@ -113,7 +113,7 @@ same figures as the routed one.
      - 158 groups, 1.01% of cell area, farthest cell 130.9 um
      - about 1%, 150 um
 
-The failing case ``tests/cases/layout_short_chain.def`` has one chain of 9
+The failing case ``layout_short_chain.def`` (written by ``tests/cases/make_bad_layouts.py``) has one chain of 9
 flops beside chains of 10, which the check reports as 10% apart.
 
 Netlist checks
