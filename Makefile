@@ -213,6 +213,7 @@ clean:
 	rm -rf $(BUILD_DIR) build/signoff/$(DESIGN).early
 
 include reports.mk
+include eco.mk
 
 # Whole sign-off from a clean checkout
 # Builds every stage to the filled GDS and the hand-off views, runs the
