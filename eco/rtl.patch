@@ -26,14 +26,17 @@
          .out_index(lane_index[INDEX_BITS*e +: INDEX_BITS]),
 --- a/rtl/siso_combine.sv
 +++ b/rtl/siso_combine.sv
-@@ -13,6 +13,7 @@
+@@ -13,8 +13,9 @@
    input  logic [TAG_BITS-1:0] in_tag,
    input  logic [63:0] energy,
    input  logic [7:0] scale,
 +  input  logic [4:0] clamp,
    output logic out_valid,
-   output logic [17:0] out_llr,
+-  output logic [17:0] out_llr,
++  output logic [17:0] out_clamped_llr,
    output logic [TAG_BITS-1:0] out_tag
+ );
+ 
 @@ -203,6 +204,7 @@
    value_t gap [1:3];
    logic [GAP_BITS-2:0] chosen_gap [3];
@@ -57,7 +60,7 @@
    logic stage4_negative [3];
  
    always_ff @(posedge clk or negedge rst_n) begin
-@@ -239,11 +243,13 @@
+@@ -239,17 +243,21 @@
        for (int i = 0; i < 3; i++) begin
          stage4_gap[i] <= '0;
          stage4_saturate[i] <= 1'b0;
@@ -71,17 +74,41 @@
        stage4_negative <= negative;
      end
    end
-@@ -256,7 +262,9 @@
-       logic [GAP_BITS+SCALE_BITS-2:0] product;
-       logic [4:0] magnitude;
-       product = stage4_gap[i] * scale;
--      if (stage4_saturate[i] || product[GAP_BITS+SCALE_BITS-2:11] != '0)
-+      if (stage4_unopposed[i])
-+        magnitude = clamp;
-+      else if (stage4_saturate[i] || product[GAP_BITS+SCALE_BITS-2:11] != '0)
-         magnitude = 5'(LLR_MAX);
-       else
-         magnitude = product[10:6];
+ 
+   // Stage 5: scale and clamp
+   logic [LANE_LLR_BITS-1:0] llr;
++  logic [LANE_LLR_BITS-1:0] out_llr;
++  logic stage5_unopposed [3];
+ 
+   always_comb begin
+     for (int i = 0; i < 3; i++) begin
+@@ -271,4 +279,26 @@
+       out_llr <= llr;
+   end
+ 
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      for (int i = 0; i < 3; i++) begin
++        stage5_unopposed[i] <= 1'b0;
++      end
++    end else begin
++      stage5_unopposed <= stage4_unopposed;
++    end
++  end
++
++  // Give unopposed bits the configured magnitude
++  // The registered LLR of an unopposed bit is +/-31, so its top bit is the sign.
++  always_comb begin
++    for (int i = 0; i < 3; i++) begin
++      logic [LLR_BITS-1:0] registered;
++      logic [LLR_BITS-1:0] clamped;
++      registered = out_llr[LLR_BITS*i +: LLR_BITS];
++      clamped = registered[LLR_BITS-1] ? -{1'b0, clamp} : {1'b0, clamp};
++      out_clamped_llr[LLR_BITS*i +: LLR_BITS] = stage5_unopposed[i] ? clamped : registered;
++    end
++  end
++
+ endmodule
 --- a/rtl/siso_config.sv
 +++ b/rtl/siso_config.sv
 @@ -22,6 +22,7 @@
@@ -161,14 +188,17 @@
    output logic out_valid,
    output logic [LANE_LLR_BITS-1:0] out_llr,
    output logic [INDEX_BITS-1:0] out_index,
-@@ -477,6 +478,7 @@
+@@ -477,8 +478,9 @@
      .in_tag(backward_label),
      .energy(energy),
      .scale(scale),
 +    .clamp(cfg_clamp),
      .out_valid(combine_valid),
-     .out_llr(combine_llr),
+-    .out_llr(combine_llr),
++    .out_clamped_llr(combine_llr),
      .out_tag(combine_label)
+   );
+ 
 --- a/rtl/siso_pkg.sv
 +++ b/rtl/siso_pkg.sv
 @@ -30,6 +30,7 @@
