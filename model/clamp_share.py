@@ -66,8 +66,8 @@ class ListedPaths:
         self.one_state = 0
         self.adjacent = 0
 
-    def __call__(self, alpha_prev, gammas, beta, scale):
-        llrs = self.combine(alpha_prev, gammas, beta, scale)
+    def __call__(self, alpha_prev, gammas, beta, scale, clamp=model.LLR_LIMIT):
+        llrs = self.combine(alpha_prev, gammas, beta, scale, clamp)
         kept = model.rank_branches(model.branch_sums(alpha_prev, gammas, beta))
         best = kept[0] >> 3
         self.one_state += all(n >> 3 == best for n in kept[1:])

@@ -2,7 +2,7 @@
 
 import math
 import random
-from dataclasses import dataclass
+from dataclasses import dataclass, replace
 
 WINDOW_SYMBOLS = 256
 HEAD_SYMBOLS = 32
@@ -12,6 +12,7 @@ POINT_SHIFT = 5
 LLR_SCALE_SHIFT = 6
 LLR_LIMIT = 31
 KEPT_BRANCHES = 4
+CLAMP_BITS = 5
 
 METRIC_BITS = 12
 METRIC_MASK = (1 << METRIC_BITS) - 1
@@ -31,7 +32,9 @@ class Config:
     tap1: tuple = (0, 0)
     energy: tuple = (0,) * 8
     scale: int = 8
+    clamp: int = LLR_LIMIT
 
+    # Release 1.0 registers, addresses 0 to 5
     def registers(self):
         taps = [(re & 0xFF) | ((im & 0xFF) << 8) for re, im in (self.tap0, self.tap1)]
         energy_low = sum(self.energy[d] << (8 * d) for d in range(4))
@@ -115,7 +118,7 @@ def rank_branches(sums):
     return [63 - (key & 63) for key in keys[:KEPT_BRANCHES]]
 
 
-def combine(alpha_prev, gammas, beta, scale):
+def combine(alpha_prev, gammas, beta, scale, clamp=LLR_LIMIT):
     sums = branch_sums(alpha_prev, gammas, beta)
     kept = rank_branches(sums)
     best = kept[0]
@@ -124,7 +127,7 @@ def combine(alpha_prev, gammas, beta, scale):
     llrs = []
     for i in range(3):
         bit = (label >> i) & 1
-        magnitude = LLR_LIMIT
+        magnitude = clamp
         for n in kept[1:]:
             if (gray(n >> 3) >> i) & 1 != bit:
                 gap = sums[best] - sums[n]
@@ -155,7 +158,7 @@ def detect_window(symbols, head_symbols, config):
     llrs = [None] * len(symbols)
     for k in range(len(symbols) - 1, -1, -1):
         alpha_prev, gammas = stored[k]
-        llrs[k] = combine(alpha_prev, gammas, beta, config.scale)
+        llrs[k] = combine(alpha_prev, gammas, beta, config.scale, config.clamp)
         beta = acs_backward(beta, gammas)
     return llrs
 
@@ -178,12 +181,148 @@ def detect_frame(symbols, config):
     return results
 
 
+# Configuration registers and their widths
+REG_FRAME_LENGTH = 0x00
+REG_TAP0 = 0x01
+REG_TAP1 = 0x02
+REG_ENERGY_LOW = 0x03
+REG_ENERGY_HIGH = 0x04
+REG_LLR_SCALE = 0x05
+REG_LLR_CLAMP = 0x06
+REGISTER_BITS = {REG_FRAME_LENGTH: 15, REG_TAP0: 16, REG_TAP1: 16, REG_ENERGY_LOW: 32, REG_ENERGY_HIGH: 32,
+                 REG_LLR_SCALE: 8, REG_LLR_CLAMP: CLAMP_BITS}
+
+# Input tags
+TAG_DATA = 0
+TAG_FRAME = 1
+TAG_CONFIG = 2
+TAG_CONFIG_LAST = 3
+
+# Status word flags
+FLAG_REFUSED = 0
+FLAG_UNKNOWN = 1
+FLAG_DROPPED = 2
+FLAG_CUT = 3
+FLAG_DISCARDED = 4
+
+
+def length_allowed(length):
+    return length % 4 == 0 and 0 < length <= 32764
+
+
+def unpack_tap(word):
+    return signed(word, 8), signed(word >> 8, 8)
+
+
+class ConfigUnit:
+    def __init__(self):
+        self.applied = Config()
+        self.packets = 0
+        self.events = 0
+        self.staged = {}
+        self.unknown = False
+        self.open = False
+
+    def report(self, flag):
+        self.events |= 1 << flag
+
+    def drop(self):
+        if self.open:
+            self.report(FLAG_DROPPED)
+            self.staged = {}
+            self.unknown = False
+            self.open = False
+
+    def write(self, address, value, last):
+        address &= 0xFF
+        if address in REGISTER_BITS:
+            self.staged[address] = value & ((1 << REGISTER_BITS[address]) - 1)
+        else:
+            self.unknown = True
+        self.open = not last
+        return self.apply() if last else None
+
+    # Apply the written registers together and give the status word
+    def apply(self):
+        flags = self.events
+        if self.unknown:
+            flags |= 1 << FLAG_UNKNOWN
+        energy = list(self.applied.energy)
+        changes = {}
+        for address, value in self.staged.items():
+            if address == REG_FRAME_LENGTH:
+                if length_allowed(value):
+                    changes["frame_length"] = value
+                else:
+                    flags |= 1 << FLAG_REFUSED
+            elif address == REG_TAP0:
+                changes["tap0"] = unpack_tap(value)
+            elif address == REG_TAP1:
+                changes["tap1"] = unpack_tap(value)
+            elif address in (REG_ENERGY_LOW, REG_ENERGY_HIGH):
+                first = 4 * (address - REG_ENERGY_LOW)
+                energy[first:first + 4] = [(value >> (8 * d)) & 0xFF for d in range(4)]
+            elif address == REG_LLR_SCALE:
+                changes["scale"] = value
+            elif address == REG_LLR_CLAMP:
+                changes["clamp"] = value
+        self.applied = replace(self.applied, energy=tuple(energy), **changes)
+        self.packets += 1
+        self.events = 0
+        self.staged = {}
+        self.unknown = False
+        return self.packets & 0x7FFF, flags
+
+
+def unpack_beat(data):
+    words = [(data >> (16 * j)) & 0xFFFF for j in range(4)]
+    return [(signed(word >> 8, 8), signed(word, 8)) for word in words]
+
+
+# Follow the input stream beat by beat, as the distributor and the
+# configuration unit do
+def run_stream(beats):
+    unit = ConfigUnit()
+    frames = []
+    statuses = []
+    frame = None
+    for tag, data in beats:
+        if tag == TAG_FRAME:
+            unit.drop()
+            if frame is not None:
+                unit.report(FLAG_CUT)
+            frame = (unit.applied, [])
+            frames.append(frame)
+        elif tag == TAG_DATA:
+            if frame is None:
+                unit.report(FLAG_DISCARDED)
+                continue
+        else:
+            if frame is not None:
+                unit.report(FLAG_CUT)
+                frame = None
+            status = unit.write(data >> 32, data & 0xFFFFFFFF, tag == TAG_CONFIG_LAST)
+            if status is not None:
+                statuses.append(status)
+            continue
+
+        frame[1].extend(unpack_beat(data))
+        if len(frame[1]) == frame[0].frame_length:
+            frame = None
+    return frames, statuses
+
+
 def pack_symbol(symbol):
     return ((symbol[0] & 0xFF) << 8) | (symbol[1] & 0xFF)
 
 
 def pack_llrs(llrs):
     return sum((llr & 0x3F) << (6 * i) for i, llr in enumerate(llrs))
+
+
+def pack_status(status):
+    count, flags = status
+    return (count << 5) | flags
 
 
 def round_half_up(value):

@@ -1,5 +1,6 @@
 # Katsura-SISO model self-test
 
+import dataclasses
 import os
 import random
 import sys
@@ -278,6 +279,83 @@ def test_clamp_and_symmetry():
     assert model.branch_sums(alpha, gammas, beta)[7] == 420
     assert model.rank_branches(model.branch_sums(alpha, gammas, beta)) == [7, 15, 6, 23]
     assert model.combine(alpha, gammas, beta, 64) == (30, 31, 31)
+
+
+def test_llr_clamp():
+    # Give unopposed bits the clamp, also a clamp of 0
+    agreed = make_combine_case({8 * 3 + s_prev: 100 - s_prev for s_prev in range(4)}, 16)
+    for clamp in (0, 1, 13, 31):
+        print(f"  clamp {clamp}: unopposed {model.combine(*agreed, clamp)}")
+        assert model.combine(*agreed, clamp) == (clamp, -clamp, clamp)
+
+    # Keep the gap of an opposed bit, and 31 where the scaled gap passes 31
+    for scale, gap, magnitude in ((16, 10, 2), (16, 200, 31), (128, 16, 31), (255, 9, 31), (255, 7, 27), (12, 50, 9)):
+        first = make_combine_case({8 * 0: 100, 8 * 1: 100 - gap}, scale)
+        second = make_combine_case({8 * 1: 100, 8 * 0: 100 - gap}, scale)
+        for clamp in (0, 1, 13, 31):
+            assert model.combine(*first, clamp) == (magnitude, clamp, clamp)
+            assert model.combine(*second, clamp) == (-magnitude, clamp, clamp)
+    print(f"  scale 16, gap 200 at clamp 0: {model.combine(*make_combine_case({0: 100, 8: -100}, 16), 0)}")
+
+
+def test_llr_clamp_in_frames():
+    config = vector_config()
+    symbols, _ = model.channel_symbols(792, VECTOR_TAP0, VECTOR_TAP1, VECTOR_AMPLITUDE, 4.0, 31)
+    release = model.detect_frame(symbols, config)
+    assert config.clamp == 31
+    assert model.detect_frame(symbols, dataclasses.replace(config, clamp=31)) == release
+
+    # Change only the LLRs at +31 or -31, keeping their signs
+    for clamp in (0, 1, 13):
+        changed = 0
+        for (_, *llrs), (_, *before) in zip(model.detect_frame(symbols, dataclasses.replace(config, clamp=clamp)), release):
+            for llr, old in zip(llrs, before):
+                if llr != old:
+                    changed += 1
+                    assert abs(old) == 31 and abs(llr) == clamp
+                    assert clamp == 0 or (llr < 0) == (old < 0)
+        print(f"  clamp {clamp}: {changed} of {3 * len(release)} LLRs changed")
+        assert changed > 0
+
+
+def test_clamp_register():
+    unit = model.ConfigUnit()
+    assert unit.applied.clamp == 31
+
+    # Write the clamp with noise above its five bits
+    assert unit.write(model.REG_LLR_CLAMP, 0xFFFFFFE0 | 13, True) == (1, 0)
+    assert unit.applied.clamp == 13
+
+    # Flag address 7, not 6
+    assert unit.write(0x07, 5, False) is None
+    assert unit.write(model.REG_LLR_CLAMP, 0, True) == (2, 1 << model.FLAG_UNKNOWN)
+    assert unit.applied.clamp == 0
+
+    # Drop a staged clamp at a frame start
+    unit.write(model.REG_LLR_CLAMP, 1, False)
+    unit.drop()
+    assert unit.write(model.REG_LLR_SCALE, 24, True) == (3, 1 << model.FLAG_DROPPED)
+    assert (unit.applied.clamp, unit.applied.scale) == (0, 24)
+
+    # Apply the clamp with the other registers
+    config = vector_config()
+    for address, value in enumerate(config.registers()):
+        unit.write(address, value, False)
+    assert unit.write(model.REG_LLR_CLAMP, 31, True) == (4, 0)
+    assert unit.applied == config
+
+    # Follow a stream: data before a frame, a packet, a frame cut by a packet
+    frame = sum(model.pack_symbol(symbol) << (16 * j) for j, symbol in enumerate([(1, -1), (2, -2), (3, -3), (4, -4)]))
+    beats = [(model.TAG_DATA, frame),
+             (model.TAG_CONFIG, (model.REG_FRAME_LENGTH << 32) | 8),
+             (model.TAG_CONFIG_LAST, (model.REG_LLR_CLAMP << 32) | 7),
+             (model.TAG_FRAME, frame),
+             (model.TAG_CONFIG_LAST, (model.REG_LLR_CLAMP << 32) | 31)]
+    frames, statuses = model.run_stream(beats)
+    print(f"  stream: statuses {statuses}, frames {[(c.clamp, len(s)) for c, s in frames]}")
+    assert statuses == [(1, 1 << model.FLAG_DISCARDED), (2, 1 << model.FLAG_CUT)]
+    assert [(c.frame_length, c.clamp, s) for c, s in frames] == [(8, 7, [(1, -1), (2, -2), (3, -3), (4, -4)])]
+    assert model.pack_status(statuses[1]) == 0x48
 
 
 def test_tie_break():
