@@ -32,6 +32,8 @@ module bist_tap_tb #(
   int low_run = 0;
   int longest_low = 0;
   int failures = 0;
+  string fault = "";
+  logic [31:0] expected_status = STATUS_PASS;
 
   katsura_siso dut (
     .clk(clk),
@@ -69,6 +71,37 @@ module bist_tap_tb #(
       if (low_run > longest_low) begin
         longest_low = low_run;
       end
+    end
+  end
+
+  // Force one macro pin stuck when +bist_fault=NAME is given
+  // The pins are those of the kit's models in the layout netlist, so the
+  // fault sits between the macro and the logic around it. The expected word
+  // reads done with the summary bit and the fail bit of that macro alone.
+  initial begin
+    if ($value$plusargs("bist_fault=%s", fault)) begin
+      case (fault)
+        "buffer_data": begin
+          force dut.\engines[0].u_engine.u_buffer.u_sram.u_macro .A_DOUT[17] = 1'b1;
+          expected_status = 32'h0000_000e;
+          $display("bist: fault %s, engine 0 symbol buffer A_DOUT[17] stuck at 1", fault);
+        end
+        "store_data": begin
+          force dut.\engines[1].u_engine.u_store.macros[1].u_sram.u_macro .B_DOUT[5] = 1'b0;
+          expected_status = 32'h0000_0406;
+          $display("bist: fault %s, engine 1 metric store 1 B_DOUT[5] stuck at 0", fault);
+        end
+        // The macro takes A_BIST_ADDR over A_ADDR while A_BIST_EN is high, so
+        // only the BIST address pins are seen by the march.
+        "buffer_address": begin
+          force dut.\engines[1].u_engine.u_buffer.u_sram.u_macro .A_BIST_ADDR[7] = 1'b0;
+          expected_status = 32'h0000_0106;
+          $display("bist: fault %s, engine 1 symbol buffer A_BIST_ADDR[7] stuck at 0", fault);
+        end
+        default: begin
+          $fatal(1, "bist: unknown fault %s", fault);
+        end
+      endcase
     end
   end
 
@@ -187,8 +220,10 @@ module bist_tap_tb #(
              cycle - started);
 
     // Judge the result and the time the input was held
-    if (status !== STATUS_PASS) begin
-      fail($sformatf("BIST_STATUS %h, expected %h;%s", status, STATUS_PASS, failed_macros(status)));
+    if (status !== expected_status) begin
+      fail($sformatf("BIST_STATUS %h, expected %h;%s", status, expected_status, failed_macros(status)));
+    end else if (fault != "") begin
+      $display("bist: BIST_STATUS %h as expected;%s", status, failed_macros(status));
     end
     if (longest_low != IDLE_BIST_CYCLES) begin
       fail($sformatf("in_ready low for %0d cycles, expected %0d", longest_low, IDLE_BIST_CYCLES));
@@ -199,7 +234,9 @@ module bist_tap_tb #(
       fail("jtag_tdo is unknown");
     end
 
-    if (failures == 0) begin
+    if (failures == 0 && fault != "") begin
+      $display("BIST PASS: march caught fault %s through the test access port", fault);
+    end else if (failures == 0) begin
       $display("BIST PASS: march passed on %0d macros through the test access port", 5 * ENGINES);
     end else begin
       $error("BIST FAIL: %0d findings", failures);
