@@ -158,3 +158,31 @@ equiv-fails:
 	@echo "equiv-fails: expecting the equivalence check to refuse the netlist"
 	$(equiv_run)
 	@echo "equiv-fails: PASS, the swapped inverter was caught"
+
+# Memory faults forced at the macro pins
+# The runs export the netlist into a folder of their own, so they can run
+# beside bist-sim on the same database. The testbench holds each fault's pin
+# and expected BIST_STATUS, and a fault run passes only when the word names
+# that macro alone, so a fault that the march misses fails the target.
+BIST_FAULT_DIR = $(BUILD_DIR)/bist_faults/$(LAYOUT_STAGE)
+BIST_FAULTS = buffer_data store_data buffer_address
+
+.PHONY: bist-faults
+bist-faults: LAYOUT_DB = $(ROUTE_DB)
+bist-faults: LAYOUT_DIR = $(BIST_FAULT_DIR)
+bist-faults:
+	$(export_layout)
+	@failed=0; for fault in clean $(BIST_FAULTS); do \
+	  if [ $$fault = clean ]; then plusarg=; verdict="march passed on"; \
+	  else plusarg=+bist_fault=$$fault; verdict="march caught fault $$fault "; fi; \
+	  log=$(BIST_FAULT_DIR)/$$fault.log; \
+	  echo "bist-faults: $$fault run, log in $$log"; \
+	  start=$$(date +%s); \
+	  $(BIST_SIM) $$plusarg $(LAYOUT_DIR)/netlist.v > $$log 2>&1; status=$$?; \
+	  grep "^bist: fault\|polls, \|as expected\|FAIL\|^BIST \|rror" $$log; \
+	  if [ $$status -ne 0 ] || ! grep -q "^BIST PASS: $$verdict" $$log; then \
+	    echo "bist-faults: FAIL, $$fault run"; failed=$$((failed + 1)); fi; \
+	  echo "bist-faults: $$fault run took $$(( $$(date +%s) - start )) s"; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "bist-faults: FAIL, $$failed of $(words clean $(BIST_FAULTS)) runs"; exit 1; fi
+	@echo "bist-faults: PASS, the clean run passed and the march caught each fault on its own macro"
