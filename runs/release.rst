@@ -194,3 +194,82 @@ after that change, and both view checks pass again (LEF at 1 nm; Liberty
 572 figures a corner within 0.010 ns, largest 0.0029 ns slow and 0.0015 ns
 fast).
 
+
+Memory faults
+-------------
+
+The BIST simulation of the final netlist also runs with one macro pin held
+stuck, so that you can see the march fail. ``make bist-faults
+LAYOUT_DB=build/katsura_siso/final/katsura_siso.odb THREADS=4`` ran on
+commit 643898c. It writes the netlist into
+``build/katsura_siso/bist_faults/katsura_siso`` and runs the testbench four
+times, once clean and once for each fault that ``+bist_fault=NAME`` selects.
+The fault is a ``force`` from time 0 on a pin of the kit's SRAM model as the
+netlist instantiates it. A fault run passes only when BIST_STATUS reads done
+with the summary bit and the fail bit of the forced macro alone
+(Katsura-SISO interface, Test access port). Every address is read both as
+all zeros and as all ones, so either stuck value on a data-out bit is seen.
+With ``A_BIST_ADDR[7]`` at 0, addresses 128 to 255 of the symbol buffer fall
+on 0 to 127.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Forced pin
+     - BIST_STATUS
+     - Failed macro
+     - Cycles after the request
+     - Simulation
+   * - clean
+     - none
+     - 00000002
+     - none
+     - 5,511
+     - 4 s
+   * - ``buffer_data``
+     - ``engines[0].u_engine.u_buffer.u_sram.u_macro`` ``A_DOUT[17]`` at 1
+     - 0000000e
+     - engine 0 symbol buffer
+     - 5,511
+     - 4 s
+   * - ``store_data``
+     - ``engines[1].u_engine.u_store.macros[1].u_sram.u_macro``
+       ``B_DOUT[5]`` at 0
+     - 00000406
+     - engine 1 metric store 1
+     - 5,511
+     - 3 s
+   * - ``buffer_address``
+     - ``engines[1].u_engine.u_buffer.u_sram.u_macro`` ``A_BIST_ADDR[7]``
+       at 0
+     - 00000106
+     - engine 1 symbol buffer
+     - 5,511
+     - 4 s
+
+The whole target took 20 seconds with the netlist export. Lines of its
+output:
+
+::
+
+   bist: fault store_data, engine 1 metric store 1 B_DOUT[5] stuck at 0
+   bist: cycle 6180, BIST_STATUS 00000406 after 23 polls, 5511 cycles after the request
+   bist: BIST_STATUS 00000406 as expected; engine 1 metric store 1 failed
+   BIST PASS: march caught fault store_data through the test access port
+   bist-faults: PASS, the clean run passed and the march caught each fault on its own macro
+
+The target fails when a fault run does not read its own word. On a copy of
+the checkout whose testbench left out the force of ``buffer_data``, that run
+read 00000002 and the target ended ``bist-faults: FAIL, 1 of 4 runs``. A
+copy with the force of ``store_data`` moved to metric store 2 read 00000806
+in a simulation of its own and failed against 00000406.
+
+The march drives the macros' BIST pins, and a macro takes them over its
+functional pins (address, data in, enables and clock) while ``A_BIST_EN`` is
+high. A copy that forced ``A_ADDR[7]`` instead of ``A_BIST_ADDR[7]`` on
+engine 1's symbol buffer read 00000002, so the BIST does not cover the
+functional pins or the flops in front of them, apart from the shared data
+out. A fault inside a macro's array was not tried,
+because the kit's model takes none. ``make bist-faults`` is not part of CI
+or of ``make signoff``.
