@@ -21,12 +21,47 @@ ES_N0_DB = 6.0
 LLR_SCALE = 12
 SEED = 792
 
+CLAMPS = (0, 1, 13, 31)
+UNKNOWN_ADDRESS = 0x07
+IGNORED_BITS = 0x5A5A5A << 40
+
 
 def write_lines(path, lines):
     with open(path, "w") as handle:
         handle.write(HEADER)
         handle.writelines(line + "\n" for line in lines)
     print(f"wrote {path} ({len(lines)} lines)")
+
+
+def packet(writes):
+    tags = [model.TAG_CONFIG] * (len(writes) - 1) + [model.TAG_CONFIG_LAST]
+    return [(tag, (address << 32) | value) for tag, (address, value) in zip(tags, writes)]
+
+
+def frame(symbols):
+    beats = []
+    for first in range(0, len(symbols), 4):
+        data = sum(model.pack_symbol(symbol) << (16 * j) for j, symbol in enumerate(symbols[first:first + 4]))
+        beats.append((model.TAG_FRAME if first == 0 else model.TAG_DATA, data))
+    return beats
+
+
+def clamp_stream(config, symbols):
+    beats = packet(list(enumerate(config.registers())) + [(model.REG_LLR_CLAMP, CLAMPS[0])])
+    beats += frame(symbols)
+    beats += packet([(model.REG_LLR_CLAMP, CLAMPS[1])])
+    beats += frame(symbols)
+
+    # Add an unknown address, and noise in the ignored bits
+    noise = 0xFFFFFFE0 | IGNORED_BITS
+    beats += packet([(UNKNOWN_ADDRESS, 0x0000001F), (model.REG_LLR_CLAMP, CLAMPS[2] | noise)])
+
+    # Stage a clamp that the next frame start drops
+    beats += [(model.TAG_CONFIG, (model.REG_LLR_CLAMP << 32) | 5)]
+    beats += frame(symbols)
+    beats += packet([(model.REG_LLR_CLAMP, CLAMPS[3])])
+    beats += frame(symbols)
+    return beats
 
 
 def write_vectors(directory):
@@ -43,6 +78,24 @@ def write_vectors(directory):
     write_lines(os.path.join(directory, "model_llrs.hex"),
                 [f"{model.pack_llrs(llrs):05x}" for _, *llrs in results])
 
+    # Run the same frame at each clamp
+    beats = clamp_stream(config, symbols)
+    frames, statuses = model.run_stream(beats)
+    clamps = tuple(values.clamp for values, _ in frames)
+    print(f"clamp stream: {len(beats)} beats, frames at clamps {clamps}, status words {statuses}")
+    if clamps != CLAMPS or any(frame_symbols != symbols for _, frame_symbols in frames):
+        raise SystemExit("make_vectors: the clamp stream does not give one frame at each clamp")
+    clamp_llrs = []
+    for values, frame_symbols in frames:
+        llrs = model.detect_frame(frame_symbols, values)
+        if values.clamp == model.LLR_LIMIT and llrs != results:
+            raise SystemExit("make_vectors: LLRs at clamp 31 differ from the release 1.0 vectors")
+        clamp_llrs += [f"{model.pack_llrs(triple):05x}" for _, *triple in llrs]
+
+    write_lines(os.path.join(directory, "clamp_stream.hex"), [f"{tag:x}{data:016x}" for tag, data in beats])
+    write_lines(os.path.join(directory, "clamp_llrs.hex"), clamp_llrs)
+    write_lines(os.path.join(directory, "clamp_status.hex"), [f"{model.pack_status(s):05x}" for s in statuses])
+
 
 def main():
     parser = argparse.ArgumentParser(description="Write the model's test vectors.")
@@ -55,7 +108,8 @@ def main():
         write_vectors(CASES)
         return 0
 
-    names = ("model_config.hex", "model_symbols.hex", "model_llrs.hex")
+    names = ("model_config.hex", "model_symbols.hex", "model_llrs.hex", "clamp_stream.hex", "clamp_llrs.hex",
+             "clamp_status.hex")
     with tempfile.TemporaryDirectory() as directory:
         write_vectors(directory)
         different = [name for name in names
