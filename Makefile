@@ -25,6 +25,7 @@ BAD_CASES = $(addprefix $(BAD_CASES_DIR)/,floorplan_west_lane.def floorplan_far_
 $(BAD_CASES) &: tests/cases/make_bad_layouts.py
 	python3 tests/cases/make_bad_layouts.py $(BAD_CASES_DIR)
 
+include eco.mk
 include tools/tools.mk
 include tools/verify.mk
 
@@ -213,7 +214,6 @@ clean:
 	rm -rf $(BUILD_DIR) build/signoff/$(DESIGN).early
 
 include reports.mk
-include eco.mk
 
 # Whole sign-off from a clean checkout
 # Builds every stage to the filled GDS and the hand-off views, runs the

@@ -21,3 +21,17 @@ $(ECO_SRC)/design.json: design.json $(RTL_FILES) $(wildcard tb/*.sv) $(ECO_PATCH
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
 	python3 eco/design.py design.json $(ECO_SRC) > $@.new
 	mv $@.new $@
+
+# Patch the release 1.0 netlist
+# The cones are found by function in the synthesized netlist, and the patch
+# uses only the cell kinds of the spare groups.
+ECO_NETLIST = $(ECO_DIR)/synth/$(DESIGN).v
+ECO_PATCH = $(ECO_DIR)/synth/patch.json
+ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))')
+
+.PHONY: eco-netlist
+eco-netlist: $(ECO_NETLIST)
+
+$(ECO_NETLIST) $(ECO_PATCH) &: $(NETLIST) eco/patch_netlist.py
+	@mkdir -p $(ECO_DIR)/synth
+	python3 eco/patch_netlist.py --netlist $(NETLIST) --liberty $(LIB_SLOW) --out $(ECO_NETLIST) --patch $(ECO_PATCH)
