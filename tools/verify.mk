@@ -14,7 +14,7 @@ CELL_MODELS = $(PDK_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
               $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
               $(SRAM_MODELS)/$(SRAM_2P).v
 
-.PHONY: scan-sim scan-sim-fails reset-x reset-x-layout reset-x-fails equiv equiv-layout equiv-fails
+.PHONY: scan-sim scan-sim-fails reset-x reset-x-layout reset-x-fails equiv equiv-layout equiv-fails equiv-eco1
 
 # Layout netlist
 # The database is read as it is and never rebuilt from here, so these checks
@@ -158,6 +158,16 @@ equiv-fails:
 	@echo "equiv-fails: expecting the equivalence check to refuse the netlist"
 	$(equiv_run)
 	@echo "equiv-fails: PASS, the swapped inverter was caught"
+
+# Patched netlist of the first ECO against the patched RTL
+equiv-eco1: EQUIV_DIR = $(VERIFY_DIR)/equiv_eco1
+equiv-eco1: EQUIV_NETLIST = $(ECO_NETLIST)
+equiv-eco1: RTL_FILES = $(ECO_RTL_FILES)
+equiv-eco1: $(ECO_NETLIST) $(ECO_SRC)/design.json
+	@rm -rf $(EQUIV_DIR)
+	@mkdir -p $(EQUIV_DIR)/in
+	@cp $(ECO_NETLIST) $(EQUIV_DIR)/in/netlist.v
+	$(equiv_run)
 
 # Memory faults forced at the macro pins
 # The runs export the netlist into a folder of their own, so they can run
