@@ -302,7 +302,8 @@ Bring the block up in this order:
 #. Release ``rst_n`` at any time. It is synchronized inside, and
    ``in_ready`` rises at most four rising ``clk`` edges later.
 #. Send one configuration packet with the frame length, both taps, the
-   energy table and the LLR scale for your channel. After its last beat
+   energy table and the LLR scale for your channel, and from release 1.1
+   the LLR clamp (see *LLRs for the decoder*). After its last beat
    ``in_ready`` stays low until the status word has left on lane 0
    (``out_status`` high for one cycle). The values apply from the next frame.
 #. Start frames with a frame-start beat (tag 1).
@@ -496,3 +497,42 @@ sign. If your decoder gives ±31 its full weight, those errors enter it at
 full confidence. The run and its command are recorded in the run record
 *Share of clamped LLRs*. The figures come from the model, not from a
 simulation of the netlist.
+
+Release 1.1, the first ECO, adds the register LLR_CLAMP at address 0x06
+(bits 4 to 0, reset value 31), which sets the magnitude of an LLR whose bit
+no other kept path opposes. Release 1.0 has no such register and always
+gives 31, as release 1.1 does until you write the register. Write it in a
+configuration packet between frames, and it applies from the next frame.
+The recommended setting is the value that the sign errors of these LLRs
+imply, ln((1-p)/p) for a wrong-sign share p, converted to LLR steps at a
+scale of 24 on the workload channel above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Es/N0
+     - Unopposed LLRs
+     - Wrong sign among them
+     - Recommended LLR_CLAMP
+   * - 4 dB
+     - 56.35%
+     - 5.75%
+     - 9
+   * - 6 dB
+     - 56.50%
+     - 2.38%
+     - 7
+   * - 8 dB
+     - 56.51%
+     - 0.61%
+     - 6
+   * - 10 dB
+     - 56.39%
+     - 0.07%
+     - 6
+
+Use the row nearest your operating point. At another LLR scale the value
+grows in proportion to the scale. The figures come from the reference model
+(``python3 model/clamp_share.py --recommend``, recorded in the run record
+*Share of clamped LLRs*, section *Clamp for the decoder*). The decoder's
+error rate with these settings was not simulated.

@@ -204,9 +204,22 @@ replaces the earlier one.
      - 7 to 0
      - 8
      - LLR scale, unsigned, 64 stands for 1.0
+   * - 0x06
+     - LLR_CLAMP
+     - 4 to 0
+     - 31
+     - magnitude of an LLR whose bit no other listed path opposes,
+       unsigned; 0 gives such a bit an LLR of 0. Release 1.1 only.
 
 Unused value bits are ignored. A beat to any other address changes nothing
 and is reported in the status word.
+
+LLR_CLAMP belongs to release 1.1, the first ECO. Release 1.0 has no
+register at 0x06, gives an unopposed bit a magnitude of 31, and reports a
+beat to 0x06 as one to an unknown address. Because LLR_CLAMP resets to 31,
+a block of release 1.1 gives the same outputs as one of release 1.0 after
+``rst_n`` until a packet writes the clamp, so the first packet and the
+first frame after a reset are taken and detected as before.
 
 Status word
 -----------
@@ -226,7 +239,8 @@ values take effect, and the status word leaves on lane 0 for one cycle:
    * - lane 0 ``out_llr`` bit 0
      - the packet's frame length was refused
    * - lane 0 ``out_llr`` bit 1
-     - the packet wrote an unknown address
+     - the packet wrote an unknown address (0x07 to 0xFF, and 0x06 in
+       release 1.0)
    * - lane 0 ``out_llr`` bit 2
      - a packet was dropped since the last status word
    * - lane 0 ``out_llr`` bit 3

@@ -149,9 +149,17 @@ bit i. The magnitude is
    mag = min(31, (gap x scale) >> 6)
 
 where scale is the 8-bit LLR scale of the configuration (64 stands for 1.0).
-Where none of the other three entries differs in bit i, mag is 31. The LLR is
-+mag where bit i of the best entry's label is 0 and -mag where it is 1,
-so LLRs are symmetric from -31 to +31 and a positive LLR favours a 0.
+Where none of the other three entries differs in bit i, the bit is
+unopposed and mag is the 5-bit LLR clamp of the configuration. The LLR is
++mag where bit i of the best entry's label is 0 and -mag where it is 1, so
+LLRs are symmetric from -31 to +31 and a positive LLR favours a 0. A clamp
+of 0 gives an unopposed bit an LLR of 0.
+
+The clamp register belongs to release 1.1, the first ECO. It resets to 31,
+and release 1.0, which has no such register, always gives an unopposed bit
+a magnitude of 31. At the reset value both releases give the same LLRs bit
+for bit. An opposed bit whose scaled gap passes 31 still gets 31, whatever
+the clamp.
 
 Windows and heads
 -----------------
@@ -312,12 +320,13 @@ takes 6.56 ns at the slow corner and the 1P read 5.15 ns.
 Configuration
 -------------
 
-The configuration unit holds the taps, the energy table, the LLR scale and
-the frame length. A configuration packet is staged as it arrives. After its
-last beat ``in_ready`` goes low until every engine and every lane has
-drained. The staged values are then applied together, the status word leaves
-on lane 0, and ``in_ready`` rises again. The values therefore apply from the
-next frame, and every frame is detected with one set of values.
+The configuration unit holds the taps, the energy table, the LLR scale, the
+LLR clamp (from release 1.1, reset value 31) and the frame length. A
+configuration packet is staged as it arrives. After its last beat
+``in_ready`` goes low until every engine and every lane has drained. The
+staged values are then applied together, the status word leaves on lane 0,
+and ``in_ready`` rises again. The values therefore apply from the next
+frame, and every frame is detected with one set of values.
 
 Clocks, resets and modes
 ------------------------

@@ -2,6 +2,7 @@
 # Share of clamped LLRs by SNR
 
 import argparse
+import dataclasses
 import math
 import os
 import random
@@ -38,9 +39,13 @@ def bench_config(scale):
     return model.Config(FRAME_SYMBOLS, tap0, tap1, tuple(energy), scale)
 
 
+def noise_sigma(es_n0_db):
+    return AMPLITUDE * math.sqrt((abs(H0) ** 2 + abs(H1) ** 2) / (2 * 10 ** (es_n0_db / 10)))
+
+
 def bench_symbols(count, es_n0_db, generator):
     # Draw noise as the testbench does, from a sum of twelve uniform values
-    sigma = AMPLITUDE * math.sqrt((abs(H0) ** 2 + abs(H1) ** 2) / (2 * 10 ** (es_n0_db / 10)))
+    sigma = noise_sigma(es_n0_db)
     previous = 0
     sent = []
     received = []
@@ -53,6 +58,23 @@ def bench_symbols(count, es_n0_db, generator):
         sent.append(current)
         previous = current
     return received, sent
+
+
+# Fit the model's branch metrics to the channel's log-likelihood,
+# -|y - m|^2 / (2 sigma^2) in nats, and return the nats of one metric unit.
+# Differences against branch 0 remove what every branch of a symbol shares.
+def metric_nats(config, received, sigma, count=2000):
+    products = 0.0
+    squares = 0.0
+    for symbol in received[:count]:
+        gammas = model.branch_metrics(symbol, config)
+        y = complex(*symbol)
+        likelihood = [-abs(y - AMPLITUDE * (H0 * model.point(s) + H1 * model.point(s_prev))) ** 2 / (2 * sigma ** 2)
+                      for s, s_prev, _ in model.BRANCHES]
+        for n in range(1, 64):
+            products += (gammas[n] - gammas[0]) * (likelihood[n] - likelihood[0])
+            squares += (gammas[n] - gammas[0]) ** 2
+    return products / squares
 
 
 # Count how the four listed paths end
@@ -84,6 +106,8 @@ def main():
     parser.add_argument("--symbols", type=int, default=FRAME_SYMBOLS, help="symbols a point, a multiple of 4")
     parser.add_argument("--scale", type=int, default=LLR_SCALE)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--recommend", action="store_true",
+                        help="also give the clamp that the wrong signs of unopposed LLRs imply")
     args = parser.parse_args()
 
     config = bench_config(args.scale)
@@ -98,6 +122,7 @@ def main():
     model.combine = counter
 
     rows = []
+    advice = []
     for es_n0_db in args.snr:
         start = time.time()
         generator = random.Random(f"{args.seed}:{es_n0_db}")
@@ -120,6 +145,22 @@ def main():
         total = 3 * len(results)
         rows.append((es_n0_db, len(results), total, clamped, counter.unopposed, counter.one_state, counter.adjacent,
                      wrong, errors))
+
+        # Find the unopposed LLRs as those that a clamp of 0 changes
+        if args.recommend:
+            opened = model.detect_frame(received, dataclasses.replace(config, clamp=0))
+            unopposed = 0
+            unopposed_wrong = 0
+            for (index, *llrs), (_, *zeroed) in zip(results, opened):
+                label = model.gray(sent[index])
+                for i, (llr, zero) in enumerate(zip(llrs, zeroed)):
+                    if llr != zero:
+                        unopposed += 1
+                        unopposed_wrong += (llr < 0) != bool(label >> i & 1)
+            nats = metric_nats(config, received, noise_sigma(es_n0_db))
+            advice.append((es_n0_db, total, unopposed, unopposed_wrong, nats,
+                           AMPLITUDE / noise_sigma(es_n0_db) ** 2))
+
         print(f"clamp_share: {es_n0_db:g} dB, {100 * clamped / total:.1f}% clamped, "
               f"{time.time() - start:.1f} s", flush=True)
 
@@ -142,6 +183,27 @@ def main():
     print("adjacent: symbols whose listed paths all end in the best path's state or a neighbouring point, of all symbols")
     print("wrong: clamped LLRs whose sign contradicts the sent bit, of the clamped LLRs")
     print("bit errors: LLRs whose sign contradicts the sent bit (0 counts as a 0 bit), of all LLRs")
+    if not advice:
+        return 0
+
+    # Print the recommended clamps
+    print()
+    print(f"{'Es/N0':>6} {'unopposed':>10} {'wrong':>7} {'metric unit':>12} {'A/sigma^2':>10} {'LLR unit':>9} "
+          f"{'ln((1-p)/p)':>12} {'clamp':>6} {'setting':>8}")
+    for es_n0_db, total, unopposed, wrong, nats, analytic in advice:
+        share = wrong / unopposed
+        unit = nats * (1 << model.LLR_SCALE_SHIFT) / config.scale
+        weight = math.log((1 - share) / share) if wrong else math.inf
+        setting = min(model.LLR_LIMIT, max(0, round(weight / unit))) if wrong else model.LLR_LIMIT
+        print(f"{es_n0_db:4.0f} dB {100 * unopposed / total:9.2f}% {100 * share:6.2f}% {nats:8.4f} nat "
+              f"{analytic:6.4f} nat {unit:5.3f} nat {weight:8.2f} nat {weight / unit:6.2f} {setting:8d}")
+    print()
+    print("unopposed: LLRs that a clamp of 0 changes, of all LLRs")
+    print("wrong: unopposed LLRs whose sign contradicts the sent bit (p), of the unopposed LLRs")
+    print("metric unit: nats of one unit of the model's branch metric, fitted to the log-likelihood")
+    print("A/sigma^2: the same from the amplitude and the noise variance per dimension")
+    print(f"LLR unit: nats of one LLR step, the metric unit times 64 / scale ({config.scale})")
+    print("clamp: ln((1-p)/p) in LLR units; setting: rounded and limited to 0..31")
     return 0
 
 

@@ -65,7 +65,72 @@ the 64,800 at 4 dB were clamped by their gap.
      - 56.39%
      - 56.39%
 
+Clamp for the decoder
+---------------------
+
+Release 1.1 (the first ECO) makes the magnitude of an unopposed LLR a
+register, LLR_CLAMP, which resets to 31. The option ``--recommend`` gives
+the value that the measured sign errors imply. It runs each point a second
+time with a clamp of 0, so that the LLRs that change are exactly the
+unopposed ones, and counts the share p of those whose sign contradicts the
+sent bit. A bit that is wrong with probability p is worth ln((1-p)/p)
+nats. One LLR step is 64/scale units of the branch metric, and one metric
+unit is A/sigma^2 nats (A the amplitude of 40, sigma^2 the noise variance
+per dimension in input steps), because the branch metric is the correlation
+with the expected signal less half its energy, divided by A. The script
+takes the metric unit from a least-squares fit of the model's branch
+metrics to the channel's log-likelihood over 2,000 symbols a point, which
+agrees with A/sigma^2 within 0.5%. The run takes about 40 s:
+
+::
+
+   python3 model/clamp_share.py --recommend
+
+::
+
+    Es/N0  unopposed   wrong  metric unit  A/sigma^2  LLR unit  ln((1-p)/p)  clamp  setting
+      4 dB     56.35%   5.75%   0.1187 nat 0.1192 nat 0.317 nat     2.80 nat   8.83        9
+      6 dB     56.50%   2.38%   0.1882 nat 0.1889 nat 0.502 nat     3.71 nat   7.40        7
+      8 dB     56.51%   0.61%   0.2981 nat 0.2994 nat 0.795 nat     5.09 nat   6.40        6
+     10 dB     56.39%   0.07%   0.4724 nat 0.4746 nat 1.260 nat     7.25 nat   5.75        6
+
+.. list-table::
+   :header-rows: 1
+
+   * - Es/N0
+     - Unopposed LLRs
+     - Wrong sign among them
+     - Clamp in LLR steps
+     - LLR_CLAMP setting
+   * - 4 dB
+     - 56.35%
+     - 5.75%
+     - 8.83
+     - 9
+   * - 6 dB
+     - 56.50%
+     - 2.38%
+     - 7.40
+     - 7
+   * - 8 dB
+     - 56.51%
+     - 0.61%
+     - 6.40
+     - 6
+   * - 10 dB
+     - 56.39%
+     - 0.07%
+     - 5.75
+     - 6
+
+The implied clamp falls as the SNR rises, because the nats of one LLR step
+grow 4.0 times from 4 dB to 10 dB, and ln((1-p)/p) only 2.6 times. Every
+setting is far below the 31 of release 1.0. The values hold for an LLR scale of 24,
+and the clamp in LLR steps grows in proportion to the scale.
+
 Not run: other channels and LLR scales than these two, and any check of
 the figures on the RTL or a netlist. The model is the specification's
 arithmetic, and the testbench holds the RTL to it, but these counts come
-from the model alone.
+from the model alone. The decoder's error rate with the recommended clamps
+was not simulated, so the settings match the LLRs' own reliability but are
+not shown to be the best for the decoder.
