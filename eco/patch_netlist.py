@@ -275,12 +275,10 @@ def patch_config(netlist, patch):
     enable = patch.nor("eco1_config_clamp_enable", "configuration", written6_n, patch.negative(apply, "eco1_config_apply_n", "configuration"))
     scale = lambda bit: netlist.register(rf"\\u_config\.scale\[{bit}\]\$\w+")
     clamp_n = {}
-    clamp = {}
     for bit in range(5):
         clamp_n[bit] = patch.flop(f"u_config.clamp[{bit}]$_DFFE_PP1P_", "configuration", None, scale(bit))
         staged_n = patch.inv(f"eco1_config_staged_clamp_n[{bit}]", "configuration", staged[bit])
         patch.connect(clamp_n[bit], patch.mux(f"eco1_config_clamp_hold[{bit}]", "configuration", enable, clamp_n[bit], staged_n))
-        clamp[bit] = patch.inv(f"eco1_config_clamp[{bit}]", "configuration", clamp_n[bit])
 
     # Stop flagging address 6 as unknown
     unknown_pins = netlist.instances[unknown][1]
@@ -290,21 +288,33 @@ def patch_config(netlist, patch):
     new_next = patch.nor("eco1_config_unknown_next", "configuration", quiet, old_next_n)
     patch.rewire(unknown, "D", new_next)
 
-    # Negative clamp bits 1 to 4, and whether the clamp is zero
+    # Repeat the clamp towards the engines
+    # The configuration unit lies at the west side and the combines at the east,
+    # and a spare cell drives about 1 mm of wire within the slew limit.
+    delivered = {}
+    for bit in range(5):
+        first = patch.inv(f"eco1_clamp_repeat_first[{bit}]", "repeat_first", clamp_n[bit])
+        delivered[bit] = patch.inv(f"eco1_clamp_repeat_second[{bit}]", "repeat_second", first)
+    return delivered
+
+
+def derive_clamp(patch, name, clamp_n):
+    """The clamp, its negative bits 1 to 4 and a zero flag, in one engine"""
+    clamp = {bit: patch.inv(f"{name}.eco1_clamp[{bit}]", "clamp", clamp_n[bit]) for bit in range(5)}
     negative = {}
-    negative[1] = patch.mux("eco1_clamp_negative[1]", "clamp", clamp[0], clamp[1], clamp_n[1])
-    none01 = patch.nor("eco1_clamp_none01", "clamp", clamp[0], clamp[1])
-    negative[2] = patch.mux("eco1_clamp_negative[2]", "clamp", none01, clamp_n[2], clamp[2])
-    any012 = patch.nand("eco1_clamp_any012", "clamp", none01, clamp_n[2])
-    negative[3] = patch.mux("eco1_clamp_negative[3]", "clamp", any012, clamp[3], clamp_n[3])
-    none0123 = patch.nor("eco1_clamp_none0123", "clamp", any012, clamp[3])
-    negative[4] = patch.mux("eco1_clamp_negative[4]", "clamp", none0123, clamp_n[4], clamp[4])
-    nonzero = patch.nand("eco1_clamp_nonzero", "clamp", none0123, clamp_n[4])
-    zero = patch.inv("eco1_clamp_zero", "clamp", nonzero)
+    negative[1] = patch.mux(f"{name}.eco1_clamp_negative[1]", "clamp", clamp[0], clamp[1], clamp_n[1])
+    none01 = patch.nor(f"{name}.eco1_clamp_none01", "clamp", clamp[0], clamp[1])
+    negative[2] = patch.mux(f"{name}.eco1_clamp_negative[2]", "clamp", none01, clamp_n[2], clamp[2])
+    any012 = patch.nand(f"{name}.eco1_clamp_any012", "clamp", none01, clamp_n[2])
+    negative[3] = patch.mux(f"{name}.eco1_clamp_negative[3]", "clamp", any012, clamp[3], clamp_n[3])
+    none0123 = patch.nor(f"{name}.eco1_clamp_none0123", "clamp", any012, clamp[3])
+    negative[4] = patch.mux(f"{name}.eco1_clamp_negative[4]", "clamp", none0123, clamp_n[4], clamp[4])
+    nonzero = patch.nand(f"{name}.eco1_clamp_nonzero", "clamp", none0123, clamp_n[4])
+    zero = patch.inv(f"{name}.eco1_clamp_zero", "clamp", nonzero)
     return clamp, negative, zero
 
 
-def patch_engine(netlist, patch, engine, clamp, negative, zero):
+def patch_engine(netlist, patch, engine, clamp_n):
     prefix = rf"\\engines\[{engine}\]\.u_engine\.u_combine\."
     saturate = {lane: netlist.register(prefix + rf"stage4_saturate\[{lane}\]\$\w+") for lane in range(3)}
     label = lambda entry, bit: netlist.instances[netlist.register(prefix + rf"stage3_list\[{entry}\]\[{bit}\]\$\w+")][1]["Q"]
@@ -321,6 +331,7 @@ def patch_engine(netlist, patch, engine, clamp, negative, zero):
     inner = {net: value for net, value in simulated.items() if net not in leaves}
 
     name = f"engines[{engine}].u_engine"
+    clamp, negative, zero = derive_clamp(patch, name, clamp_n)
     for lane in range(3):
         differ = {entry: values[label(entry, lane)] ^ values[label(0, lane)] for entry in range(1, 4)}
         equal12 = find(inner, (differ[1] | differ[2]) ^ MASK, f"engine {engine} lane {lane}: entries 1 and 2 agree with entry 0")
@@ -403,10 +414,10 @@ def main():
     netlist = Netlist(args.netlist, library)
     print(f"patch_netlist: {len(netlist.instances)} instances", flush=True)
     patch = Patch(netlist)
-    clamp, negative, zero = patch_config(netlist, patch)
+    clamp_n = patch_config(netlist, patch)
     print("patch_netlist: configuration unit patched", flush=True)
     for engine in range(ENGINES):
-        patch_engine(netlist, patch, engine, clamp, negative, zero)
+        patch_engine(netlist, patch, engine, clamp_n)
         print(f"patch_netlist: engine {engine} patched", flush=True)
 
     write_netlist(netlist, patch, args.out)
