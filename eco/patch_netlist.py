@@ -159,12 +159,24 @@ class Patch:
 
     def cell(self, kind, name, role, **pins):
         output = "Q" if kind == FLOP else ("X" if kind == MUX else "Y")
-        net = self.wire(f"\\{name}_{output}")
+        net = self.wire("eco1_net_" + re.sub(r"[^A-Za-z0-9_]+", "_", name.replace("eco1_", "")).strip("_"))
         self.cells.append({"name": f"\\{name}", "kind": kind, "role": role, "pins": dict(pins), "output": {output: net}})
         return net
 
     def mux(self, name, role, select, low, high):
         return self.cell(MUX, name, role, S=select, A0=low, A1=high)
+
+    def nand_mux(self, name, role, select, select_n, low, high):
+        """select ? high : low, from three NAND gates"""
+        keep_low = self.nand(f"{name}_low", role, low, select_n)
+        keep_high = self.nand(f"{name}_high", role, high, select)
+        return self.nand(name, role, keep_low, keep_high)
+
+    def nor_mux(self, name, role, select, select_n, low, high):
+        """select ? high : low, from three NOR gates"""
+        pass_low = self.nor(f"{name}_low", role, low, select)
+        pass_high = self.nor(f"{name}_high", role, high, select_n)
+        return self.nor(name, role, pass_low, pass_high)
 
     def nand(self, name, role, a, b):
         return self.cell(NAND, name, role, A=a, B=b)
@@ -299,7 +311,7 @@ def patch_config(netlist, patch):
 
 
 def derive_clamp(patch, name, clamp_n):
-    """The clamp, its negative bits 1 to 4 and a zero flag, in one engine"""
+    """The clamp, its negative bits 1 to 4 and whether it is nonzero, in one engine"""
     clamp = {bit: patch.inv(f"{name}.eco1_clamp[{bit}]", "clamp", clamp_n[bit]) for bit in range(5)}
     negative = {}
     negative[1] = patch.mux(f"{name}.eco1_clamp_negative[1]", "clamp", clamp[0], clamp[1], clamp_n[1])
@@ -310,8 +322,7 @@ def derive_clamp(patch, name, clamp_n):
     none0123 = patch.nor(f"{name}.eco1_clamp_none0123", "clamp", any012, clamp[3])
     negative[4] = patch.mux(f"{name}.eco1_clamp_negative[4]", "clamp", none0123, clamp_n[4], clamp[4])
     nonzero = patch.nand(f"{name}.eco1_clamp_nonzero", "clamp", none0123, clamp_n[4])
-    zero = patch.inv(f"{name}.eco1_clamp_zero", "clamp", nonzero)
-    return clamp, negative, zero
+    return clamp, negative, nonzero
 
 
 def patch_engine(netlist, patch, engine, clamp_n):
@@ -331,7 +342,7 @@ def patch_engine(netlist, patch, engine, clamp_n):
     inner = {net: value for net, value in simulated.items() if net not in leaves}
 
     name = f"engines[{engine}].u_engine"
-    clamp, negative, zero = derive_clamp(patch, name, clamp_n)
+    clamp, negative, nonzero = derive_clamp(patch, name, clamp_n)
     for lane in range(3):
         differ = {entry: values[label(entry, lane)] ^ values[label(0, lane)] for entry in range(1, 4)}
         equal12 = find(inner, (differ[1] | differ[2]) ^ MASK, f"engine {engine} lane {lane}: entries 1 and 2 agree with entry 0")
@@ -345,15 +356,22 @@ def patch_engine(netlist, patch, engine, clamp_n):
         stage5 = patch.flop(f"{name}.u_combine.stage5_unopposed[{lane}]$_DFF_PN0_", "combine", stage4, out_bit(0))
 
         # Give unopposed bits the clamp after the LLR register
+        # Half of the selections are built from NAND or NOR gates, so that
+        # each spare group near the combine gives more than its one MUX2.
         registered = {bit: netlist.instances[out_bit(bit)][1]["Q"] for bit in range(LANE_BITS)}
         sign = registered[LANE_BITS - 1]
+        sign_n = patch.inv(f"{name}.eco1_sign_n[{lane}]", "lane", sign)
+        stage5_n = patch.inv(f"{name}.eco1_unopposed_n[{lane}]", "lane", stage5)
         output = {}
         output[0] = patch.mux(f"{name}.eco1_llr[{lane}][0]", "lane", stage5, registered[0], clamp[0])
-        for bit in range(1, 5):
-            signed = patch.mux(f"{name}.eco1_clamp_signed[{lane}][{bit}]", "lane", sign, clamp[bit], negative[bit])
+        for bit in (1, 2):
+            signed = patch.nor_mux(f"{name}.eco1_clamp_signed[{lane}][{bit}]", "lane", sign, sign_n, clamp[bit], negative[bit])
             output[bit] = patch.mux(f"{name}.eco1_llr[{lane}][{bit}]", "lane", stage5, registered[bit], signed)
-        keep_sign = patch.nand(f"{name}.eco1_keep_sign[{lane}]", "lane", stage5, zero)
-        output[5] = patch.mux(f"{name}.eco1_llr[{lane}][5]", "lane", sign, "1'b0", keep_sign)
+        for bit in (3, 4):
+            signed = patch.mux(f"{name}.eco1_clamp_signed[{lane}][{bit}]", "lane", sign, clamp[bit], negative[bit])
+            output[bit] = patch.nand_mux(f"{name}.eco1_llr[{lane}][{bit}]", "lane", stage5, stage5_n, registered[bit], signed)
+        cleared = patch.nor(f"{name}.eco1_clamp_cleared[{lane}]", "lane", stage5_n, nonzero)
+        output[5] = patch.nor(f"{name}.eco1_llr[{lane}][5]", "lane", sign_n, cleared)
 
         # Move the loads of each LLR bit to the patched bit
         for bit in range(LANE_BITS):

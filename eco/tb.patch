@@ -1,16 +1,53 @@
 --- a/tb/katsura_siso_tb.sv
 +++ b/tb/katsura_siso_tb.sv
-@@ -17,6 +17,9 @@
+@@ -17,6 +17,10 @@
    localparam int FRAMES_5400 = 24;
    localparam int FRAMES_768 = 160;
    localparam int HEAD_PAUSE = 400;
 +  localparam int CLAMP_BEATS = 804;
 +  localparam int CLAMP_FRAMES = 4;
 +  localparam int CLAMP_SYMBOLS = 792;
++  localparam int CLAMP_SETTLE = 4;
  
    typedef enum logic [3:0] {
      TEST_LOGIC_RESET, RUN_TEST_IDLE,
-@@ -970,7 +973,7 @@
+@@ -132,6 +136,10 @@
+     end
+   end
+ 
++  // Cycles of the last status word and of the last LLR, for the clamp check
++  int last_status_cycle = -100;
++  int last_llr_cycle = -100;
++
+   function automatic bit monitor();
+     bit active = 0;
+ 
+@@ -166,6 +174,14 @@
+         fail($sformatf("status word with out_valid %b", out_valid));
+       board.status_value(out_llr[17:0], int'(out_index[14:0]), int'(out_frame[2:0]));
+       active = 1;
++
++      // Keep LLRs four cycles clear of an applied configuration
++      // The constraints time the clamp into the combines over four cycles.
++      // That holds because a packet is applied, and its status word sent, only
++      // with every engine drained.
++      if (cycle - last_llr_cycle < CLAMP_SETTLE)
++        fail($sformatf("status word %0d cycles after an LLR", cycle - last_llr_cycle));
++      last_status_cycle = cycle;
+     end else if (out_status !== 1'b0) begin
+       fail("out_status is unknown");
+     end
+@@ -177,6 +193,9 @@
+         if (!(e == 0 && out_status === 1'b1)) begin
+           board.lane_value(e, llr, int'(index), int'(number), cycle);
+           active = 1;
++          if (cycle - last_status_cycle < CLAMP_SETTLE)
++            fail($sformatf("LLR on lane %0d %0d cycles after a status word", e, cycle - last_status_cycle));
++          last_llr_cycle = cycle;
+         end
+       end else if (out_valid[e] !== 1'b0) begin
+         fail($sformatf("out_valid of lane %0d is unknown", e));
+@@ -970,7 +989,7 @@
  
      // Unknown addresses
      $display("cycle %0d: unknown addresses", cycle);
@@ -19,7 +56,7 @@
      push_register(8'hA5, stimulus.next(), 32, 0);
      push_config(channel.settings(15'd512, 8'd30));
      push_frame(512);
-@@ -1014,6 +1017,7 @@
+@@ -1014,6 +1033,7 @@
      settings.tap1 = registers[2][15:0];
      settings.energy = {registers[4], registers[3]};
      settings.scale = registers[5][7:0];
@@ -27,7 +64,7 @@
      foreach (words[k])
        symbols.push_back(words[k]);
      if (settings.length != 15'd792)
-@@ -1038,6 +1042,78 @@
+@@ -1038,6 +1058,78 @@
      push_symbols(symbols, 1);
    endtask
  
@@ -106,7 +143,7 @@
    task automatic test_review();
      channel = new(0.9, 0.1, 0.4, -0.3, 40.0, 5.0);
  
-@@ -1115,6 +1191,7 @@
+@@ -1115,6 +1207,7 @@
        "small": cycle_budget = 60000;
        "vectors": cycle_budget = 10000;
        "review": cycle_budget = 70000;
@@ -114,7 +151,7 @@
        default: begin
          $display("BENCH FAIL: unknown test %s", test_name);
          $finish;
-@@ -1154,6 +1231,7 @@
+@@ -1154,6 +1247,7 @@
        "small": test_small();
        "vectors": test_vectors();
        "review": test_review();

@@ -23,15 +23,15 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/func.sdc", "constraints/eco1_clamp.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["constraints/shift.sdc", "constraints/eco1_clamp.sdc"]
 
 [[mode]]
 name = "capture"
-sdc = ["constraints/capture.sdc"]
+sdc = ["constraints/capture.sdc", "constraints/eco1_clamp.sdc"]
 
 # BIST handshake between clk and tck
 [[crossing]]
