@@ -104,7 +104,7 @@ reset-x-fails:
 define equiv_run
 	@echo "$@: reference from the RTL, log in $(EQUIV_DIR)/reference.log"
 	@$(SYNTH) ref --top $(DESIGN) -o $(EQUIV_DIR)/in/reference.v --findings $(EQUIV_DIR)/in/reference.findings \
-	  $(EQUIV_REFERENCE_OPTIONS) $(addprefix --lib ,$(LIB_SLOW) $(MACRO_LIBS_SLOW)) $(RTL_FILES) \
+	  $(EQUIV_REFERENCE_OPTIONS) $(addprefix --lib ,$(LIB_SLOW) $(MACRO_LIBS_SLOW)) $(EQUIV_RTL_FILES) \
 	  > $(EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
 	@sed -e "s|@TOP@|$(DESIGN)|" -e "s|@LIBERTY@|$(foreach lib,$(LIB_SLOW) $(MACRO_LIBS_SLOW),'$(lib)',)|" \
 	  -e "s|,]|]|" tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
@@ -117,6 +117,7 @@ define equiv_run
 endef
 
 EQUIV_EXIT = 0
+EQUIV_RTL_FILES = $(RTL_FILES)
 
 # Synthesized netlist, with the synthesis stages as hints
 equiv: EQUIV_DIR = $(VERIFY_DIR)/equiv
@@ -162,7 +163,7 @@ equiv-fails:
 # Patched netlist of the first ECO against the patched RTL
 equiv-eco1: EQUIV_DIR = $(VERIFY_DIR)/equiv_eco1
 equiv-eco1: EQUIV_NETLIST = $(ECO_NETLIST)
-equiv-eco1: RTL_FILES = $(ECO_RTL_FILES)
+equiv-eco1: EQUIV_RTL_FILES = $(ECO_RTL_FILES)
 equiv-eco1: $(ECO_NETLIST) $(ECO_SRC)/design.json
 	@rm -rf $(EQUIV_DIR)
 	@mkdir -p $(EQUIV_DIR)/in
