@@ -99,26 +99,28 @@ $(FINAL_DIR)/$(DESIGN).def: $(BUILD_DIR)/final.sum
 
 # GDS
 # The DEF is streamed with the kit's cell and SRAM layouts, and the metal,
-# Activ and GatPoly fill then goes into the top cell.
-$(FINAL_DIR)/$(DESIGN)_unfilled.gds: $(FINAL_DIR)/$(DESIGN).def flow/stream.py
-	@echo "gds: stream, log in $(LOG_DIR)/stream.log"
+# Activ and GatPoly fill then goes into the top cell. The rules serve every
+# final folder, the ECO's too, and log beside it.
+%/$(DESIGN)_unfilled.gds: %/$(DESIGN).def flow/stream.py
+	@mkdir -p $(@D)/../logs
+	@echo "gds: stream, log in $(@D)/../logs/stream.log"
 	python3 flow/stream.py --def $< --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) --map $(GDS_LAYER_MAP) \
-	  --gds $(CELL_GDS) $(MACRO_GDS) --out $@ > $(LOG_DIR)/stream.log 2>&1 || (tail -20 $(LOG_DIR)/stream.log; exit 1)
-	@grep "^stream:" $(LOG_DIR)/stream.log
+	  --gds $(CELL_GDS) $(MACRO_GDS) --out $@ > $(@D)/../logs/stream.log 2>&1 || (tail -20 $(@D)/../logs/stream.log; exit 1)
+	@grep "^stream:" $(@D)/../logs/stream.log
 
-$(FINAL_DIR)/$(DESIGN).gds: fill_args = --margin $(FILL_MARGIN) --macros $(SRAM_1P) $(SRAM_2P) \
+%/$(DESIGN).gds: fill_args = --margin $(FILL_MARGIN) --macros $(SRAM_1P) $(SRAM_2P) \
   --macro-margin $(FILL_MACRO_MARGIN) --tiles $(FILL_TILE_LAYERS)
-$(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN)_unfilled.gds flow/fill.py flow/config.mk
-	@echo "gds: fill, log in $(LOG_DIR)/fill.log"
-	python3 flow/fill.py mark --gds $< --top $(DESIGN) $(fill_args) --out $(FINAL_DIR)/$(DESIGN)_fill_input.gds \
-	  > $(LOG_DIR)/fill.log 2>&1 || (tail -20 $(LOG_DIR)/fill.log; exit 1)
+%/$(DESIGN).gds: %/$(DESIGN)_unfilled.gds flow/fill.py flow/config.mk
+	@echo "gds: fill, log in $(@D)/../logs/fill.log"
+	python3 flow/fill.py mark --gds $< --top $(DESIGN) $(fill_args) --out $(@D)/$(DESIGN)_fill_input.gds \
+	  > $(@D)/../logs/fill.log 2>&1 || (tail -20 $(@D)/../logs/fill.log; exit 1)
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_FILLER) $(KIT_FILL_OPTIONS) \
-	  -rd output_file=$(FINAL_DIR)/$(DESIGN)_kit_fill.gds $(FINAL_DIR)/$(DESIGN)_fill_input.gds \
-	  >> $(LOG_DIR)/fill.log 2>&1 || (tail -20 $(LOG_DIR)/fill.log; exit 1)
-	python3 flow/fill.py merge --gds $< --top $(DESIGN) $(fill_args) --fill $(FINAL_DIR)/$(DESIGN)_kit_fill.gds \
-	  --threads $(THREADS) --out $@ >> $(LOG_DIR)/fill.log 2>&1 || (tail -20 $(LOG_DIR)/fill.log; exit 1)
-	rm -f $(FINAL_DIR)/$(DESIGN)_fill_input.gds $(FINAL_DIR)/$(DESIGN)_kit_fill.gds
-	@grep "^fill:" $(LOG_DIR)/fill.log
+	  -rd output_file=$(@D)/$(DESIGN)_kit_fill.gds $(@D)/$(DESIGN)_fill_input.gds \
+	  >> $(@D)/../logs/fill.log 2>&1 || (tail -20 $(@D)/../logs/fill.log; exit 1)
+	python3 flow/fill.py merge --gds $< --top $(DESIGN) $(fill_args) --fill $(@D)/$(DESIGN)_kit_fill.gds \
+	  --threads $(THREADS) --out $@ >> $(@D)/../logs/fill.log 2>&1 || (tail -20 $(@D)/../logs/fill.log; exit 1)
+	rm -f $(@D)/$(DESIGN)_fill_input.gds $(@D)/$(DESIGN)_kit_fill.gds
+	@grep "^fill:" $(@D)/../logs/fill.log
 
 # Density windows of the final GDS
 density: $(FINAL_DIR)/$(DESIGN).gds
