@@ -29,7 +29,7 @@ include eco.mk
 include tools/tools.mk
 include tools/verify.mk
 
-.PHONY: all synth floorplan place cts route eco final gds density density-fails spare-gds spare-gds-fails drc-extra early check-floorplan check-floorplan-fails \
+.PHONY: all synth floorplan place cts route eco final gds density density-fails spare-gds spare-gds-eco1 spare-gds-fails drc-extra early check-floorplan check-floorplan-fails \
   picture readme-picture clean
 .DELETE_ON_ERROR:
 
@@ -141,11 +141,21 @@ density-fails: $(FINAL_DIR)/$(DESIGN)_unfilled.gds
 
 # Spare cells of the final GDS
 SPARE_GDS_BAD = $(BUILD_DIR)/$(DESIGN)_spare_removed.gds
+SPARE_DEF_BAD = $(BUILD_DIR)/$(DESIGN)_spare_used.def
+spare_report = python3 $(SCRIPTS)/spare_report.py --top $(DESIGN) --settings flow/config.mk --lef $(SC_LEF)
 
 spare-gds: $(FINAL_DIR)/$(DESIGN).gds
 	@mkdir -p $(LOG_DIR)
-	@python3 $(SCRIPTS)/spare_report.py --gds $< --top $(DESIGN) --settings flow/config.mk \
-	  --def $(FINAL_DIR)/$(DESIGN).def > $(LOG_DIR)/spare_gds.log; status=$$?; cat $(LOG_DIR)/spare_gds.log; exit $$status
+	@$(spare_report) --gds $< --def $(FINAL_DIR)/$(DESIGN).def > $(LOG_DIR)/spare_gds.log; \
+	  status=$$?; cat $(LOG_DIR)/spare_gds.log; exit $$status
+
+# Spare cells of the first ECO's GDS
+# The ECO used spares in metal only, so a distance to the nearest tied spare
+# or whole group beyond the limit passes only as a row of signoff/pending.
+spare-gds-eco1: $(ECO_FINAL_DIR)/$(DESIGN).gds
+	@mkdir -p $(ECO_DIR)/logs
+	@$(spare_report) --gds $< --def $(ECO_FINAL_DIR)/$(DESIGN).def --name eco1 --pending signoff/pending \
+	  > $(ECO_DIR)/logs/spare_gds.log; status=$$?; cat $(ECO_DIR)/logs/spare_gds.log; exit $$status
 
 # Show that the report catches a GDS without one spare group
 # The copy lacks the group whose loss leaves a cell farthest from the others,
@@ -154,14 +164,34 @@ spare-gds-fails: $(FINAL_DIR)/$(DESIGN).gds
 	@mkdir -p $(LOG_DIR) $(BUILD_DIR)
 	python3 $(SCRIPTS)/spare_report.py --gds $< --top $(DESIGN) --settings flow/config.mk --remove-group $(SPARE_GDS_BAD)
 	@echo "spare-gds-fails: expecting the spare report to reject $(SPARE_GDS_BAD)"
-	@if python3 $(SCRIPTS)/spare_report.py --gds $(SPARE_GDS_BAD) --top $(DESIGN) --settings flow/config.mk \
-	  --def $(FINAL_DIR)/$(DESIGN).def > $(LOG_DIR)/spare_gds_fails.log; then \
+	@if $(spare_report) --gds $(SPARE_GDS_BAD) --def $(FINAL_DIR)/$(DESIGN).def > $(LOG_DIR)/spare_gds_fails.log; then \
 	  cat $(LOG_DIR)/spare_gds_fails.log; echo "spare-gds-fails: FAIL, the report passed the GDS without a group"; exit 1; fi
 	@cat $(LOG_DIR)/spare_gds_fails.log
 	@grep -q "^spare_report: distance *FAIL largest" $(LOG_DIR)/spare_gds_fails.log || \
 	  (echo "spare-gds-fails: FAIL, the report failed for another reason"; exit 1)
 	@rm -f $(SPARE_GDS_BAD)
 	@echo "spare-gds-fails: PASS, the cell out of reach of every remaining group was caught"
+	$(spare_report) --gds $< --def $(FINAL_DIR)/$(DESIGN).def --use-spares $(SPARE_DEF_BAD)
+	@echo "spare-gds-fails: expecting the spare report to reject $(SPARE_DEF_BAD) with the GDS unchanged"
+	@if $(spare_report) --gds $< --def $(SPARE_DEF_BAD) > $(LOG_DIR)/spare_gds_used.log; then \
+	  cat $(LOG_DIR)/spare_gds_used.log; echo "spare-gds-fails: FAIL, the report passed a group with two used cells"; exit 1; fi
+	@cat $(LOG_DIR)/spare_gds_used.log
+	@grep -q "^spare_report: against DEF *ok" $(LOG_DIR)/spare_gds_used.log && \
+	  grep -q "^spare_report: tied flop *FAIL largest" $(LOG_DIR)/spare_gds_used.log && \
+	  grep -q "^spare_report: tied mux2 *FAIL largest" $(LOG_DIR)/spare_gds_used.log || \
+	  (echo "spare-gds-fails: FAIL, the report failed for another reason"; exit 1)
+	@rm -f $(SPARE_DEF_BAD)
+	@echo "spare-gds-fails: PASS, the used flop and MUX2 no longer count as spares"
+	@echo "spare-gds-fails: expecting the first ECO's pending rows to fail on release 1.0, whose distances pass"
+	@grep -q "^spare_distance_eco1_" signoff/pending || \
+	  (echo "spare-gds-fails: FAIL, signoff/pending has no spare_distance_eco1_ row to try"; exit 1)
+	@if $(spare_report) --gds $< --def $(FINAL_DIR)/$(DESIGN).def --name eco1 --pending signoff/pending \
+	  > $(LOG_DIR)/spare_gds_stale.log; then \
+	  cat $(LOG_DIR)/spare_gds_stale.log; echo "spare-gds-fails: FAIL, the report passed rows under which nothing fails"; exit 1; fi
+	@cat $(LOG_DIR)/spare_gds_stale.log
+	@grep -q "^spare_report: pending *FAIL spare_distance_eco1_" $(LOG_DIR)/spare_gds_stale.log || \
+	  (echo "spare-gds-fails: FAIL, the report failed for another reason"; exit 1)
+	@echo "spare-gds-fails: PASS, pending rows under which nothing fails were caught"
 
 # The kit's extra DRC rules, once on the final GDS
 # They run on one core for over an hour, so they stay out of CI and of the
@@ -219,7 +249,8 @@ include reports.mk
 
 # Whole sign-off from a clean checkout
 # Builds every stage to the filled GDS and the hand-off views, runs the
-# sign-off command and then the project's own checks of the final layout.
+# sign-off command and then the project's own checks of the final layout,
+# first for release 1.0 and then for its first ECO.
 # It runs outside CI, and each failure is the next work.
 SIGNOFF_OUT = build/signoff/$(DESIGN)
 # Cores of the sign-off run, all when empty
@@ -231,3 +262,4 @@ signoff: gds handoff
 	signoff run signoff/$(DESIGN).toml $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) --out $(SIGNOFF_OUT)
 	$(MAKE) density density-fails spare-gds spare-gds-fails clock-report check-layout LAYOUT_CHECK_DEF=$(FINAL_DIR)/$(DESIGN).def
 	$(MAKE) scan-sim bist-sim reset-x-layout equiv-layout $(FINAL_DB)
+	$(MAKE) signoff-eco1

@@ -60,3 +60,56 @@ $(ECO_FINAL_DIR)/$(DESIGN).def: $(ECO_SPARES) $(FINAL_DIR)/$(DESIGN).def flow/ec
 	BUILD_DIR=$(ECO_DIR) FINAL_DIR=$(ECO_FINAL_DIR) INPUT_DB=$(FINAL_DIR)/$(DESIGN).odb ECO_SPARES=$(ECO_SPARES) ECO_SDC=$(ECO_SDC) \
 	  $(PNR) flow/eco1.tcl > $(ECO_DIR)/logs/eco1.log 2>&1 || (tail -20 $(ECO_DIR)/logs/eco1.log; exit 1)
 	@grep "^eco1:" $(ECO_DIR)/logs/eco1.log
+
+# Hand-off views of the ECO
+# The views and their two checks run as release 1.0's do, on the ECO's final
+# database, wires and GDS, with the mode constraints that add the clamp's
+# timing.
+ECO_HANDOFF = HANDOFF_DB=$(ECO_FINAL_DIR)/$(DESIGN).odb HANDOFF_SPEF_SLOW=$(ECO_DIR)/eco1_slow.spef \
+  HANDOFF_DIR=$(ECO_DIR)/handoff HANDOFF_GDS=$(ECO_FINAL_DIR)/$(DESIGN).gds REPORT_DIR=$(ECO_DIR)/reports \
+  FLOW_SDC=constraints/eco1_func.sdc HANDOFF_SDC_SOURCES="constraints/func.sdc $(ECO_SDC)" HANDOFF_MODE_PREFIX=eco1_
+
+.PHONY: handoff-eco1 handoff-check-eco1
+handoff-eco1:
+	@test -f $(ECO_FINAL_DIR)/$(DESIGN).gds || { echo "handoff-eco1: FAIL, run make eco1-gds first"; exit 1; }
+	$(MAKE) --no-print-directory handoff $(ECO_HANDOFF)
+
+handoff-check-eco1:
+	$(MAKE) --no-print-directory handoff-check check-port-timing-fails $(ECO_HANDOFF)
+
+# Filled GDS of the ECO
+.PHONY: eco1-gds density-eco1 equiv-layout-eco1 eco1-checks signoff-eco1
+eco1-gds: $(ECO_FINAL_DIR)/$(DESIGN).gds
+
+# Density windows of the ECO's GDS
+density-eco1: $(ECO_FINAL_DIR)/$(DESIGN).gds
+	@mkdir -p $(ECO_DIR)/logs
+	@python3 $(SCRIPTS)/density_report.py --gds $< --top $(DESIGN) --threads $(THREADS) > $(ECO_DIR)/logs/density.log; \
+	  status=$$?; cat $(ECO_DIR)/logs/density.log; exit $$status
+
+# Own checks of the ECO's layout
+# The layout netlist checks get a stage name of their own, because the ECO's
+# final database has the same file name as release 1.0's.
+ECO_LAYOUT = LAYOUT_DB=$(ECO_FINAL_DIR)/$(DESIGN).odb LAYOUT_STAGE=eco1_final
+
+equiv-layout-eco1: $(ECO_SRC)/design.json
+	$(MAKE) --no-print-directory equiv-layout $(ECO_LAYOUT) EQUIV_RTL_FILES="$(ECO_RTL_FILES)"
+
+eco1-checks: $(ECO_SRC)/design.json
+	$(MAKE) --no-print-directory density-eco1 spare-gds-eco1
+	$(MAKE) --no-print-directory check-layout LAYOUT_CHECK_DEF=$(ECO_FINAL_DIR)/$(DESIGN).def
+	$(MAKE) --no-print-directory scan-sim bist-sim bist-faults reset-x-layout $(ECO_LAYOUT)
+	$(MAKE) --no-print-directory equiv-layout-eco1
+	$(MAKE) --no-print-directory handoff-check-eco1
+
+# Whole sign-off of the ECO
+# Release 1.0's final database must exist: make signoff builds it first.
+signoff-eco1: $(ECO_SRC)/design.json $(ECO_NETLIST) eco1-gds
+	$(MAKE) --no-print-directory handoff-eco1
+	signoff run signoff/$(ECO).toml $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) --out build/signoff/$(ECO)
+	$(MAKE) --no-print-directory eco1-checks
+
+# Table of the spare cells used, committed as runs/eco1_spares.csv
+.PHONY: eco1-record
+eco1-record: $(ECO_SPARES)
+	python3 eco/patch_record.py $(ECO_DIR)/spares.json --out runs/eco1_spares.csv

@@ -59,6 +59,10 @@ HANDOFF_DB ?= $(FINAL_DIR)/$(DESIGN).odb
 # resolves the hand-off constraints' port budgets.
 HANDOFF_SPEF_SLOW ?= $(basename $(ROUTE_SPEF))_slow.spef
 HANDOFF_DIR = $(BUILD_DIR)/handoff
+# Constraint files that the functional one sources, and the prefix of each
+# mode's file, both empty for release 1.0
+HANDOFF_SDC_SOURCES =
+HANDOFF_MODE_PREFIX =
 HANDOFF_GDS = $(FINAL_DIR)/$(DESIGN).gds
 HANDOFF_VIEWS = $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN).pins \
   lib/$(DESIGN)_slow.lib lib/$(DESIGN)_fast.lib spef/$(DESIGN)_slow.spef spef/$(DESIGN)_fast.spef \

@@ -1,0 +1,4 @@
+# Scan capture mode of the first ECO
+
+source [file join [file dirname [info script]] capture.sdc]
+source [file join [file dirname [info script]] eco1_clamp.sdc]

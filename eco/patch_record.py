@@ -1,0 +1,38 @@
+#!/usr/bin/env python3
+# Spare cells of the LLR clamp patch, as a table
+
+import argparse
+import csv
+import json
+import sys
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("spares", help="the choice that eco/choose_spares.py wrote")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    choice = json.load(open(args.spares))
+    rows = sorted(choice["cells"], key=lambda cell: (cell["kind"], int(cell["group"].split("_")[-1]), cell["spare"]))
+    with open(args.out, "w", newline="") as handle:
+        handle.write("# Spare cells used by the first ECO, written by eco/patch_record.py from make eco1's choice\n")
+        writer = csv.writer(handle, lineterminator="\n")
+        writer.writerow(["kind", "group", "spare", "patch_cell", "role", "x_um", "y_um", "farthest_load_um"])
+        for cell in rows:
+            writer.writerow([cell["kind"], cell["group"], cell["spare"], cell["cell"], cell["role"],
+                             f"{cell['x_um']:.2f}", f"{cell['y_um']:.2f}", f"{cell['load_um']:.1f}"])
+
+    # Summarize by kind
+    kinds = {}
+    for cell in rows:
+        kinds.setdefault(cell["kind"], []).append(cell["load_um"])
+    for kind, lengths in sorted(kinds.items()):
+        print(f"patch_record: {kind:18s} {len(lengths):3d} cells, farthest load {max(lengths):7.1f} um, "
+              f"mean {sum(lengths) / len(lengths):6.1f} um")
+    print(f"patch_record: {len(rows)} cells in {len(set(cell['group'] for cell in rows))} groups, wrote {args.out}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
