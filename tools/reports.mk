@@ -108,7 +108,7 @@ HANDOFF_WORK = $(REPORT_DIR)/handoff
 handoff_corner = CORNER=$(1) CORNER_LIBS="$($(1)_LIBS)" HANDOFF_SHARED=$(if $(filter slow,$(1)),1,0) \
   LAYOUT_DB=$(HANDOFF_DB) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(HANDOFF_WORK)/constraints/$(notdir $(FLOW_SDC)) \
   $(PNR) $(SCRIPTS)/handoff_corner.tcl > $(HANDOFF_WORK)/$(1).log 2>&1
-handoff_mode = MODE=$(1) MODE_SDC=constraints/$(1).sdc CORNER_LIBS="$(SLOW_LIBS)" LAYOUT_DB=$(HANDOFF_DB) \
+handoff_mode = MODE=$(1) MODE_SDC=constraints/$(HANDOFF_MODE_PREFIX)$(1).sdc CORNER_LIBS="$(SLOW_LIBS)" LAYOUT_DB=$(HANDOFF_DB) \
   LAYOUT_SPEF=$(HANDOFF_SPEF_SLOW) HANDOFF_DIR=$(HANDOFF_DIR) $(PNR) $(SCRIPTS)/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$(1).log 2>&1
 
 handoff-views:
@@ -116,7 +116,7 @@ handoff-views:
 	@rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)/constraints
 	@sed '/^ *set_driving_cell/d' constraints/ports.tcl > $(HANDOFF_WORK)/constraints/ports.tcl
-	@cp $(FLOW_SDC) $(HANDOFF_WORK)/constraints/
+	@cp $(FLOW_SDC) $(HANDOFF_SDC_SOURCES) $(HANDOFF_WORK)/constraints/
 	@echo "handoff: views of $(HANDOFF_DB), logs in $(HANDOFF_WORK)"
 	@$(foreach corner,slow fast,($(call handoff_corner,$(corner)) || echo $(corner) >> $(HANDOFF_WORK)/failed) &) \
 	  $(foreach mode,$(ROUTE_MODES),($(call handoff_mode,$(mode)) || echo $(mode) >> $(HANDOFF_WORK)/failed) &) wait
