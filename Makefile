@@ -242,6 +242,25 @@ picture: $(BUILD_DIR)/place.odb
 readme-picture: picture
 	$(PYTHON_EXE) $(SCRIPTS)/shrink_picture.py $(BUILD_DIR)/place.png doc/layout.png --factor 2
 
+# Pictures of the final layouts, committed as doc/layout_routed.png and doc/eco1_patch.png
+# They draw the final DEF as built and do not rebuild it, because a rebuild
+# takes hours. Run make final or make eco1 first.
+.PHONY: picture-routed picture-eco1
+
+picture-routed:
+	@rm -f $(BUILD_DIR)/routed.png
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(SCRIPTS)/picture_routed.tcl > $(LOG_DIR)/picture_routed.log 2>&1 \
+	  || (tail -20 $(LOG_DIR)/picture_routed.log; exit 1)
+	@grep "^picture:" $(LOG_DIR)/picture_routed.log
+	$(PYTHON_EXE) $(SCRIPTS)/shrink_picture.py $(BUILD_DIR)/routed.png doc/layout_routed.png --factor 4
+
+picture-eco1:
+	@rm -f $(ECO_DIR)/eco1_patch.png
+	BUILD_DIR=$(ECO_DIR) FINAL_DIR=$(ECO_FINAL_DIR) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(SCRIPTS)/picture_eco1.tcl \
+	  > $(ECO_DIR)/logs/picture_eco1.log 2>&1 || (tail -20 $(ECO_DIR)/logs/picture_eco1.log; exit 1)
+	@grep "^picture:" $(ECO_DIR)/logs/picture_eco1.log
+	$(PYTHON_EXE) $(SCRIPTS)/shrink_picture.py $(ECO_DIR)/eco1_patch.png doc/eco1_patch.png --factor 2
+
 clean:
 	rm -rf $(BUILD_DIR) build/signoff/$(DESIGN).early
 
