@@ -12,11 +12,18 @@ sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "scripts"))
 from scan_chains import Design, read_def, read_lef_outputs  # noqa: E402
 
 # Cells on the tightest paths take the nearest spares first
-ROLE_ORDER = ["lane", "combine", "decode", "configuration", "clamp", "repeat_first", "repeat_second"]
+ROLE_ORDER = ["lane", "combine", "decode", "configuration", "clamp", "repeat_3", "repeat_4", "repeat_1", "repeat_2"]
 
-# Repeaters sit at these fractions of the way from the clamp flop to the
-# farthest combine
-REPEAT_AT = {"repeat_first": 1.0 / 3.0, "repeat_second": 2.0 / 3.0}
+# Repeaters of the clamp: the third sits at the combine that takes it, the
+# fourth halfway on to the other combine, and the first two at a third and two
+# thirds of the way from the clamp flop to the third
+REPEATERS = ["repeat_1", "repeat_2", "repeat_3", "repeat_4"]
+
+# Limit of loads on a net, the kit's fanout limit
+FANOUT_LIMIT = 8
+
+# New flops within this distance share a clock inverter pair
+CLUSTER_RADIUS_UM = 350.0
 
 # A group that already gives a cell counts as this much farther, to spread
 # the patch over many groups
@@ -33,7 +40,7 @@ def plain(name):
 
 def read_positions(path):
     positions = {}
-    component = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+    component = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+\+.*?(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
     inside = False
     with open(path) as design:
         for line in design:
@@ -122,25 +129,30 @@ def main():
                     points.append(chosen[name]["at"])
         return points
 
-    def final_loads(net):
-        """Positions of the loads past the repeaters"""
+    def repeater(cell, stage):
+        """The repeater of the same bit at another stage"""
+        return cells[cell["name"].replace(cell["role"], f"repeat_{stage}")]
+
+    def load_centroid(cell):
         points = []
-        for kind, name in loads_of.get(net, []):
-            if kind == "instance":
-                points.append(positions[name][1:])
-            elif cells[name]["role"] in REPEAT_AT:
-                points += final_loads(next(iter(cells[name]["output"].values())))
-            else:
-                points.append(chosen[name]["at"])
-        return points
+        for net in cell["output"].values():
+            for kind, name in loads_of.get(net, []):
+                if kind == "cell" and cells[name]["role"] not in REPEATERS:
+                    points.append(chosen[name]["at"])
+        return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
 
     def repeater_anchor(cell):
-        source = cell
-        while source["role"] in REPEAT_AT:
-            source = cells[driver_of[source["inputs"]["A"]["new"]]]
+        stage = REPEATERS.index(cell["role"]) + 1
+        if stage == 3:
+            return load_centroid(cell)
+        if stage == 4:
+            start = chosen[repeater(cell, 3)["name"]]["at"]
+            end = load_centroid(cell)
+            return ((start[0] + end[0]) / 2, (start[1] + end[1]) / 2)
+        source = cells[driver_of[repeater(cell, 1)["inputs"]["A"]["new"]]]
         start = chosen[source["name"]]["at"]
-        end = max(final_loads(next(iter(cell["output"].values()))), key=lambda point: distance(point, start))
-        fraction = REPEAT_AT[cell["role"]]
+        end = chosen[repeater(cell, 3)["name"]]["at"]
+        fraction = stage / 3.0
         return (start[0] + fraction * (end[0] - start[0]), start[1] + fraction * (end[1] - start[1]))
 
     def fixed_neighbours(cell):
@@ -153,14 +165,16 @@ def main():
     remaining = sorted(cells, key=lambda name: ROLE_ORDER.index(cells[name]["role"]))
     while remaining:
         ready = [name for name in remaining if neighbours(cells[name])]
-        placed_roles = set(cells[name]["role"] for name in remaining)
-        if placed_roles <= set(REPEAT_AT):
-            ready = [name for name in remaining if cells[name]["role"] == min(placed_roles, key=ROLE_ORDER.index)]
+        left_roles = set(cells[name]["role"] for name in remaining)
+        if left_roles <= set(REPEATERS):
+            ready = [name for name in remaining if cells[name]["role"] == min(left_roles, key=ROLE_ORDER.index)]
+        else:
+            ready = [name for name in ready if cells[name]["role"] not in REPEATERS]
         if not ready:
             sys.exit(f"choose_spares: no placed neighbour for {remaining[:5]}")
         name = min(ready, key=lambda n: (ROLE_ORDER.index(cells[n]["role"]), -len(neighbours(cells[n]))))
         cell = cells[name]
-        if cell["role"] in REPEAT_AT:
+        if cell["role"] in REPEATERS:
             anchor = repeater_anchor(cell)
         else:
             # Fixed cells set the anchor where the cell has any, since new neighbours may still move
@@ -183,59 +197,110 @@ def main():
                 loads.append(positions[load][1:] if kind == "instance" else chosen[load]["at"])
         entry["load_um"] = round(max((distance(entry["at"], p) for p in loads), default=0.0), 1)
 
-    # Clock each new flop from the nearest leaf of the ungated clk tree
+    added = {}
+
+    def loads(net):
+        """Pins that the net drives now, and the ones the patch adds"""
+        driver = design.driver(net)
+        count = sum(1 for inst, pin in design.nets[net] if inst in design.masters and (inst, pin) != driver)
+        return count + added.get(net, 0)
+
+    # Find the clock nets one level above the leaves of the ungated clk tree
     def ungated(net):
         for _ in range(64):
             source = design.driver(net)
             if source is None:
                 return ("PIN", "clk") in design.nets[net]
-            master = design.masters[source[0]]
-            if not CLOCK_CELLS.match(master):
+            if not CLOCK_CELLS.match(design.masters[source[0]]):
                 return False
             net = design.net_of.get((source[0], "A"))
             if net is None:
                 return False
         return False
 
+    def drives_flops(net):
+        return any(pin == "CLK" and design.masters.get(inst, "").startswith("sg13g2_sdfrbpq") for inst, pin in design.nets[net])
+
+    branch_nets = []
+    for net in design.nets:
+        driver = design.driver(net)
+        if driver is None or not CLOCK_CELLS.match(design.masters[driver[0]]) or driver[0] not in positions:
+            continue
+        leaves = [design.output_net(inst) for inst, pin in design.nets[net]
+                  if pin == "A" and CLOCK_CELLS.match(design.masters.get(inst, ""))]
+        if any(leaf is not None and drives_flops(leaf) for leaf in leaves) and ungated(net):
+            branch_nets.append((net, positions[driver[0]][1:]))
+    print(f"choose_spares: {len(branch_nets)} nets of the ungated clk tree feed leaf buffers")
+
+    # Group the new flops into clusters of up to eight
+    flop_cells = [name for name, cell in cells.items() if cell["kind"].startswith("sg13g2_sdfrbpq")]
+    clusters = []
+
+    def centre(members):
+        points = [chosen[member]["at"] for member in members]
+        return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+
+    for name in sorted(flop_cells, key=lambda n: chosen[n]["at"]):
+        at = chosen[name]["at"]
+        near = [c for c in clusters if len(c) < FANOUT_LIMIT and distance(centre(c), at) < CLUSTER_RADIUS_UM]
+        if near:
+            min(near, key=lambda c: distance(centre(c), at)).append(name)
+        else:
+            clusters.append([name])
+
+    # Clock each cluster through an inverter pair from a net above the leaves
+    # The pair stands in for a leaf buffer: the leaves carry the kit's limit of
+    # eight loads almost everywhere, and the net above them arrives one buffer
+    # earlier.
+    clock_buffers = []
+    for index, members in enumerate(clusters):
+        middle = centre(members)
+        groups_free = {}
+        for spare, group, at in spares["sg13g2_inv_1"]:
+            if spare not in used:
+                groups_free.setdefault(group, []).append((spare, at))
+        group = min((g for g, free in groups_free.items() if len(free) >= 2),
+                    key=lambda g: distance(groups_free[g][0][1], middle))
+        first, second = groups_free[group][0][0], groups_free[group][1][0]
+        used.update((first, second))
+        group_uses[group] = group_uses.get(group, 0) + 2
+        at = groups_free[group][0][1]
+        open_nets = [item for item in branch_nets if loads(item[0]) < FANOUT_LIMIT]
+        source, _ = min(open_nets, key=lambda item: distance(item[1], at))
+        added[source] = added.get(source, 0) + 1
+        clock = f"eco1_net_clock_{index}"
+        clock_buffers.append({"first": first, "second": second, "group": group, "x_um": at[0], "y_um": at[1],
+                              "source": plain(source), "middle": f"{clock}_middle", "clock": clock, "flops": len(members)})
+        for member in members:
+            chosen[member]["clock_net"] = clock
+    print(f"choose_spares: {len(clusters)} flop clusters of " + ", ".join(str(len(c)) for c in clusters))
+
+    # Stitch each cluster into a scan chain ahead of the nearest chain flop
+    # Each cluster takes a chain of its own, so the chains stay within the
+    # cluster size of each other.
     flops = [name for name, (master, _, _) in positions.items()
              if master.startswith("sg13g2_sdfrbpq") and not name.startswith(args.prefix)]
-    leaf_ok = {}
-    clock_sources = []
-    for flop in flops:
-        net = design.net_of.get((flop, "CLK"))
-        if net is None:
-            continue
-        if net not in leaf_ok:
-            leaf_ok[net] = ungated(net)
-        if leaf_ok[net]:
-            clock_sources.append((flop, positions[flop][1:]))
-    print(f"choose_spares: {sum(leaf_ok.values())} of {len(leaf_ok)} flop clock nets lie on the ungated clk tree")
-
-    # Insert each new flop into a scan chain next to a flop of the same leaf
     chain_of = {}
     for chain in range(CHAINS):
         members, _ = design.trace(chain)
         for member in members:
             chain_of[member] = chain
-    inserted = {chain: 0 for chain in range(CHAINS)}
-    limit = -(-sum(1 for c in cells.values() if c["kind"].startswith("sg13g2_sdfrbpq")) // CHAINS)
-    taken = set()
-    for name, cell in cells.items():
-        if not cell["kind"].startswith("sg13g2_sdfrbpq"):
-            continue
-        entry = chosen[name]
-        reference, _ = min(clock_sources, key=lambda item: distance(item[1], entry["at"]))
-        leaf = design.net_of[(reference, "CLK")]
-        entry["clock_from"] = reference
-        candidates = [f for f in flops if f in chain_of and f not in taken and inserted[chain_of[f]] < limit
-                      and not f.startswith("u_tap.")]
-        same_leaf = [f for f in candidates if design.net_of.get((f, "CLK")) == leaf]
-        following = min(same_leaf or candidates, key=lambda f: distance(positions[f][1:], entry["at"]))
-        taken.add(following)
-        inserted[chain_of[following]] += 1
-        entry["scan_before"] = following
-        entry["scan_chain"] = chain_of[following]
-        entry["scan_same_leaf"] = bool(same_leaf)
+    chains_taken = set()
+    scan_rewires = []
+    for members in clusters:
+        middle = centre(members)
+        candidates = [f for f in flops if f in chain_of and chain_of[f] not in chains_taken and not f.startswith("u_tap.")]
+        following = min(candidates, key=lambda f: distance(positions[f][1:], middle))
+        chains_taken.add(chain_of[following])
+        order = sorted(members, key=lambda member: -distance(chosen[member]["at"], positions[following][1:]))
+        previous = None
+        for member in order:
+            chosen[member]["scan_chain"] = chain_of[following]
+            chosen[member]["scan_from"] = previous
+            previous = member
+        scan_rewires.append({"instance": following, "pin": "SCD", "from": plain(design.net_of[(following, "SCD")]),
+                             "net": cells[previous]["output"]["Q"]})
+        chosen[order[0]]["scan_first_of"] = following
 
     # Take each existing signal from the copy that the repair buffers left nearest
     def buffered_copies(net):
@@ -255,11 +320,16 @@ def main():
             net = design.net_of[(driver[0], "A")]
         return net
 
-    def nearest_copy(net, at):
+    def nearest_copy(net, at, limit=None):
         def where(copy):
             driver = design.driver(copy)
             return positions[driver[0]][1:] if driver and driver[0] in positions else at
-        return min(buffered_copies(net), key=lambda copy: distance(where(copy), at))
+        copies = buffered_copies(net)
+        if limit is not None:
+            copies = [copy for copy in copies if loads(copy) < limit] or copies
+        copy = min(copies, key=lambda copy: distance(where(copy), at))
+        added[copy] = added.get(copy, 0) + 1
+        return copy
 
     for name, cell in cells.items():
         entry = chosen[name]
@@ -270,14 +340,18 @@ def main():
             elif "new" in ref:
                 pins[pin] = {"net": ref["new"]}
             elif "driver" in ref:
-                pins[pin] = {"net": plain(nearest_copy(design.net_of[(ref["driver"], ref["pin"])], entry["at"]))}
+                pins[pin] = {"net": plain(nearest_copy(design.net_of[(ref["driver"], ref["pin"])], entry["at"], FANOUT_LIMIT))}
             elif pin == "CLK":
-                pins[pin] = {"net": plain(design.net_of[(entry["clock_from"], "CLK")])}
+                pins[pin] = {"net": entry["clock_net"]}
             elif pin == "SCD":
-                pins[pin] = {"net": plain(design.net_of[(entry["scan_before"], "SCD")])}
+                if entry["scan_from"] is None:
+                    pins[pin] = {"net": plain(design.net_of[(entry["scan_first_of"], "SCD")])}
+                else:
+                    pins[pin] = {"net": cells[entry["scan_from"]]["output"]["Q"]}
             else:
+                # Reset and scan enable come from the nearest buffer of their tree with a load to spare
                 net = source_of(design.net_of[(ref["sibling"], ref["pin"])])
-                pins[pin] = {"net": plain(nearest_copy(net, entry["at"]))}
+                pins[pin] = {"net": plain(nearest_copy(net, entry["at"], FANOUT_LIMIT))}
         entry["pins"] = pins
         entry["output"] = cell["output"]
 
@@ -287,11 +361,12 @@ def main():
         entry = chosen[name]
         record = {"cell": name, "kind": cell["kind"], "role": cell["role"], "spare": entry["spare"], "group": entry["group"],
                   "x_um": entry["at"][0], "y_um": entry["at"][1], "load_um": entry["load_um"]}
-        for key in ("pins", "output", "clock_from", "scan_before", "scan_chain", "scan_same_leaf"):
+        for key in ("pins", "output", "clock_net", "scan_chain", "scan_from"):
             if key in entry:
                 record[key] = entry[key]
         result["cells"].append(record)
-    result["rewires"] = []
+    result["clock_buffers"] = clock_buffers
+    result["rewires"] = list(scan_rewires)
     for rewire in patch["rewires"]:
         ref = rewire["net"]
         result["rewires"].append({"instance": rewire["instance"], "pin": rewire["pin"],
@@ -306,7 +381,7 @@ def main():
         by_kind.setdefault(record["kind"], []).append(record["load_um"])
     for kind, lengths in sorted(by_kind.items()):
         print(f"choose_spares: {len(lengths):3d} {kind}, farthest load {max(lengths):.1f} um, mean {sum(lengths) / len(lengths):.1f} um")
-    print(f"choose_spares: {len(group_uses)} groups used, chains " + " ".join(str(inserted[c]) for c in range(CHAINS)))
+    print(f"choose_spares: {len(group_uses)} groups used, new flops stitched into chains {sorted(chains_taken)}")
 
 
 if __name__ == "__main__":

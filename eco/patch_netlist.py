@@ -301,18 +301,29 @@ def patch_config(netlist, patch):
     patch.rewire(unknown, "D", new_next)
 
     # Repeat the clamp towards the engines
-    # The configuration unit lies at the west side and the combines at the east,
-    # and a spare cell drives about 1 mm of wire within the slew limit.
-    delivered = {}
+    # The configuration unit lies at the west side and the combines at the
+    # east, and a spare cell drives under 300 fF, about 1.2 mm of wire. Four
+    # inverters carry each bit: engine 1 takes the third, which gives the
+    # clamp, and engine 0 the fourth, which gives its complement.
+    repeated = {}
     for bit in range(5):
-        first = patch.inv(f"eco1_clamp_repeat_first[{bit}]", "repeat_first", clamp_n[bit])
-        delivered[bit] = patch.inv(f"eco1_clamp_repeat_second[{bit}]", "repeat_second", first)
-    return delivered
+        net = clamp_n[bit]
+        repeated[bit] = []
+        for stage in range(1, 5):
+            net = patch.inv(f"eco1_clamp_repeat_{stage}[{bit}]", f"repeat_{stage}", net)
+            repeated[bit].append(net)
+    return {1: ({bit: repeated[bit][2] for bit in range(5)}, False),
+            0: ({bit: repeated[bit][3] for bit in range(5)}, True)}
 
 
-def derive_clamp(patch, name, clamp_n):
+def derive_clamp(patch, name, delivered, complement):
     """The clamp, its negative bits 1 to 4 and whether it is nonzero, in one engine"""
-    clamp = {bit: patch.inv(f"{name}.eco1_clamp[{bit}]", "clamp", clamp_n[bit]) for bit in range(5)}
+    if complement:
+        clamp_n = delivered
+        clamp = {bit: patch.inv(f"{name}.eco1_clamp[{bit}]", "clamp", clamp_n[bit]) for bit in range(5)}
+    else:
+        clamp = delivered
+        clamp_n = {bit: patch.inv(f"{name}.eco1_clamp_n[{bit}]", "clamp", clamp[bit]) for bit in range(1, 5)}
     negative = {}
     negative[1] = patch.mux(f"{name}.eco1_clamp_negative[1]", "clamp", clamp[0], clamp[1], clamp_n[1])
     none01 = patch.nor(f"{name}.eco1_clamp_none01", "clamp", clamp[0], clamp[1])
@@ -325,7 +336,7 @@ def derive_clamp(patch, name, clamp_n):
     return clamp, negative, nonzero
 
 
-def patch_engine(netlist, patch, engine, clamp_n):
+def patch_engine(netlist, patch, engine, delivered, complement):
     prefix = rf"\\engines\[{engine}\]\.u_engine\.u_combine\."
     saturate = {lane: netlist.register(prefix + rf"stage4_saturate\[{lane}\]\$\w+") for lane in range(3)}
     label = lambda entry, bit: netlist.instances[netlist.register(prefix + rf"stage3_list\[{entry}\]\[{bit}\]\$\w+")][1]["Q"]
@@ -342,7 +353,7 @@ def patch_engine(netlist, patch, engine, clamp_n):
     inner = {net: value for net, value in simulated.items() if net not in leaves}
 
     name = f"engines[{engine}].u_engine"
-    clamp, negative, nonzero = derive_clamp(patch, name, clamp_n)
+    clamp, negative, nonzero = derive_clamp(patch, name, delivered, complement)
     for lane in range(3):
         differ = {entry: values[label(entry, lane)] ^ values[label(0, lane)] for entry in range(1, 4)}
         equal12 = find(inner, (differ[1] | differ[2]) ^ MASK, f"engine {engine} lane {lane}: entries 1 and 2 agree with entry 0")
@@ -432,10 +443,10 @@ def main():
     netlist = Netlist(args.netlist, library)
     print(f"patch_netlist: {len(netlist.instances)} instances", flush=True)
     patch = Patch(netlist)
-    clamp_n = patch_config(netlist, patch)
+    delivered = patch_config(netlist, patch)
     print("patch_netlist: configuration unit patched", flush=True)
     for engine in range(ENGINES):
-        patch_engine(netlist, patch, engine, clamp_n)
+        patch_engine(netlist, patch, engine, *delivered[engine])
         print(f"patch_netlist: engine {engine} patched", flush=True)
 
     write_netlist(netlist, patch, args.out)

@@ -67,6 +67,34 @@ foreach cell $cells {
   }
 }
 
+# Build the clock branches of the new flops
+# Each inverter pair hangs on a clock net one level above the leaves and
+# drives up to eight new flops, as a leaf buffer would.
+foreach branch [dict get $choice clock_buffers] {
+  set first [$block findInst [dict get $branch first]]
+  set second [$block findInst [dict get $branch second]]
+  set middle [find_or_create_net $block [dict get $branch middle]]
+  set clock [find_or_create_net $block [dict get $branch clock]]
+  $middle setSigType CLOCK
+  $clock setSigType CLOCK
+  foreach inst [list $first $second] {
+    $inst setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+        lappend tie_nets $net
+      }
+    }
+  }
+  move_pin [$first findITerm A] [$block findNet [dict get $branch source]]
+  [$first findITerm Y] connect $middle
+  move_pin [$second findITerm A] $middle
+  [$second findITerm Y] connect $clock
+  touch $clock
+}
+puts "eco1: [llength [dict get $choice clock_buffers]] clock branches"
+
 # Connect the spares as the patched netlist has them
 # An input that the patch ties low keeps the group's own tie.
 foreach cell $cells {
@@ -105,19 +133,7 @@ foreach rewire [dict get $choice rewires] {
   move_pin $iterm [$block findNet [dict get $rewire net]]
 }
 
-# Stitch each new flop into its scan chain ahead of the flop beside it
-set stitched 0
-foreach cell $cells {
-  if {![dict exists $cell scan_before]} {
-    continue
-  }
-  set spare [$block findInst [dict get $cell spare]]
-  set output [[$spare findITerm Q] getNet]
-  set follower [$block findInst [dict get $cell scan_before]]
-  move_pin [$follower findITerm SCD] $output
-  incr stitched
-}
-puts "eco1: $stitched flops stitched into the scan chains"
+puts "eco1: [llength [dict get $choice rewires]] pins moved, scan chain links among them"
 
 foreach net $tie_nets {
   $net setDoNotTouch 1
