@@ -232,7 +232,7 @@ def main():
             branch_nets.append((net, positions[driver[0]][1:]))
     print(f"choose_spares: {len(branch_nets)} nets of the ungated clk tree feed leaf buffers")
 
-    # Group the new flops into clusters of up to eight
+    # Group the new flops into clusters of up to eight, each stitched into a chain
     flop_cells = [name for name, cell in cells.items() if cell["kind"].startswith("sg13g2_sdfrbpq")]
     clusters = []
 
@@ -248,32 +248,28 @@ def main():
         else:
             clusters.append([name])
 
-    # Clock each cluster through an inverter pair from a net above the leaves
-    # The pair stands in for a leaf buffer: the leaves carry the kit's limit of
-    # eight loads almost everywhere, and the net above them arrives one buffer
-    # earlier.
-    clock_buffers = []
-    for index, members in enumerate(clusters):
-        middle = centre(members)
-        groups_free = {}
-        for spare, group, at in spares["sg13g2_inv_1"]:
-            if spare not in used:
-                groups_free.setdefault(group, []).append((spare, at))
-        group = min((g for g, free in groups_free.items() if len(free) >= 2),
-                    key=lambda g: distance(groups_free[g][0][1], middle))
-        first, second = groups_free[group][0][0], groups_free[group][1][0]
-        used.update((first, second))
-        group_uses[group] = group_uses.get(group, 0) + 2
-        at = groups_free[group][0][1]
+    # Clock each new flop from the nearest net above the leaves with a load to spare
+    # The leaves carry the kit's limit of eight loads almost everywhere, so
+    # the new flops take their clock one buffer earlier than their neighbours.
+    for name in flop_cells:
+        at = chosen[name]["at"]
         open_nets = [item for item in branch_nets if loads(item[0]) < FANOUT_LIMIT]
         source, _ = min(open_nets, key=lambda item: distance(item[1], at))
         added[source] = added.get(source, 0) + 1
-        clock = f"eco1_net_clock_{index}"
-        clock_buffers.append({"first": first, "second": second, "group": group, "x_um": at[0], "y_um": at[1],
-                              "source": plain(source), "middle": f"{clock}_middle", "clock": clock, "flops": len(members)})
-        for member in members:
-            chosen[member]["clock_net"] = clock
+        chosen[name]["clock_net"] = plain(source)
     print(f"choose_spares: {len(clusters)} flop clusters of " + ", ".join(str(len(c)) for c in clusters))
+
+    def take_inverter_pair(at):
+        """Two free inverters of the group nearest the point"""
+        free = {}
+        for spare, group, place in spares["sg13g2_inv_1"]:
+            if spare not in used:
+                free.setdefault(group, []).append((spare, place))
+        group = min((g for g, cells_free in free.items() if len(cells_free) >= 2), key=lambda g: distance(free[g][0][1], at))
+        pair = [free[group][0], free[group][1]]
+        used.update(spare for spare, _ in pair)
+        group_uses[group] = group_uses.get(group, 0) + 2
+        return group, pair
 
     # Stitch each cluster into a scan chain ahead of the nearest chain flop
     # Each cluster takes a chain of its own, so the chains stay within the
@@ -287,6 +283,7 @@ def main():
             chain_of[member] = chain
     chains_taken = set()
     scan_rewires = []
+    scan_delays = []
     for members in clusters:
         middle = centre(members)
         candidates = [f for f in flops if f in chain_of and chain_of[f] not in chains_taken and not f.startswith("u_tap.")]
@@ -298,9 +295,18 @@ def main():
             chosen[member]["scan_chain"] = chain_of[following]
             chosen[member]["scan_from"] = previous
             previous = member
-        scan_rewires.append({"instance": following, "pin": "SCD", "from": plain(design.net_of[(following, "SCD")]),
-                             "net": cells[previous]["output"]["Q"]})
         chosen[order[0]]["scan_first_of"] = following
+
+        # Delay the chain's way back out of the cluster
+        # The cluster's clock is one buffer early, so an inverter pair holds
+        # the data for the flop that follows on its later clock.
+        delay = f"eco1_net_scan_delay_{len(scan_delays)}"
+        group, pair = take_inverter_pair(positions[following][1:])
+        scan_delays.append({"first": pair[0][0], "second": pair[1][0], "group": group, "x_um": pair[0][1][0],
+                            "y_um": pair[0][1][1], "source": cells[previous]["output"]["Q"], "middle": f"{delay}_middle",
+                            "delayed": delay, "chain": chain_of[following]})
+        scan_rewires.append({"instance": following, "pin": "SCD", "from": plain(design.net_of[(following, "SCD")]),
+                             "net": delay})
 
     # Take each existing signal from the copy that the repair buffers left nearest
     def buffered_copies(net):
@@ -365,7 +371,7 @@ def main():
             if key in entry:
                 record[key] = entry[key]
         result["cells"].append(record)
-    result["clock_buffers"] = clock_buffers
+    result["scan_delays"] = scan_delays
     result["rewires"] = list(scan_rewires)
     for rewire in patch["rewires"]:
         ref = rewire["net"]

@@ -67,34 +67,6 @@ foreach cell $cells {
   }
 }
 
-# Build the clock branches of the new flops
-# Each inverter pair hangs on a clock net one level above the leaves and
-# drives up to eight new flops, as a leaf buffer would.
-foreach branch [dict get $choice clock_buffers] {
-  set first [$block findInst [dict get $branch first]]
-  set second [$block findInst [dict get $branch second]]
-  set middle [find_or_create_net $block [dict get $branch middle]]
-  set clock [find_or_create_net $block [dict get $branch clock]]
-  $middle setSigType CLOCK
-  $clock setSigType CLOCK
-  foreach inst [list $first $second] {
-    $inst setDoNotTouch 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net isDoNotTouch]} {
-        $net setDoNotTouch 0
-        lappend tie_nets $net
-      }
-    }
-  }
-  move_pin [$first findITerm A] [$block findNet [dict get $branch source]]
-  [$first findITerm Y] connect $middle
-  move_pin [$second findITerm A] $middle
-  [$second findITerm Y] connect $clock
-  touch $clock
-}
-puts "eco1: [llength [dict get $choice clock_buffers]] clock branches"
-
 # Connect the spares as the patched netlist has them
 # An input that the patch ties low keeps the group's own tie.
 foreach cell $cells {
@@ -120,6 +92,32 @@ foreach cell $cells {
     touch $net
   }
 }
+
+# Delay the scan data where a chain leaves the new flops
+# The new flops take their clock one buffer ahead of their neighbours, so an
+# inverter pair holds the data for the flop that follows on a later clock.
+foreach delay [dict get $choice scan_delays] {
+  set first [$block findInst [dict get $delay first]]
+  set second [$block findInst [dict get $delay second]]
+  set middle [find_or_create_net $block [dict get $delay middle]]
+  set delayed [find_or_create_net $block [dict get $delay delayed]]
+  foreach inst [list $first $second] {
+    $inst setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+        lappend tie_nets $net
+      }
+    }
+  }
+  move_pin [$first findITerm A] [$block findNet [dict get $delay source]]
+  [$first findITerm Y] connect $middle
+  move_pin [$second findITerm A] $middle
+  [$second findITerm Y] connect $delayed
+  touch $delayed
+}
+puts "eco1: [llength [dict get $choice scan_delays]] scan delays"
 
 # Move the loads of the changed signals
 foreach rewire [dict get $choice rewires] {
