@@ -31,6 +31,7 @@ GROUP_PENALTY_UM = 15.0
 
 CLOCK_CELLS = re.compile(r"sg13g2_(buf|inv|dlygate\w*)_\d+$")
 BUFFERS = re.compile(r"sg13g2_buf_\d+$")
+INVERTERS = re.compile(r"sg13g2_inv_\d+$")
 CHAINS = 16
 
 
@@ -201,6 +202,8 @@ def main():
 
     def loads(net):
         """Pins that the net drives now, and the ones the patch adds"""
+        if net not in design.nets:
+            return added.get(net, 0)
         driver = design.driver(net)
         count = sum(1 for inst, pin in design.nets[net] if inst in design.masters and (inst, pin) != driver)
         return count + added.get(net, 0)
@@ -283,7 +286,8 @@ def main():
             chain_of[member] = chain
     chains_taken = set()
     scan_rewires = []
-    scan_delays = []
+    relief_rewires = []
+    inverter_pairs = []
     for members in clusters:
         middle = centre(members)
         candidates = [f for f in flops if f in chain_of and chain_of[f] not in chains_taken and not f.startswith("u_tap.")]
@@ -300,42 +304,80 @@ def main():
         # Delay the chain's way back out of the cluster
         # The cluster's clock is one buffer early, so an inverter pair holds
         # the data for the flop that follows on its later clock.
-        delay = f"eco1_net_scan_delay_{len(scan_delays)}"
+        delay = f"eco1_net_scan_delay_{len(inverter_pairs)}"
         group, pair = take_inverter_pair(positions[following][1:])
-        scan_delays.append({"first": pair[0][0], "second": pair[1][0], "group": group, "x_um": pair[0][1][0],
-                            "y_um": pair[0][1][1], "source": cells[previous]["output"]["Q"], "middle": f"{delay}_middle",
-                            "delayed": delay, "chain": chain_of[following]})
+        inverter_pairs.append({"purpose": "scan delay", "first": pair[0][0], "second": pair[1][0], "group": group,
+                               "x_um": pair[0][1][0], "y_um": pair[0][1][1], "source": cells[previous]["output"]["Q"],
+                               "middle": f"{delay}_middle", "output": delay})
         scan_rewires.append({"instance": following, "pin": "SCD", "from": plain(design.net_of[(following, "SCD")]),
                              "net": delay})
 
     # Take each existing signal from the copy that the repair buffers left nearest
-    def buffered_copies(net):
-        copies = [net]
+    # Repair builds some trees from inverter pairs, so a copy is any net that
+    # an even number of inverters and any buffers separate from the signal.
+    def tree_nets(net, parity=0):
+        found = [(net, parity)]
         for inst, pin in design.nets[net]:
-            if pin == "A" and BUFFERS.match(design.masters.get(inst, "")):
+            master = design.masters.get(inst, "")
+            if pin == "A" and (BUFFERS.match(master) or INVERTERS.match(master)):
                 following = design.output_net(inst)
                 if following is not None:
-                    copies += buffered_copies(following)
-        return copies
+                    found += tree_nets(following, parity ^ bool(INVERTERS.match(master)))
+        return found
 
     def source_of(net):
+        """The top of the buffer and inverter tree above the net, and the inversions between"""
+        parity = 0
         for _ in range(64):
             driver = design.driver(net)
-            if driver is None or not BUFFERS.match(design.masters[driver[0]]):
-                return net
+            if driver is None:
+                break
+            master = design.masters[driver[0]]
+            if not (BUFFERS.match(master) or INVERTERS.match(master)):
+                break
+            parity ^= bool(INVERTERS.match(master))
             net = design.net_of[(driver[0], "A")]
-        return net
+        return net, parity
 
-    def nearest_copy(net, at, limit=None):
-        def where(copy):
-            driver = design.driver(copy)
-            return positions[driver[0]][1:] if driver and driver[0] in positions else at
-        copies = buffered_copies(net)
-        if limit is not None:
-            copies = [copy for copy in copies if loads(copy) < limit] or copies
-        copy = min(copies, key=lambda copy: distance(where(copy), at))
+    def buffered_copies(net):
+        top, parity = source_of(net)
+        return [copy for copy, inverted in tree_nets(top) if inverted == parity]
+
+    def reach(copy, at):
+        """Distance from the point to the nearest pin of the net"""
+        points = [positions[inst][1:] for inst, pin in design.nets[copy] if inst in positions]
+        return min((distance(point, at) for point in points), default=float("inf"))
+
+    def nearest_copy(net, at, limit=FANOUT_LIMIT):
+        copies = [copy for copy in buffered_copies(net) if loads(copy) < limit]
+        if not copies:
+            return relieve(net, at)
+        copy = min(copies, key=lambda copy: reach(copy, at))
         added[copy] = added.get(copy, 0) + 1
         return copy
+
+    # Relieve a net at its fanout limit with an inverter pair
+    # The pair takes one of the net's loads, a scan input where there is one,
+    # and serves the patch beside it.
+    relief = {}
+
+    def relieve(net, at):
+        if net in relief and loads(relief[net]) < FANOUT_LIMIT:
+            added[relief[net]] += 1
+            return relief[net]
+        driver = design.driver(net)
+        sinks = [(inst, pin) for inst, pin in design.nets[net] if inst in design.masters and (inst, pin) != driver]
+        moved = min(sinks, key=lambda sink: (sink[1] != "SCD", distance(positions[sink[0]][1:], at)))
+        group, pair = take_inverter_pair(at)
+        buffered = f"eco1_net_relief_{len(inverter_pairs)}"
+        inverter_pairs.append({"purpose": "relief", "first": pair[0][0], "second": pair[1][0], "group": group,
+                               "x_um": pair[0][1][0], "y_um": pair[0][1][1], "source": plain(net),
+                               "middle": f"{buffered}_middle", "output": buffered})
+        relief_rewires.append({"instance": moved[0], "pin": moved[1], "from": plain(net), "net": buffered})
+        relief[buffered] = buffered
+        relief[net] = buffered
+        added[buffered] = 2
+        return buffered
 
     for name, cell in cells.items():
         entry = chosen[name]
@@ -346,7 +388,7 @@ def main():
             elif "new" in ref:
                 pins[pin] = {"net": ref["new"]}
             elif "driver" in ref:
-                pins[pin] = {"net": plain(nearest_copy(design.net_of[(ref["driver"], ref["pin"])], entry["at"], FANOUT_LIMIT))}
+                pins[pin] = {"net": plain(nearest_copy(design.net_of[(ref["driver"], ref["pin"])], entry["at"]))}
             elif pin == "CLK":
                 pins[pin] = {"net": entry["clock_net"]}
             elif pin == "SCD":
@@ -356,8 +398,7 @@ def main():
                     pins[pin] = {"net": cells[entry["scan_from"]]["output"]["Q"]}
             else:
                 # Reset and scan enable come from the nearest buffer of their tree with a load to spare
-                net = source_of(design.net_of[(ref["sibling"], ref["pin"])])
-                pins[pin] = {"net": plain(nearest_copy(net, entry["at"], FANOUT_LIMIT))}
+                pins[pin] = {"net": plain(nearest_copy(design.net_of[(ref["sibling"], ref["pin"])], entry["at"]))}
         entry["pins"] = pins
         entry["output"] = cell["output"]
 
@@ -371,8 +412,8 @@ def main():
             if key in entry:
                 record[key] = entry[key]
         result["cells"].append(record)
-    result["scan_delays"] = scan_delays
-    result["rewires"] = list(scan_rewires)
+    result["inverter_pairs"] = inverter_pairs
+    result["rewires"] = list(scan_rewires) + list(relief_rewires)
     for rewire in patch["rewires"]:
         ref = rewire["net"]
         result["rewires"].append({"instance": rewire["instance"], "pin": rewire["pin"],

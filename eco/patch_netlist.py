@@ -318,12 +318,12 @@ def patch_config(netlist, patch):
 
 def derive_clamp(patch, name, delivered, complement):
     """The clamp, its negative bits 1 to 4 and whether it is nonzero, in one engine"""
+    # Take the delivered bit into one local inverter, so the repeater's long net has one load here
     if complement:
         clamp_n = delivered
-        clamp = {bit: patch.inv(f"{name}.eco1_clamp[{bit}]", "clamp", clamp_n[bit]) for bit in range(5)}
     else:
-        clamp = delivered
-        clamp_n = {bit: patch.inv(f"{name}.eco1_clamp_n[{bit}]", "clamp", clamp[bit]) for bit in range(1, 5)}
+        clamp_n = {bit: patch.inv(f"{name}.eco1_clamp_n[{bit}]", "clamp", delivered[bit]) for bit in range(5)}
+    clamp = {bit: patch.inv(f"{name}.eco1_clamp[{bit}]", "clamp", clamp_n[bit]) for bit in range(5)}
     negative = {}
     negative[1] = patch.mux(f"{name}.eco1_clamp_negative[1]", "clamp", clamp[0], clamp[1], clamp_n[1])
     none01 = patch.nor(f"{name}.eco1_clamp_none01", "clamp", clamp[0], clamp[1])

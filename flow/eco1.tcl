@@ -93,14 +93,15 @@ foreach cell $cells {
   }
 }
 
-# Delay the scan data where a chain leaves the new flops
-# The new flops take their clock one buffer ahead of their neighbours, so an
-# inverter pair holds the data for the flop that follows on a later clock.
-foreach delay [dict get $choice scan_delays] {
-  set first [$block findInst [dict get $delay first]]
-  set second [$block findInst [dict get $delay second]]
-  set middle [find_or_create_net $block [dict get $delay middle]]
-  set delayed [find_or_create_net $block [dict get $delay delayed]]
+# Connect the inverter pairs
+# One pair delays the scan data where a chain leaves the new flops, whose
+# clock comes one buffer ahead of their neighbours'. Another takes a load off
+# a net at the kit's fanout limit and serves the patch beside it.
+foreach pair [dict get $choice inverter_pairs] {
+  set first [$block findInst [dict get $pair first]]
+  set second [$block findInst [dict get $pair second]]
+  set middle [find_or_create_net $block [dict get $pair middle]]
+  set output [find_or_create_net $block [dict get $pair output]]
   foreach inst [list $first $second] {
     $inst setDoNotTouch 0
     foreach iterm [$inst getITerms] {
@@ -111,13 +112,13 @@ foreach delay [dict get $choice scan_delays] {
       }
     }
   }
-  move_pin [$first findITerm A] [$block findNet [dict get $delay source]]
+  move_pin [$first findITerm A] [$block findNet [dict get $pair source]]
   [$first findITerm Y] connect $middle
   move_pin [$second findITerm A] $middle
-  [$second findITerm Y] connect $delayed
-  touch $delayed
+  [$second findITerm Y] connect $output
+  touch $output
 }
-puts "eco1: [llength [dict get $choice scan_delays]] scan delays"
+puts "eco1: [llength [dict get $choice inverter_pairs]] inverter pairs"
 
 # Move the loads of the changed signals
 foreach rewire [dict get $choice rewires] {
