@@ -267,15 +267,22 @@ def patch_config(netlist, patch):
     low_clear = patch.nor("eco1_config_address_low", "decode", a[0], a[3])
     rest_n = patch.nand("eco1_config_address_rest", "decode", low_clear, patch.positive(high_zero, "eco1_config_high_zero", "decode"))
     address6 = patch.nor("eco1_config_address6", "decode", pair, rest_n)
-    hit_n = patch.nand("eco1_config_hit_n", "decode", address6, patch.positive(write, "eco1_config_write", "decode"))
+    write_positive = patch.positive(write, "eco1_config_write", "decode")
+    hit_n = patch.nand("eco1_config_hit_n", "decode", address6, write_positive)
     hit = patch.inv("eco1_config_hit", "decode", hit_n)
+
+    # Drive the staging selects from two gates
+    # The new flops lie one to a spare group, so a select to all five spans
+    # about 500 um, more than a spare gate drives within the slew limit.
+    hit_selects = [hit_n, patch.nand("eco1_config_hit_n_upper", "decode", address6, write_positive)]
 
     # Stage the clamp
     staged5 = netlist.register(r"\\u_config\.staged_scale\[0\]\$\w+")
     staged = {}
     for bit in range(5):
         staged[bit] = patch.flop(f"u_config.staged_clamp[{bit}]$_DFFE_PP0P_", "configuration", None, staged5)
-        patch.connect(staged[bit], patch.mux(f"eco1_config_staged_clamp_hold[{bit}]", "configuration", hit_n, beat(bit), staged[bit]))
+        patch.connect(staged[bit], patch.mux(f"eco1_config_staged_clamp_hold[{bit}]", "configuration",
+                                             hit_selects[bit // 3], beat(bit), staged[bit]))
 
     # Mark the clamp written
     written6 = patch.flop("u_config.written[6]$_DFFE_PP0P_", "configuration", None, written5)
@@ -284,13 +291,16 @@ def patch_config(netlist, patch):
 
     # Apply the clamp, stored as its complement because it resets to 31
     written6_n = patch.inv("eco1_config_written6_n", "configuration", written6)
-    enable = patch.nor("eco1_config_clamp_enable", "configuration", written6_n, patch.negative(apply, "eco1_config_apply_n", "configuration"))
+    apply_n = patch.negative(apply, "eco1_config_apply_n", "configuration")
+    enables = [patch.nor("eco1_config_clamp_enable", "configuration", written6_n, apply_n),
+               patch.nor("eco1_config_clamp_enable_upper", "configuration", written6_n, apply_n)]
     scale = lambda bit: netlist.register(rf"\\u_config\.scale\[{bit}\]\$\w+")
     clamp_n = {}
     for bit in range(5):
         clamp_n[bit] = patch.flop(f"u_config.clamp[{bit}]$_DFFE_PP1P_", "configuration", None, scale(bit))
         staged_n = patch.inv(f"eco1_config_staged_clamp_n[{bit}]", "configuration", staged[bit])
-        patch.connect(clamp_n[bit], patch.mux(f"eco1_config_clamp_hold[{bit}]", "configuration", enable, clamp_n[bit], staged_n))
+        patch.connect(clamp_n[bit], patch.mux(f"eco1_config_clamp_hold[{bit}]", "configuration",
+                                              enables[bit // 3], clamp_n[bit], staged_n))
 
     # Stop flagging address 6 as unknown
     unknown_pins = netlist.instances[unknown][1]
@@ -324,6 +334,9 @@ def derive_clamp(patch, name, delivered, complement):
     else:
         clamp_n = {bit: patch.inv(f"{name}.eco1_clamp_n[{bit}]", "clamp", delivered[bit]) for bit in range(5)}
     clamp = {bit: patch.inv(f"{name}.eco1_clamp[{bit}]", "clamp", clamp_n[bit]) for bit in range(5)}
+
+    # Give the lanes a copy of the clamp of their own, since they spread over the combine
+    lane_clamp = {bit: patch.inv(f"{name}.eco1_lane_clamp[{bit}]", "clamp", clamp_n[bit]) for bit in range(5)}
     negative = {}
     negative[1] = patch.mux(f"{name}.eco1_clamp_negative[1]", "clamp", clamp[0], clamp[1], clamp_n[1])
     none01 = patch.nor(f"{name}.eco1_clamp_none01", "clamp", clamp[0], clamp[1])
@@ -333,7 +346,7 @@ def derive_clamp(patch, name, delivered, complement):
     none0123 = patch.nor(f"{name}.eco1_clamp_none0123", "clamp", any012, clamp[3])
     negative[4] = patch.mux(f"{name}.eco1_clamp_negative[4]", "clamp", none0123, clamp_n[4], clamp[4])
     nonzero = patch.nand(f"{name}.eco1_clamp_nonzero", "clamp", none0123, clamp_n[4])
-    return clamp, negative, nonzero
+    return lane_clamp, negative, nonzero
 
 
 def patch_engine(netlist, patch, engine, delivered, complement):

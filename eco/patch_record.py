@@ -14,11 +14,20 @@ def main():
     args = parser.parse_args()
 
     choice = json.load(open(args.spares))
-    rows = sorted(choice["cells"], key=lambda cell: (cell["kind"], int(cell["group"].split("_")[-1]), cell["spare"]))
+    cells = list(choice["cells"])
+
+    # Add the inverter pairs that only the layout has
+    for pair in choice.get("inverter_pairs", []):
+        for stage in ("first", "second"):
+            cells.append({"kind": "sg13g2_inv_1", "group": pair["group"], "spare": pair[stage],
+                          "cell": f"{pair['output']} {stage} inverter", "role": pair["purpose"],
+                          "x_um": pair["x_um"], "y_um": pair["y_um"], "load_um": 0.0})
+    rows = sorted(cells, key=lambda cell: (cell["kind"], int(cell["group"].split("_")[-1]), cell["spare"]))
     with open(args.out, "w", newline="") as handle:
         handle.write("# Spare cells used by the first ECO, written by eco/patch_record.py from make eco1's choice\n")
         writer = csv.writer(handle, lineterminator="\n")
         writer.writerow(["kind", "group", "spare", "patch_cell", "role", "x_um", "y_um", "farthest_load_um"])
+        # An inverter pair's load distance is not measured, and reads 0
         for cell in rows:
             writer.writerow([cell["kind"], cell["group"], cell["spare"], cell["cell"], cell["role"],
                              f"{cell['x_um']:.2f}", f"{cell['y_um']:.2f}", f"{cell['load_um']:.1f}"])
