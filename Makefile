@@ -28,6 +28,7 @@ $(BAD_CASES) &: tests/cases/make_bad_layouts.py
 include eco.mk
 include tools/tools.mk
 include tools/verify.mk
+include tests/proofs/proofs.mk
 
 .PHONY: all synth floorplan place cts route eco final gds density density-fails spare-gds spare-gds-eco1 spare-gds-fails drc-extra early check-floorplan check-floorplan-fails \
   picture readme-picture clean
