@@ -92,8 +92,13 @@ density-eco1: $(ECO_FINAL_DIR)/$(DESIGN).gds
 # final database has the same file name as release 1.0's.
 ECO_LAYOUT = LAYOUT_DB=$(ECO_FINAL_DIR)/$(DESIGN).odb LAYOUT_STAGE=eco1_final
 
+# The used spare flops take their registers' names in the checked copy
+ECO_RENAME = python3 eco/rename_spares.py $(VERIFY_DIR)/equiv_layout/eco1_final/in/netlist.v \
+  $(VERIFY_DIR)/equiv_layout/eco1_final/in/netlist.v --spares $(ECO_DIR)/spares.json
+
 equiv-layout-eco1: $(ECO_SRC)/design.json
-	$(MAKE) --no-print-directory equiv-layout $(ECO_LAYOUT) EQUIV_RTL_FILES="$(ECO_RTL_FILES)"
+	$(MAKE) --no-print-directory equiv-layout $(ECO_LAYOUT) EQUIV_RTL_FILES="$(ECO_RTL_FILES)" \
+	  EQUIV_LAYOUT_RENAME="$(ECO_RENAME)"
 
 eco1-checks: $(ECO_SRC)/design.json
 	$(MAKE) --no-print-directory density-eco1 spare-gds-eco1

@@ -228,3 +228,81 @@ Second review
      - ``test=review``: a frame cut after 2,000 symbols and followed by a
        packet; ``test=small``: the error cases
      - ``katsura_siso-release1``: bench
+
+Review of the first ECO
+-----------------------
+
+The first ECO (release 1.1, the LLR clamp register) was reviewed in the same
+way before it was built. Its findings are E1 to E5. The release run named in
+the last column is the ECO's own (``katsura_siso_eco1``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 27 14 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Release run
+   * - E1
+     - A patch mapped by name onto a fresh synthesis of the new RTL fails
+       equivalence. Synthesis rebuilds the combine's LLR registers and
+       saturation flags, and its gates carry generated names, so the
+       unopposed case and the constant 31 have no nets of their own, and a
+       new netlist does not match release 1.0 register by register.
+     - serious
+     - The patch is made on the release 1.0 netlist. ``eco/patch_netlist.py``
+       finds the configuration decode, the written-flag clear and the
+       stage-4 label compares by simulating that netlist, and writes the
+       patch in the spare groups' cell kinds. The equivalence checker proves
+       the patched netlist equal to the patched RTL.
+     - ``make equiv-eco1``; sign-off ``equiv`` and ``rtl`` of the ECO
+     - equiv, rtl
+   * - E2
+     - Editing ``rtl/`` makes the "release 1.0 database" a new place and
+       route of the new RTL. The frozen-layout check then compares against
+       the wrong start, and release 1.0's record no longer rebuilds.
+     - serious
+     - ``rtl/``, ``tb/`` and the release 1.0 scripts stay as they are. The
+       RTL and testbench changes are patches in ``eco/`` that ``make
+       eco-src`` applies to copies, and the ECO stage starts from the
+       release 1.0 final database that ``make`` rebuilds.
+     - sign-off ``frozen`` (start: the release 1.0 final DEF); ``make
+       signoff`` signs off release 1.0 with its own configuration first
+     - frozen
+   * - E3
+     - The spare flop resets to 0 only. A clamp register reset like its
+       neighbours would give an LLR of 0 to every unopposed bit, 56% of
+       them, until the first configuration.
+     - serious
+     - The applied clamp is stored as its complement, with an inverter at
+       the flop's input and at its output, so reset gives 31.
+     - ``test=vectors`` and every other bench run at the reset value;
+       ``test=clamp``
+     - bench, gatesim
+   * - E4
+     - If the spares cannot carry the patch, new cells displace decap and
+       a kept placement fails, and a pending ``base_layers`` row leaves the
+       verdict open.
+     - serious
+     - The patch fits in release 1.0's spare groups, so the change is
+       metal-only: ``[frozen]`` keeps ``base_layers``, ``pins``,
+       ``pin_order`` and ``outline`` with no exception, and ``make eco1``
+       stops if any cell is added, removed or moved. Diodes that global
+       routing adds are taken out again, and the detailed router cures
+       antennas with metal alone.
+     - sign-off ``frozen`` and ``antenna`` of the ECO
+     - frozen
+   * - E5
+     - Once a group's flop is used, cells near it lie 155 to 175 um from the
+       next spare flop, over the 150 um of the tapeout checklist, while the
+       spare report still counts the used cells.
+     - moderate
+     - The spare report counts only spare cells that are still tied, and
+       gives per cell kind the farthest standard cell from a tied spare and
+       from a whole group. A metal-only change cannot add spares, so the
+       misses stand as the project's own pending rows with their figures.
+     - ``make spare-gds-eco1``
+     - own check

@@ -273,3 +273,68 @@ functional pins or the flops in front of them, apart from the shared data
 out. A fault inside a macro's array was not tried,
 because the kit's model takes none. ``make bist-faults`` is not part of CI
 or of ``make signoff``.
+
+Release 1.1
+===========
+
+Release 1.1 is the first ECO on release 1.0: the LLR clamp register
+(``runs/eco1.rst``). Its layout is release 1.0's final database with spare
+cells connected in metal and via layers only, built by ``make eco1`` (run
+e6, commit f6c0ed6) and signed off with ``signoff/katsura_siso_eco1.toml``.
+Every figure below is measured on the ECO's own files: the final database
+``build/katsura_siso_eco1/final/katsura_siso.odb``, its filled GDS and the
+netlist written from it.
+
+Exit criteria
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Criterion
+     - Figure
+     - Source
+   * - spare cells still tied, and their reach
+     - 1,015 of 1,280 spare cells and 94 of 160 groups still tied (0.89% of
+       cell area). The farthest standard cell lies 425.8 um from a tied
+       flop, 402.7 um from a tied NAND2, 406.2 um from a tied NOR2,
+       290.8 um from a tied inverter, 622.4 um from a tied MUX2 and
+       635.2 um from a whole group, against 150 um: six pending rows of the
+       project, since a metal-only change cannot add spares
+     - ``make spare-gds-eco1`` on the ECO's GDS
+   * - density of every layer
+     - every layer within its global and window limits, lowest window
+       Metal5 26.7%, lowest global Metal2 36.0%
+     - ``make density-eco1``
+   * - memory BIST through the test access port at 128 MHz
+     - BIST_STATUS done (00000002) 5,511 cycles after the request, no fail,
+       on all 10 macros; each of the three forced macro faults reads that
+       macro's fail bit alone
+     - ``make bist-sim``, ``make bist-faults`` on the ECO's netlist
+   * - scan shift through all 16 chains
+     - 16 chains of 720 to 727 flops (0.96% apart), the 23 new flops in
+       chains 2, 5, 7, 8 and 9, shifted 983 cycles with every bit unchanged
+     - ``make check-layout``, ``make scan-sim`` on the ECO's netlist
+   * - four-state reset check
+     - no control output unknown in 400 cycles
+     - ``make reset-x-layout`` on the ECO's netlist
+   * - hand-off views
+     - LEF against the GDS and the pin order PASS at 1 nm (194 pin shapes,
+       184 pins); Liberty against the layout's port timing PASS, 572
+       figures a corner within 0.010 ns
+     - ``make handoff-eco1``
+
+Lines of the logs:
+
+::
+
+   spare_report: tied 137 of 160 flop, 270 of 320 nand2, 260 of 320 nor2, 236 of 320 inv, 112 of 160 mux2, 94 of 160 groups whole
+   spare_report: whole group      pending largest 635.2 um from u_output.out_index[8]$_DFF_PP0_ (sg13g2_sdfrbpq_1) at (3121.2, 1030.1), 47808 cells beyond 150 um, 94 left, listed as spare_distance_eco1_group
+   density: Metal5     global  47.0% (35 to 60), 21 windows  26.7% at (1600, 400) to  58.0% at (0, 770) (25 to 75)  PASS
+   check_floorplan: scan chains                ok   16 chains of 720 to 727 flops (0.96% apart), 0 of 11533 flops on no chain, 0 links inverted
+   SCAN PASS: 16 chains shifted 983 cycles
+   BIST PASS: march passed on 10 macros through the test access port
+   bist-faults: PASS, the clean run passed and the march caught each fault on its own macro
+   RESET_X PASS: no control output unknown in 400 cycles
+   check_views: PASS within a tolerance of 1 nm
+   port_timing: fast 572 figures within 0.010 ns: PASS

@@ -32,3 +32,9 @@ date,commit,stage,cells,registers,area_mm2,wns_ns,tns_ns,hold_ns,overflow,drc,no
 2026-12-22 14:37,bbdb683,eco,,11533,,0.207,0.00,0.087,99,0,run f1: rebuild of n5 on this machine; 99 gcell edges over adjusted capacity with free tracks; utilization 62.39% (bands 64.3% and 63.3%),,
 2026-12-22 17:09,d69db44,signoff,,11533,,0.207,0.00,0.087,,0,whole sign-off of record on the filled GDS of f1: SIGNOFF PASS; IR drop 0.661%; 236.1 mW; extra DRC rules not in this run,0.20809,0.086729
 2026-12-22 22:33,a7bf775,signoff,,11533,,0.207,0.00,0.087,,0,run s4: make signoff on a new machine rebuilds f1 (ECO figures equal) and the whole sign-off passes (30 checks; record within 2%); flow per corner from the routed gates with wires read before constraints: setup 0.2070 slow and 3.1428 fast; hold 0.2565 slow and 0.0868 fast; sign-off: setup 0.2081 slow and 3.2060 fast; hold 0.2559 slow and 0.0867 fast,0.208091,0.086729
+2026-12-23 03:28,7df46e0 + working tree,eco1,,11556,,-8.726,-179.03,0.074,,0,run e1: first ECO on the release 1.0 final database; 168 spares in 84 groups with every selection a MUX2; the clamp path missed setup by 8.7 ns; dropped,,
+2026-12-23 03:50,aec30a1,eco1,,11556,,0.208,0.00,0.087,,0,run e2: clamp timed over four cycles; 226 spares in 56 groups; whole sign-off katsura_siso_eco1-s1 failed electrical only (scan enable slew 6.05 ns; 384 fF; fanout 24 and 9),,
+2026-12-23 04:33,ea39c83,eco1,,11556,,0.090,0.00,-0.015,,0,run e3: new flops clocked through inverter pairs arrived up to 0.6 ns late; clk skew 0.740 ns; scan hold -0.090 ns slow; dropped,,
+2026-12-23 04:47,0e3241a,eco1,,11556,,0.208,0.00,0.087,,0,run e4: new flops clocked one level above the leaves; scan delays; sign-off electrical failed (scan enable slew 5.2 ns; 328 fF; fanout 9),,
+2026-12-23 05:19,627db53,eco1,,11556,,0.170,0.00,0.087,,0,run e5: repair-tree copies and a relief pair; sign-off electrical failed (2.776 ns on the apply select; 305 fF),,
+2026-12-23 05:38,f6c0ed6,eco1,,11556,,0.209,0.00,0.086,,0,run e6: 253 patch cells and 6 inverter pairs in 66 groups; 549 nets rerouted by the stage; sign-off electrical and slack pass (eco1-timing4),0.21032,0.086235

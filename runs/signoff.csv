@@ -21,3 +21,26 @@ katsura_siso,synth_cells,137193
 katsura_siso,throughput_per_engine_msym_s,127.65
 katsura_siso,timed_endpoints,107501
 katsura_siso,wire_length_um,8.50089e+06
+katsura_siso_eco1,bench_cycles,129985
+katsura_siso_eco1,bench_engines,2
+katsura_siso_eco1,bench_latency_cycles,534
+katsura_siso_eco1,bench_loaded_latency_cycles,1406
+katsura_siso_eco1,bench_throughput_5400_msym_s,254.6
+katsura_siso_eco1,bench_throughput_768_msym_s,254.5
+katsura_siso_eco1,bench_throughput_msym_s,255.3
+katsura_siso_eco1,bench_throughput_per_engine_msym_s,127.65
+katsura_siso_eco1,cell_area_um2,2.14892e+06
+katsura_siso_eco1,core_area_um2,4.82284e+06
+katsura_siso_eco1,die_area_um2,4.9298e+06
+katsura_siso_eco1,excepted_endpoints,46656
+katsura_siso_eco1,exceptions,12
+katsura_siso_eco1,hold_slack_ns,0.086235
+katsura_siso_eco1,max_delays_ns,7.8
+katsura_siso_eco1,multicycles,7
+katsura_siso_eco1,period_ns,7.8125
+katsura_siso_eco1,power_mw,236.793
+katsura_siso_eco1,setup_slack_ns,0.210324
+katsura_siso_eco1,synth_cells,137446
+katsura_siso_eco1,throughput_per_engine_msym_s,127.65
+katsura_siso_eco1,timed_endpoints,107708
+katsura_siso_eco1,wire_length_um,8.60279e+06
