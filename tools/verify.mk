@@ -118,6 +118,7 @@ endef
 
 EQUIV_EXIT = 0
 EQUIV_RTL_FILES = $(RTL_FILES)
+EQUIV_LAYOUT_RENAME =
 
 # Synthesized netlist, with the synthesis stages as hints
 equiv: EQUIV_DIR = $(VERIFY_DIR)/equiv
@@ -142,6 +143,7 @@ equiv-layout:
 	@rm -rf $(EQUIV_DIR)
 	@mkdir -p $(EQUIV_DIR)/in
 	python3 $(SCRIPTS)/drop_ports.py $(LAYOUT_DIR)/netlist.v $(EQUIV_DIR)/in/netlist.v scan_out
+	$(EQUIV_LAYOUT_RENAME)
 	$(equiv_run)
 
 # Show that a netlist with one inverter made a buffer is refused
