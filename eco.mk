@@ -114,7 +114,9 @@ signoff-eco1: $(ECO_SRC)/design.json $(ECO_NETLIST) eco1-gds
 	signoff run signoff/$(ECO).toml $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) --out build/signoff/$(ECO)
 	$(MAKE) --no-print-directory eco1-checks
 
-# Table of the spare cells used, committed as runs/eco1_spares.csv
+# Table of the spare cells used and list of the rerouted nets, committed in runs/
 .PHONY: eco1-record
-eco1-record: $(ECO_SPARES)
+eco1-record: $(ECO_SPARES) $(ECO_FINAL_DIR)/$(DESIGN).def
 	python3 eco/patch_record.py $(ECO_DIR)/spares.json --out runs/eco1_spares.csv
+	(echo "# Nets that make eco1 freed and routed again, copied by make eco1-record"; \
+	  cat $(ECO_DIR)/reports/eco1_nets.txt) > runs/eco1_nets.txt

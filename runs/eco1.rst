@@ -153,7 +153,7 @@ Run e6
 The stage connects 253 patch cells and 6 inverter pairs, 265 spare cells in
 66 of the 160 groups, moves 43 pins (37 loads of the changed signals, five
 scan links and one load handed to a relief pair) and reroutes 549 nets
-(``build/katsura_siso_eco1/reports/eco1_nets.txt``). The detailed router
+(listed in ``runs/eco1_nets.txt``, copied by ``make eco1-record``). The detailed router
 ends with 0 violations and the antenna check with none. Every one of the
 296,927 instances keeps its master, place and orientation.
 
