@@ -233,8 +233,9 @@ Review of the first ECO
 -----------------------
 
 The first ECO (release 1.1, the LLR clamp register) was reviewed in the same
-way before it was built. Its findings are E1 to E5. The release run named in
-the last column is the ECO's own (``katsura_siso_eco1``).
+way before it was built. Its findings are E1 to E5. The last column names
+the checks of the ECO's release run, ``katsura_siso_eco1-release1``, that
+cover each finding.
 
 .. list-table::
    :header-rows: 1

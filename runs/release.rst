@@ -338,3 +338,31 @@ Lines of the logs:
    RESET_X PASS: no control output unknown in 400 cycles
    check_views: PASS within a tolerance of 1 nm
    port_timing: fast 572 figures within 0.010 ns: PASS
+
+Release run
+-----------
+
+``signoff run signoff/katsura_siso_eco1.toml --release`` on the ECO's filled
+GDS, commit a0e6ff9 with the layout of f6c0ed6, 10 cores, 57 minutes
+(``build/signoff/katsura_siso_eco1-release1``), beside a CI run of the same
+commit:
+
+::
+
+   PASS  frozen       4 of 4 items passed
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS katsura_siso_eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+Its ``record`` item compares 25 figures with the ECO's rows of
+``runs/signoff.csv`` and finds them all within 2%. Among the notes it
+prints, these stand as open points of release 1.1:
+
+::
+
+   note: not proved here, and so in need of the project's proof or assertion: the multicycle paths, or false paths inside one clock, at constraints/eco1_clamp.sdc:11, constraints/eco1_clamp.sdc:12
+   note: not a full proof: 150 of 37809 compare points rest on 20000 random cycles (engines[0].u_engine.u_acquisition_correlator.out_products[0], ...)
+
+The multicycle paths rest on the testbench's port check of the four cycles
+after a status word (``runs/eco1.rst``), not on a proof. The mutants check
+still lists release 1.0's two survivors, which ``make proof-mutants`` proves
+unable to change an output (``runs/mutants.rst``).
