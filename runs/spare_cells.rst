@@ -84,6 +84,15 @@ uses a spare are still to be run.
 Spare coverage after the first ECO
 ----------------------------------
 
+The figures of this section were measured on the layout of ECO run e2
+(``runs/eco1.rst``), which used 226 spare cells in 56 groups. The released
+layout, run e6, uses 265 cells in 66 groups, and ``make spare-gds-eco1`` on
+it reads 1,015 of 1,280 cells and 94 of 160 groups still tied (0.89% of cell
+area), and the farthest cell 425.8 um from a tied flop, 402.7 um from a tied
+NAND2, 406.2 um from a tied NOR2, 290.8 um from a tied inverter, 622.4 um
+from a tied MUX2 and 635.2 um from a whole group (``runs/release.rst``,
+Release 1.1). The rows in ``signoff/pending`` carry the e6 figures.
+
 The first ECO (release 1.1) connects 226 spare cells in 56 groups in metal
 only. Every spare is still placed, so the group, area and distance lines of the
 spare report read the same on its layout as on release 1.0's. The report now
