@@ -9,6 +9,7 @@ REPORT_DIR = build/reports
 CLOCK_MAX_INSERTION = 3.0
 CLOCK_MAX_SKEW = 0.6
 CLOCK_BAD_CASE = tests/cases/clock_heavy_leaf.tcl
+CLOCK_GATED_BAD_CASE = tests/cases/clock_bare_gate.tcl
 
 # Routed layout gates
 ROUTE_MODES = func shift capture

@@ -5,6 +5,13 @@ set clock $::env(CLOCK_NAME)
 set max_insertion $::env(CLOCK_MAX_INSERTION)
 set max_skew $::env(CLOCK_MAX_SKEW)
 
+# Clock gates are found by master name, so a missing pattern would find none
+if {![info exists ::env(CLOCK_GATE_CELL)] || $::env(CLOCK_GATE_CELL) eq ""} {
+  puts "clock_report: FAIL, CLOCK_GATE_CELL is not set, so no clock gate can be found"
+  exit 1
+}
+set gate_pattern $::env(CLOCK_GATE_CELL)
+
 # Read one corner
 # Each corner has a session of its own, because with several corners loaded
 # some latencies mix the corners.
@@ -132,6 +139,100 @@ foreach {figure value limit} [list "insertion delay" $insertion $max_insertion s
 if {$macro_pins == 0} {
   puts "clock_report: FAIL, no macro clock pin among the sinks"
   incr failures
+}
+
+# Trace each gated clock net
+# The tree builder can leave a gated net of ten sinks or fewer with no tree,
+# which sign-off fails. Such a net must drive at least one buffer or inverter
+# and no sink directly. Sinks are register and macro clock pins behind buffers
+# and inverters, and a load of any other kind ends the trace.
+set small_net_sinks 10
+set load_kinds {}
+set gates 0
+set unbuffered 0
+foreach inst [$block getInsts] {
+  if {![string match $gate_pattern [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr gates
+  foreach output [$inst getITerms] {
+    if {[$output getIoType] ne "OUTPUT" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set sinks 0
+    set direct_sinks 0
+    set direct_buffers 0
+    set level 0
+    set nets [list [$output getNet]]
+    set seen [dict create [$output getNet] 1]
+    while {[llength $nets]} {
+      set next {}
+      foreach net $nets {
+        foreach load [$net getITerms] {
+          if {[$load getIoType] ne "INPUT"} {
+            continue
+          }
+
+          # Classify each master pin once
+          set master [[$load getInst] getMaster]
+          set key [$master getName]/[[$load getMTerm] getName]
+          if {![dict exists $load_kinds $key]} {
+            set lib_cell [get_lib_cells -quiet */[$master getName]]
+            set kind other
+            if {[$master isBlock]} {
+              set kind sink
+            } elseif {$lib_cell ne "" && ([get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter])} {
+              set kind buffer
+            } elseif {$lib_cell ne "" && [get_property [get_lib_pins */$key] is_register_clock]} {
+              set kind sink
+            }
+            dict set load_kinds $key $kind
+          }
+
+          switch [dict get $load_kinds $key] {
+            sink {
+              incr sinks
+              if {$level == 0} {
+                incr direct_sinks
+              }
+            }
+            buffer {
+              if {$level == 0} {
+                incr direct_buffers
+              }
+              foreach pin [[$load getInst] getITerms] {
+                set driven [$pin getNet]
+                if {[$pin getIoType] eq "OUTPUT" && $driven ne "NULL" && ![dict exists $seen $driven]} {
+                  dict set seen $driven 1
+                  lappend next $driven
+                }
+              }
+            }
+          }
+        }
+      }
+      set nets $next
+      incr level
+    }
+
+    # Judge the small nets
+    set buffered [expr {$direct_buffers > 0 && $direct_sinks == 0 ? "yes" : "no"}]
+    if {$sinks <= $small_net_sinks && $buffered eq "no"} {
+      incr unbuffered
+    }
+    puts "clock_report: gate [string map {\\ {}} [$inst getName]] sinks $sinks buffered $buffered"
+  }
+}
+if {$gates == 0} {
+  puts "clock_report: FAIL, no instance of $gate_pattern"
+  incr failures
+} else {
+  set verdict PASS
+  if {$unbuffered} {
+    set verdict FAIL
+    incr failures
+  }
+  puts "clock_report: gated nets with ten sinks or fewer unbuffered: $unbuffered $verdict"
 }
 if {$failures} {
   exit 1
