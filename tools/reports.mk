@@ -1,6 +1,6 @@
 # Tool commands of the routed layout's reports
 
-.PHONY: clock-report clock-report-fails check-route check-route-fails bist-sim bist-sim-fails handoff-views \
+.PHONY: clock-report clock-report-fails clock-report-gated-fails check-route check-route-fails bist-sim bist-sim-fails handoff-views \
   check-port-timing check-port-timing-fails
 
 SLOW_LIBS = $(LIB_SLOW) $(MACRO_LIBS_SLOW)
@@ -39,6 +39,19 @@ clock-report-fails:
 	@grep -q "^clock_report: slow clk skew .* FAIL" $(REPORT_DIR)/clock_fails.log || \
 	  (echo "clock-report-fails: FAIL, the report failed for another reason"; exit 1)
 	@echo "clock-report-fails: PASS, the late leaf was caught"
+
+# Show that a gate driving a few flops without a tree is caught
+clock-report-gated-fails:
+	$(require_route)
+	@echo "clock-report-gated-fails: expecting the clock report to reject the gated net of $(CLOCK_GATED_BAD_CASE)"
+	@if $(call clock_run,slow,clock_gated_fails,$(CLOCK_GATED_BAD_CASE)); then \
+	  cat $(REPORT_DIR)/clock_gated_fails.log; echo "clock-report-gated-fails: FAIL, the bare gated net passed"; exit 1; fi
+	@grep "^clock_report:\|^clock_bare_gate:" $(REPORT_DIR)/clock_gated_fails.log | grep -v "buffered yes$$" || \
+	  tail -20 $(REPORT_DIR)/clock_gated_fails.log
+	@grep -q "^clock_report: gate clock_bare_gate sinks 8 buffered no$$" $(REPORT_DIR)/clock_gated_fails.log && \
+	  grep -q "^clock_report: gated nets with ten sinks or fewer unbuffered: 1 FAIL$$" $(REPORT_DIR)/clock_gated_fails.log || \
+	  (echo "clock-report-gated-fails: FAIL, the report failed for another reason"; exit 1)
+	@echo "clock-report-gated-fails: PASS, the bare gated net was caught"
 
 # Routed layout gates, one session a mode and corner
 # The layout's own figures come from the functional session at the slow
