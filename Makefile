@@ -1,8 +1,19 @@
 # Katsura-SISO build
 
+# Layout configuration
+# Release 1.0 is katsura_siso. Any other configuration reads its own settings
+# after flow/config.mk and may override any of them, for example
+# make CONFIG=katsura_siso_lp place.
+CONFIG = katsura_siso
+DESIGN_JSON = design.json
+FLOW_SETTINGS = flow/config.mk
 include flow/config.mk
+ifneq ($(CONFIG),katsura_siso)
+FLOW_SETTINGS += flow/$(CONFIG).mk
+include flow/$(CONFIG).mk
+endif
 
-export BUILD_DIR = build/$(DESIGN)
+export BUILD_DIR = build/$(CONFIG)
 export LOG_DIR = $(BUILD_DIR)/logs
 export FLOW_DIR = flow
 export FLOW_SDC ?= constraints/func.sdc
@@ -13,9 +24,21 @@ export NETLIST = $(SYNTH_DIR)/$(DESIGN).v
 export FINAL_DIR = $(BUILD_DIR)/final
 export SIGNOFF_SDC_DIR = /opt/signoff
 
-LAYOUT_SETTINGS := $(shell sed -n 's/^export \([A-Z0-9_]*\).*/\1/p' flow/config.mk) FLOW_SDC
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+LAYOUT_SETTINGS := $(shell sed -n 's/^export \([A-Z0-9_]*\).*/\1/p' $(FLOW_SETTINGS) | awk '!seen[$$0]++') FLOW_SDC
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 SCRIPTS = scripts
+
+# Folders and settings of the own checks
+# Release 1.0 keeps its check results under build/ and its checks read
+# flow/config.mk. Another configuration keeps them in its build folder, and
+# its settings are joined into one file there, because a check reads one.
+ifeq ($(CONFIG),katsura_siso)
+CHECK_ROOT = build
+CHECK_SETTINGS = flow/config.mk
+else
+CHECK_ROOT = $(BUILD_DIR)
+CHECK_SETTINGS = $(BUILD_DIR)/settings.mk
+endif
 
 # Bad layouts that the layout checks must reject
 # Layout files are built, never committed: the script writes them here.
@@ -48,25 +71,25 @@ gds: $(FINAL_DIR)/$(DESIGN).gds
 # Stage inputs
 # Each stage reruns only when the content of its inputs changes. A sum file
 # is rewritten only when the sums differ, so its time stamp moves with content.
-synth_inputs = design.json $(RTL_FILES) tools/synth.tcl $(SYNTH_SDC)
+synth_inputs = $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl $(SYNTH_SDC)
 synth_settings = DESIGN LIB_SLOW MACRO_LIBS_SLOW TECH_LEF SC_LEF MACRO_LEFS SYNTH_DONT_USE \
   CLOCK_GATE_CELL SYNTH_KEEP_MODULES SYNTH_SDC
-floorplan_inputs = $(NETLIST) flow/setup.tcl flow/floorplan.tcl flow/config.mk $(FLOW_SDC)
+floorplan_inputs = $(NETLIST) flow/setup.tcl flow/floorplan.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
 floorplan_settings = $(LAYOUT_SETTINGS)
 floorplan_input =
-place_inputs = $(BUILD_DIR)/floorplan.odb flow/setup.tcl flow/place.tcl flow/pdn.tcl flow/config.mk $(FLOW_SDC)
+place_inputs = $(BUILD_DIR)/floorplan.odb flow/setup.tcl flow/place.tcl flow/pdn.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
 place_settings = $(LAYOUT_SETTINGS)
 place_input = $(BUILD_DIR)/floorplan.odb
-cts_inputs = $(BUILD_DIR)/place.odb flow/setup.tcl flow/cts.tcl flow/config.mk $(FLOW_SDC) constraints/ports.tcl
+cts_inputs = $(BUILD_DIR)/place.odb flow/setup.tcl flow/cts.tcl $(FLOW_SETTINGS) $(FLOW_SDC) constraints/ports.tcl
 cts_settings = $(LAYOUT_SETTINGS) CTS_TOOL_ARGS REPAIR_HELD_ARGS REPAIR_SETUP_ARGS
 cts_input = $(BUILD_DIR)/place.odb
-route_inputs = $(BUILD_DIR)/cts.odb flow/setup.tcl flow/route.tcl flow/extract.tcl flow/extract_rc.tcl flow/config.mk $(FLOW_SDC) constraints/ports.tcl
+route_inputs = $(BUILD_DIR)/cts.odb flow/setup.tcl flow/route.tcl flow/extract.tcl flow/extract_rc.tcl $(FLOW_SETTINGS) $(FLOW_SDC) constraints/ports.tcl
 route_settings = $(LAYOUT_SETTINGS) REPAIR_SETUP_ARGS
 route_input = $(BUILD_DIR)/cts.odb
-eco_inputs = $(BUILD_DIR)/route.odb flow/setup.tcl flow/eco.tcl flow/extract.tcl flow/extract_rc.tcl flow/config.mk $(FLOW_SDC) constraints/ports.tcl
+eco_inputs = $(BUILD_DIR)/route.odb flow/setup.tcl flow/eco.tcl flow/extract.tcl flow/extract_rc.tcl $(FLOW_SETTINGS) $(FLOW_SDC) constraints/ports.tcl
 eco_settings = $(LAYOUT_SETTINGS) REPAIR_HELD_ARGS REPAIR_SETUP_ARGS
 eco_input = $(BUILD_DIR)/route.odb
-final_inputs = $(BUILD_DIR)/eco.odb flow/setup.tcl flow/final.tcl flow/config.mk $(FLOW_SDC)
+final_inputs = $(BUILD_DIR)/eco.odb flow/setup.tcl flow/final.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
 final_settings = $(LAYOUT_SETTINGS)
 
 $(BUILD_DIR)/%.sum: FORCE
@@ -77,9 +100,9 @@ $(BUILD_DIR)/%.sum: FORCE
 
 $(BUILD_DIR)/synth.sum: $(SYNTH_FILE_LIST)
 
-$(SYNTH_FILE_LIST): design.json
+$(SYNTH_FILE_LIST): $(DESIGN_JSON)
 	@mkdir -p $(@D)
-	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > $@
+	python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["files"]))' > $@
 
 $(BUILD_DIR)/floorplan.sum: $(NETLIST)
 $(BUILD_DIR)/place.sum: $(BUILD_DIR)/floorplan.odb
@@ -89,6 +112,13 @@ $(BUILD_DIR)/eco.sum: $(BUILD_DIR)/route.odb
 $(BUILD_DIR)/final.sum: $(BUILD_DIR)/eco.odb
 
 FORCE:
+
+# Settings of another configuration, joined for the checks
+ifneq ($(CONFIG),katsura_siso)
+$(CHECK_SETTINGS): $(FLOW_SETTINGS)
+	@mkdir -p $(@D)
+	cat $^ > $@
+endif
 
 # Final database
 # The routed database with its supplies connected once more, in a folder of
@@ -111,7 +141,7 @@ $(FINAL_DIR)/$(DESIGN).def: $(BUILD_DIR)/final.sum
 
 %/$(DESIGN).gds: fill_args = --margin $(FILL_MARGIN) --macros $(SRAM_1P) $(SRAM_2P) \
   --macro-margin $(FILL_MACRO_MARGIN) --tiles $(FILL_TILE_LAYERS)
-%/$(DESIGN).gds: %/$(DESIGN)_unfilled.gds flow/fill.py flow/config.mk
+%/$(DESIGN).gds: %/$(DESIGN)_unfilled.gds flow/fill.py $(FLOW_SETTINGS)
 	@echo "gds: fill, log in $(@D)/../logs/fill.log"
 	python3 flow/fill.py mark --gds $< --top $(DESIGN) $(fill_args) --out $(@D)/$(DESIGN)_fill_input.gds \
 	  > $(@D)/../logs/fill.log 2>&1 || (tail -20 $(@D)/../logs/fill.log; exit 1)
@@ -143,9 +173,9 @@ density-fails: $(FINAL_DIR)/$(DESIGN)_unfilled.gds
 # Spare cells of the final GDS
 SPARE_GDS_BAD = $(BUILD_DIR)/$(DESIGN)_spare_removed.gds
 SPARE_DEF_BAD = $(BUILD_DIR)/$(DESIGN)_spare_used.def
-spare_report = python3 $(SCRIPTS)/spare_report.py --top $(DESIGN) --settings flow/config.mk --lef $(SC_LEF)
+spare_report = python3 $(SCRIPTS)/spare_report.py --top $(DESIGN) --settings $(CHECK_SETTINGS) --lef $(SC_LEF)
 
-spare-gds: $(FINAL_DIR)/$(DESIGN).gds
+spare-gds: $(FINAL_DIR)/$(DESIGN).gds $(CHECK_SETTINGS)
 	@mkdir -p $(LOG_DIR)
 	@$(spare_report) --gds $< --def $(FINAL_DIR)/$(DESIGN).def > $(LOG_DIR)/spare_gds.log; \
 	  status=$$?; cat $(LOG_DIR)/spare_gds.log; exit $$status
@@ -161,9 +191,9 @@ spare-gds-eco1: $(ECO_FINAL_DIR)/$(DESIGN).gds
 # Show that the report catches a GDS without one spare group
 # The copy lacks the group whose loss leaves a cell farthest from the others,
 # and is deleted once the check has failed as expected.
-spare-gds-fails: $(FINAL_DIR)/$(DESIGN).gds
+spare-gds-fails: $(FINAL_DIR)/$(DESIGN).gds $(CHECK_SETTINGS)
 	@mkdir -p $(LOG_DIR) $(BUILD_DIR)
-	python3 $(SCRIPTS)/spare_report.py --gds $< --top $(DESIGN) --settings flow/config.mk --remove-group $(SPARE_GDS_BAD)
+	python3 $(SCRIPTS)/spare_report.py --gds $< --top $(DESIGN) --settings $(CHECK_SETTINGS) --remove-group $(SPARE_GDS_BAD)
 	@echo "spare-gds-fails: expecting the spare report to reject $(SPARE_GDS_BAD)"
 	@if $(spare_report) --gds $(SPARE_GDS_BAD) --def $(FINAL_DIR)/$(DESIGN).def > $(LOG_DIR)/spare_gds_fails.log; then \
 	  cat $(LOG_DIR)/spare_gds_fails.log; echo "spare-gds-fails: FAIL, the report passed the GDS without a group"; exit 1; fi
@@ -198,20 +228,20 @@ spare-gds-fails: $(FINAL_DIR)/$(DESIGN).gds
 # They run on one core for over an hour, so they stay out of CI and of the
 # sign-off of record, which keeps the release setting. The settings are a
 # copy of the sign-off's with the extra rules turned on.
-DRC_EXTRA_TOML = build/signoff/$(DESIGN)_extra_rules.toml
+DRC_EXTRA_TOML = build/signoff/$(CONFIG)_extra_rules.toml
 drc-extra: $(FINAL_DIR)/$(DESIGN).gds
 	@mkdir -p build/signoff
-	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$(DESIGN).toml > $(DRC_EXTRA_TOML)
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$(CONFIG).toml > $(DRC_EXTRA_TOML)
 	@grep -q '^extra_rules = true$$' $(DRC_EXTRA_TOML) || (echo "drc-extra: FAIL, the settings have no extra_rules line to turn on"; exit 1)
-	signoff run $(DRC_EXTRA_TOML) --only drc --out build/signoff/$(DESIGN).drc-extra
+	signoff run $(DRC_EXTRA_TOML) --only drc --out build/signoff/$(CONFIG).drc-extra
 
 # Early sign-off on the placed design
 early: $(BUILD_DIR)/place.odb
-	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/place.def --out build/signoff/$(DESIGN).early
+	signoff run signoff/$(CONFIG).toml --early $(BUILD_DIR)/place.def --out build/signoff/$(CONFIG).early
 
 # Floorplan check
-check-floorplan: $(BUILD_DIR)/place.odb
-	python3 $(SCRIPTS)/check_floorplan.py --def $(BUILD_DIR)/place.def --settings flow/config.mk \
+check-floorplan: $(BUILD_DIR)/place.odb $(CHECK_SETTINGS)
+	python3 $(SCRIPTS)/check_floorplan.py --def $(BUILD_DIR)/place.def --settings $(CHECK_SETTINGS) \
 	  --lef $(SC_LEF) $(MACRO_LEFS) --scan-chains $(SCAN_CHAINS)
 
 # Show that the check catches a lane pin on the west edge and spares out of reach
@@ -263,23 +293,40 @@ picture-eco1:
 	$(PYTHON_EXE) $(SCRIPTS)/shrink_picture.py $(ECO_DIR)/eco1_patch.png doc/eco1_patch.png --factor 2
 
 clean:
-	rm -rf $(BUILD_DIR) build/signoff/$(DESIGN).early
+	rm -rf $(BUILD_DIR) build/signoff/$(CONFIG).early
 
 include reports.mk
 
 # Whole sign-off from a clean checkout
 # Builds every stage to the filled GDS and the hand-off views, runs the
 # sign-off command and then the project's own checks of the final layout,
-# first for release 1.0 and then for its first ECO.
+# first for release 1.0, then for its first ECO and then for release 2.0.
+# One sign-off runs at a time, because each takes most of the memory.
 # It runs outside CI, and each failure is the next work.
-SIGNOFF_OUT = build/signoff/$(DESIGN)
+SIGNOFF_OUT = build/signoff/$(CONFIG)
 # Cores of the sign-off run, all when empty
 SIGNOFF_JOBS ?=
 FINAL_DB = LAYOUT_DB=$(FINAL_DIR)/$(DESIGN).odb
 
-.PHONY: signoff
-signoff: gds handoff
-	signoff run signoff/$(DESIGN).toml $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) --out $(SIGNOFF_OUT)
+define signoff_checks
+	signoff run signoff/$(CONFIG).toml $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) --out $(SIGNOFF_OUT)
 	$(MAKE) density density-fails spare-gds spare-gds-fails clock-report check-layout LAYOUT_CHECK_DEF=$(FINAL_DIR)/$(DESIGN).def
 	$(MAKE) scan-sim bist-sim reset-x-layout equiv-layout $(FINAL_DB)
+endef
+
+.PHONY: signoff signoff-lp
+signoff: gds handoff
+	$(signoff_checks)
 	$(MAKE) signoff-eco1
+	$(MAKE) CONFIG=katsura_siso_lp signoff-lp
+
+# Whole sign-off of release 2.0
+# Its testbench is the first ECO's patched copy, so the patched sources are
+# made first.
+ifeq ($(CONFIG),katsura_siso_lp)
+signoff-lp: $(ECO_SRC)/design.json gds handoff
+	$(signoff_checks)
+else
+signoff-lp:
+	@echo "signoff-lp: FAIL, run it as make CONFIG=katsura_siso_lp signoff-lp"; exit 1
+endif

@@ -8,12 +8,29 @@ ECO_DIR = build/$(ECO)
 ECO_SRC = $(ECO_DIR)/src
 ECO_PATCHES = $(wildcard eco/*.patch)
 
+# Release 1.0 sources and build, whatever CONFIG is
+ECO_BASE_DIR = build/katsura_siso
+ECO_BASE_NETLIST = $(ECO_BASE_DIR)/synth/$(DESIGN).v
+ECO_BASE_FINAL_DIR = $(ECO_BASE_DIR)/final
+ECO_BASE_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# Refuse the ECO's layout and checks in another configuration
+# They take the flow's settings and check folders, which another
+# configuration changes. Only the patched sources serve every configuration.
+ECO_LAYOUT_TARGETS = eco-netlist eco1 eco1-gds handoff-eco1 handoff-check-eco1 density-eco1 spare-gds-eco1 \
+  equiv-eco1 equiv-layout-eco1 eco1-checks signoff-eco1 eco1-record picture-eco1
+ifneq ($(CONFIG),katsura_siso)
+ifneq ($(filter $(ECO_LAYOUT_TARGETS),$(MAKECMDGOALS)),)
+$(error $(filter $(ECO_LAYOUT_TARGETS),$(MAKECMDGOALS)) runs in the release 1.0 configuration only, without CONFIG)
+endif
+endif
+
 .PHONY: eco-src
 
 eco-src: $(ECO_SRC)/design.json
 
 # Patch copies of the RTL and testbench
-$(ECO_SRC)/design.json: design.json $(RTL_FILES) $(wildcard tb/*.sv) $(ECO_PATCHES) eco/design.py
+$(ECO_SRC)/design.json: design.json $(ECO_BASE_RTL_FILES) $(wildcard tb/*.sv) $(ECO_PATCHES) eco/design.py
 	@echo "eco: patching a copy of the sources into $(ECO_SRC)"
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
@@ -32,17 +49,17 @@ ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("
 .PHONY: eco-netlist
 eco-netlist: $(ECO_NETLIST)
 
-$(ECO_NETLIST) $(ECO_PATCH) &: $(NETLIST) eco/patch_netlist.py
+$(ECO_NETLIST) $(ECO_PATCH) &: $(ECO_BASE_NETLIST) eco/patch_netlist.py
 	@mkdir -p $(ECO_DIR)/synth
-	python3 eco/patch_netlist.py --netlist $(NETLIST) --liberty $(LIB_SLOW) --out $(ECO_NETLIST) --patch $(ECO_PATCH)
+	python3 eco/patch_netlist.py --netlist $(ECO_BASE_NETLIST) --liberty $(LIB_SLOW) --out $(ECO_NETLIST) --patch $(ECO_PATCH)
 
 # Choose the spare cells
 # Cells on the tightest paths take the nearest spares, and each existing
 # signal is taken from the buffered copy nearest the spare.
 ECO_SPARES = $(ECO_DIR)/spares.tcl
 
-$(ECO_SPARES): $(ECO_PATCH) $(FINAL_DIR)/$(DESIGN).def eco/choose_spares.py scripts/scan_chains.py
-	python3 eco/choose_spares.py --def $(FINAL_DIR)/$(DESIGN).def --patch $(ECO_PATCH) \
+$(ECO_SPARES): $(ECO_PATCH) $(ECO_BASE_FINAL_DIR)/$(DESIGN).def eco/choose_spares.py scripts/scan_chains.py
+	python3 eco/choose_spares.py --def $(ECO_BASE_FINAL_DIR)/$(DESIGN).def --patch $(ECO_PATCH) \
 	  --lef $(SC_LEF) $(MACRO_LEFS) --prefix $(SPARE_PREFIX) --out $(ECO_DIR)/spares.json
 
 # Change the release 1.0 final database
@@ -54,10 +71,10 @@ eco1: $(ECO_FINAL_DIR)/$(DESIGN).def
 
 ECO_SDC = constraints/eco1_clamp.sdc
 
-$(ECO_FINAL_DIR)/$(DESIGN).def: $(ECO_SPARES) $(FINAL_DIR)/$(DESIGN).def flow/eco1.tcl flow/setup.tcl flow/extract.tcl flow/extract_rc.tcl $(ECO_SDC)
+$(ECO_FINAL_DIR)/$(DESIGN).def: $(ECO_SPARES) $(ECO_BASE_FINAL_DIR)/$(DESIGN).def flow/eco1.tcl flow/setup.tcl flow/extract.tcl flow/extract_rc.tcl $(ECO_SDC)
 	@echo "layout: eco1, log in $(ECO_DIR)/logs/eco1.log"
 	@mkdir -p $(ECO_DIR)/logs
-	BUILD_DIR=$(ECO_DIR) FINAL_DIR=$(ECO_FINAL_DIR) INPUT_DB=$(FINAL_DIR)/$(DESIGN).odb ECO_SPARES=$(ECO_SPARES) ECO_SDC=$(ECO_SDC) \
+	BUILD_DIR=$(ECO_DIR) FINAL_DIR=$(ECO_FINAL_DIR) INPUT_DB=$(ECO_BASE_FINAL_DIR)/$(DESIGN).odb ECO_SPARES=$(ECO_SPARES) ECO_SDC=$(ECO_SDC) \
 	  $(PNR) flow/eco1.tcl > $(ECO_DIR)/logs/eco1.log 2>&1 || (tail -20 $(ECO_DIR)/logs/eco1.log; exit 1)
 	@grep "^eco1:" $(ECO_DIR)/logs/eco1.log
 
