@@ -2,7 +2,7 @@
 
 SIM = poppy sim -nospecify --seed 1
 EQUIV = eqcheck
-VERIFY_DIR = build/verify
+VERIFY_DIR = $(CHECK_ROOT)/verify
 
 # Cell and SRAM models
 # The kit's SRAM views keep the array in a behavioral core of their own.
