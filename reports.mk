@@ -109,4 +109,60 @@ check-views-fails: $(BAD_CASES)
 	  (echo "check-views-fails: FAIL, the check failed for another reason"; exit 1)
 	@echo "check-views-fails: PASS, the LEF pin away from its GDS pin was caught"
 
+# Power by unit and category
+# The defaults are the release 1.1 sign-off of record and the ECO's final DEF.
+# Another configuration sets the sign-off folder, the DEF and, without an ECO,
+# an empty spare record.
+POWER_SIGNOFF ?= build/signoff/$(ECO)-record1
+POWER_DEF ?= $(ECO_FINAL_DIR)/$(DESIGN).def
+POWER_SPARE_NAMES ?= runs/eco1_spares.csv
+POWER_CSV ?= $(ECO_DIR)/reports/power_breakdown.csv
+POWER_CASES = tests/cases/power_small
+
+.PHONY: power-breakdown-eco1 power-breakdown-fails
+
+power-breakdown-eco1:
+	@for file in $(POWER_SIGNOFF)/power/instances.tsv $(POWER_SIGNOFF)/report.json $(POWER_DEF) $(POWER_SPARE_NAMES); do \
+	  test -f $$file || { echo "$@: FAIL, $$file is missing"; exit 1; }; done
+	@mkdir -p $(dir $(POWER_CSV))
+	python3 $(SCRIPTS)/power_breakdown.py --instances $(POWER_SIGNOFF)/power/instances.tsv --def $(POWER_DEF) \
+	  --report $(POWER_SIGNOFF)/report.json $(if $(POWER_SPARE_NAMES),--spare-names $(POWER_SPARE_NAMES)) \
+	  --csv $(POWER_CSV) --category-csv $(basename $(POWER_CSV))_categories.csv
+
+# Show that a missing instance, a changed total and a sum against another
+# sign-off figure are caught, after a good case walks its cells to their units
+power-breakdown-fails:
+	@mkdir -p $(REPORT_DIR)
+	@echo "power-breakdown-fails: expecting $(POWER_CASES).tsv to pass with two cells attributed by fanout and one by fanin"
+	@python3 $(SCRIPTS)/power_breakdown.py --instances $(POWER_CASES).tsv --def $(POWER_CASES).def > $(REPORT_DIR)/power_small.log || \
+	  { cat $(REPORT_DIR)/power_small.log; echo "power-breakdown-fails: FAIL, the good case was rejected"; exit 1; }
+	@grep -q "^power_breakdown: 2 attributed by their fanout, 1 by their fanin, 0 left at top level$$" $(REPORT_DIR)/power_small.log && \
+	  grep -q "^engine 0 combine  *4 " $(REPORT_DIR)/power_small.log || \
+	  { cat $(REPORT_DIR)/power_small.log; echo "power-breakdown-fails: FAIL, the good case was attributed otherwise"; exit 1; }
+
+	@echo "power-breakdown-fails: expecting the script to reject tests/cases/power_missing_instance.tsv, whose output3 is not in the DEF"
+	@if python3 $(SCRIPTS)/power_breakdown.py --instances tests/cases/power_missing_instance.tsv --def $(POWER_CASES).def \
+	  > $(REPORT_DIR)/power_missing_instance.log; then \
+	  cat $(REPORT_DIR)/power_missing_instance.log; echo "power-breakdown-fails: FAIL, the script passed a missing instance"; exit 1; fi
+	@cat $(REPORT_DIR)/power_missing_instance.log
+	@grep -q "^power_breakdown: FAIL, 1 instances of the power table are not in the DEF, first output3$$" $(REPORT_DIR)/power_missing_instance.log || \
+	  (echo "power-breakdown-fails: FAIL, the script failed for another reason"; exit 1)
+
+	@echo "power-breakdown-fails: expecting the script to reject tests/cases/power_changed_total.tsv, whose inverter total is 1 uW high"
+	@if python3 $(SCRIPTS)/power_breakdown.py --instances tests/cases/power_changed_total.tsv --def $(POWER_CASES).def \
+	  > $(REPORT_DIR)/power_changed_total.log; then \
+	  cat $(REPORT_DIR)/power_changed_total.log; echo "power-breakdown-fails: FAIL, the script passed a changed total"; exit 1; fi
+	@cat $(REPORT_DIR)/power_changed_total.log
+	@grep -q "line 4: total of engines\[0\].u_engine._000001_ is 2.60002e-06 W, but internal + switching + leakage is 1.60002e-06 W$$" \
+	  $(REPORT_DIR)/power_changed_total.log || (echo "power-breakdown-fails: FAIL, the script failed for another reason"; exit 1)
+
+	@echo "power-breakdown-fails: expecting the script to reject $(POWER_CASES).tsv against $(POWER_CASES)_report.json, which gives 0.080 mW"
+	@if python3 $(SCRIPTS)/power_breakdown.py --instances $(POWER_CASES).tsv --def $(POWER_CASES).def --report $(POWER_CASES)_report.json \
+	  > $(REPORT_DIR)/power_small_report.log; then \
+	  tail -3 $(REPORT_DIR)/power_small_report.log; echo "power-breakdown-fails: FAIL, the script passed a sum that disagrees"; exit 1; fi
+	@tail -3 $(REPORT_DIR)/power_small_report.log
+	@grep -q "^power_breakdown: FAIL, the table sums to 0.050 mW against the sign-off's 0.080 mW$$" $(REPORT_DIR)/power_small_report.log || \
+	  (echo "power-breakdown-fails: FAIL, the script failed for another reason"; exit 1)
+	@echo "power-breakdown-fails: PASS, the missing instance, the changed total and the disagreeing sum were caught"
+
 include tools/reports.mk
