@@ -1,0 +1,178 @@
+Power of release 1.1 by unit
+============================
+
+The power of the release 1.1 sign-off, 236.79 mW, is split here by unit and
+by kind of cell, so that a reduction can start where the power is. The
+figure comes from the sign-off of record
+``build/signoff/katsura_siso_eco1-record1`` (``signoff run
+signoff/katsura_siso_eco1.toml --record`` on commit 1d6b48d, with the ECO
+layout of commit f6c0ed6). Its power check reads the final layout at the
+typical corner (``sg13g2_stdcell_typ_1p20V_25C`` and the macros' typical
+models) with the parasitics extracted at that corner, and annotates the
+activity of the bench's sustained workload, both engines on continuous
+low-SNR random 8PSK at 128 MHz. It writes the internal, switching and
+leakage power of every leaf instance to ``power/instances.tsv`` in that
+folder.
+
+You get the tables below with ``make power-breakdown-eco1``, run here on
+commit fec2fb1. It runs ``scripts/power_breakdown.py`` on that table and on
+the ECO's final DEF (``build/katsura_siso_eco1/final/katsura_siso.def``) in
+about 15 s, writes ``power_breakdown.csv`` (by unit) and
+``power_breakdown_categories.csv`` (by category) into
+``build/katsura_siso_eco1/reports``, and prints the register figures. For
+another configuration, set ``POWER_SIGNOFF`` to its sign-off folder and
+``POWER_DEF`` to its final DEF, and clear ``POWER_SPARE_NAMES`` when it has
+no ECO. The script fails when an instance of the table is not in the DEF
+or a component of the DEF is not in the table, when a line cannot be read
+or its total is not the sum of its parts, and when the tables do not add up
+to the sign-off's figure within 0.01 mW. ``make power-breakdown-fails``
+shows it rejecting a missing instance, a changed total and a sum that
+disagrees with the sign-off's figure.
+
+Attribution
+-----------
+
+A cell whose name lies in a unit's hierarchy belongs to that unit. This
+holds for every register, the SRAM macros and the clock gates. Registers
+that synthesis named at engine level, such as the configuration copies,
+form each engine's own row (engine top). Most combinational cells of an
+engine are named at engine level, and the repair buffers have flat names.
+Such a cell takes the unit of the first named register or macro that its
+output reaches, in a breadth-first walk forward over unnamed cells. The
+walk does not follow scan data inputs, because those lead to the next
+register of the chain. A cell that reaches none takes the unit of the first
+named cell found walking backward from its first input, and failing that
+stays at top level. The spare cells that the first ECO connected go by the
+names of their patch cells in ``runs/eco1_spares.csv``, so the clamp
+registers count in the configuration and the combines.
+
+The clock tree and the clock gates form the clock network row and are not
+spread over units. Spares left unused, fill, decap and antenna diodes form
+a row of their own. Of the 139,673 cells that needed the walk, 139,283 were
+attributed by their fanout and 365 by their fanin. The 25 left at top level are
+the buffers and inverters of the scan inputs, whose power rounds to
+0.000 mW in this workload.
+
+By category
+-----------
+
+Every cell is counted once, by kind. The four totals equal the sign-off's
+own groups (clock, sequential, macro and combinational) to the last digit
+shown.
+
+=============  ======  ===========  ============  ==========  ========  =====
+Category        Cells  Internal mW  Switching mW  Leakage mW  Total mW  Share
+=============  ======  ===========  ============  ==========  ========  =====
+clock network    1935        9.189        11.079       0.001    20.269   8.6%
+register        11693       58.916         7.865       0.008    66.790  28.2%
+macro              10       85.317         0.061       0.003    85.380  36.1%
+combinational  283289       18.973        45.301       0.080    64.354  27.2%
+total          296927      172.395        64.306       0.093   236.793   100%
+=============  ======  ===========  ============  ==========  ========  =====
+
+By unit
+-------
+
+The register, combinational, macro and clock columns hold internal and
+switching power, and leakage has its own column. The last column is the
+mean power of a register of the unit, leakage included. Engine 0 takes
+105.059 mW and engine 1 takes 103.620 mW.
+
+===================================  =========  ===========  ================  ========  ========  ==========  ========  ===============
+Unit                                 Registers  Register mW  Combinational mW  Macro mW  Clock mW  Leakage mW  Total mW  uW per register
+===================================  =========  ===========  ================  ========  ========  ==========  ========  ===============
+distributor                                722        3.893             0.661     0.000     0.000       0.001     4.555             5.39
+configuration                              279        1.597             0.380     0.000     0.000       0.000     1.977             5.72
+lanes                                       75        0.507             0.589     0.000     0.000       0.000     1.096             6.76
+BIST controller                             22        0.121             0.000     0.000     0.000       0.000     0.121             5.50
+test access port                            74        0.034             0.000     0.000     0.000       0.000     0.035             0.47
+engine 0 symbol buffer                     733        1.921             0.331     2.267     0.000       0.001     4.520             2.62
+engine 0 correlators                        71        0.416             1.387     0.000     0.000       0.001     1.803             5.86
+engine 0 branch metrics forward            724        6.523             2.334     0.000     0.000       0.001     8.858             9.01
+engine 0 branch metrics backward           749        6.490             2.480     0.000     0.000       0.001     8.971             8.67
+engine 0 branch metrics acquisition        723        0.944             0.314     0.000     0.000       0.001     1.259             1.31
+engine 0 recursion forward                  96        0.768             4.422     0.000     0.000       0.001     5.191             8.00
+engine 0 recursion backward                 96        0.758             3.961     0.000     0.000       0.001     4.720             7.90
+engine 0 recursion acquisition              96        0.124             0.600     0.000     0.000       0.001     0.725             1.30
+engine 0 combine                           943        7.701            14.010     0.000     0.000       0.004    21.714             8.17
+engine 0 control                           517        1.426             0.090     0.000     0.000       0.001     1.517             2.76
+engine 0 metric store                      228        1.871             1.990    40.421     0.000       0.002    44.283             8.21
+engine 0 BIST march                         26        0.146             0.244     0.000     0.000       0.000     0.390             5.62
+engine 0 engine top                        190        1.104             0.005     0.000     0.000       0.000     1.109             5.81
+engine 1 symbol buffer                     733        1.923             0.327     2.267     0.000       0.001     4.518             2.62
+engine 1 correlators                        71        0.450             1.420     0.000     0.000       0.001     1.870             6.33
+engine 1 branch metrics forward            724        6.483             2.248     0.000     0.000       0.001     8.732             8.95
+engine 1 branch metrics backward           749        6.537             2.426     0.000     0.000       0.001     8.964             8.73
+engine 1 branch metrics acquisition        723        0.969             0.348     0.000     0.000       0.001     1.319             1.34
+engine 1 recursion forward                  96        0.768             4.316     0.000     0.000       0.001     5.085             8.00
+engine 1 recursion backward                 96        0.746             3.976     0.000     0.000       0.001     4.723             7.77
+engine 1 recursion acquisition              96        0.124             0.631     0.000     0.000       0.001     0.756             1.29
+engine 1 combine                           943        7.783            12.707     0.000     0.000       0.003    20.494             8.25
+engine 1 control                           517        1.408             0.070     0.000     0.000       0.001     1.478             2.72
+engine 1 metric store                      228        2.013             1.856    40.422     0.000       0.002    44.292             8.83
+engine 1 BIST march                         26        0.147             0.149     0.000     0.000       0.000     0.296             5.65
+engine 1 engine top                        190        1.088             0.002     0.000     0.000       0.000     1.091             5.73
+top level                                    0        0.000             0.000     0.000     0.000       0.000     0.000
+clock network                                0        0.000             0.000     0.000    20.268       0.001    20.269
+spares, fill and decap                     137        0.000             0.000     0.000     0.000       0.062     0.062             0.00
+total                                    11693       66.781            64.274    85.377    20.268       0.093   236.793             5.71
+===================================  =========  ===========  ================  ========  ========  ==========  ========  ===============
+
+Registers
+---------
+
+A register whose output never changes in the workload still draws the
+power of its clock pin. The script splits the registers by whether their
+output switches:
+
+==============  ======  ========  =========================  ================
+Registers        Count  Total mW  Median uW per register     90th percentile
+==============  ======  ========  =========================  ================
+output holds       953     3.263                       5.49              6.15
+output toggles   10740    63.527                       6.08              9.93
+==============  ======  ========  =========================  ================
+
+The ten largest register groups follow. A group is a register without its
+bit indices, and the engine groups are those of engine 0. Engine 1 has the
+same groups.
+
+==================================================  ===================================  =====  =====  ===========
+Register group                                      Unit                                 Flops     mW  uW per flop
+==================================================  ===================================  =====  =====  ===========
+engines[0].u_engine.u_forward_metric.out_gamma      engine 0 branch metrics forward        704  6.351         9.02
+engines[0].u_engine.u_backward_metric.out_gamma     engine 0 branch metrics backward       704  6.150         8.74
+engines[0].u_engine.u_combine.stage1_best           engine 0 combine                       384  3.068         7.99
+engines[0].u_engine.u_combine.stage2_best           engine 0 combine                       240  2.145         8.94
+u_distributor.fifo                                  distributor                            332  1.591         4.79
+engines[0].u_engine.u_combine.stage1_offset         engine 0 combine                        96  0.957         9.97
+engines[0].u_engine.u_acquisition_metric.out_gamma  engine 0 branch metrics acquisition    704  0.917         1.30
+u_distributor.engine_data                           distributor                            128  0.777         6.07
+engines[0].u_engine.u_forward_acs.metric            engine 0 recursion forward              96  0.768         8.00
+engines[0].u_engine.u_backward_acs.metric           engine 0 recursion backward             96  0.758         7.90
+==================================================  ===================================  =====  =====  ===========
+
+What the figures show
+---------------------
+
+The SRAM macros take the largest share, 85.38 mW. The four two-port macros
+of each metric store draw 40.42 mW, against 2.27 mW for the symbol buffer.
+The registers take 66.79 mW, of which 58.92 mW is internal power, most of
+it drawn by the clock pin whether or not the data changes. A register that
+is clocked every cycle costs about 5.5 uW at 128 MHz when its data holds
+(median 5.49 uW), and 6 to 10 uW when its data toggles (median 6.08 uW,
+90th percentile 9.93 uW). The registers on gated clocks cost far less: the
+acquisition branch metrics and recursion average 1.3 uW a register, the
+symbol buffer 2.62 uW and the control 2.76 uW. The branch metric outputs
+of the forward and backward sections are the two largest groups, 704
+registers each at about 9 uW. The combine is the largest logic unit, 21.71
+mW in engine 0, of which 14.01 mW is combinational. The clock network adds
+20.27 mW, and leakage is 0.093 mW at this corner.
+
+The attribution of shared cells was not checked against another method.
+A buffer of the reset or scan enable tree, for example, goes to the unit of
+the first register that it reaches, though it serves many. The figures are
+those of the typical corner and of the one workload that the sign-off
+annotates.
+
+Plan of measures
+----------------
