@@ -176,3 +176,56 @@ annotates.
 
 Plan of measures
 ----------------
+
+The measures below were planned from these tables before the respin's
+layout started. Release 1.0 already gates the symbol buffer's write queue,
+the window descriptors and the acquisition recursion, and selects each
+macro only on a real access, so none of that is counted again. The
+expected savings are those of release 1.1's figures: a register that is no
+longer clocked saves its own power and its share of the clock tree, about
+1.7 uW (20.27 mW of clock network over 11,693 registers).
+
+====  =======================================================  ============
+Item  Measure                                                  Expected mW
+====  =======================================================  ============
+M1    Branch metric units register the eight folded sums        27.0
+      (80 flops) instead of the 64 branch metrics (704 flops),
+      in all six units; the recursions, the combine and the
+      metric store's write data subtract the energy after the
+      register, in carry-save form
+M2    Clock gates on the configuration's staged and applied     2.5
+      registers (124 flops each) and on each engine's copy of
+      the configuration (104 flops), opened by a write, an
+      apply and the cycle after an apply
+M3    Outline derived again from the smaller cell area, so      1.0
+      shorter signal and clock wires
+Sum                                                            30.5
+====  =======================================================  ============
+
+M1 removes 2,496 registers from the forward and backward branch metric
+units, which drew 26.0 mW (6.5 mW a unit), and keeps 320 registers there
+at about 9 uW, 2.9 mW. It removes 1,248 gated registers of the acquisition
+units (3.8 mW down to 0.4 mW, net 1.6 mW after the folded sums), and the
+clock tree loses 2,496 sinks that are clocked every cycle, about 4.2 mW.
+The energy subtraction moves from ahead of the register to behind it and
+costs about the same logic, so 1 mW is held back for it. Sum 23.1 + 1.6 +
+4.2 - 1.0 = 27.9, taken as 27.0.
+
+M2 takes 248 of the configuration's 279 registers and 208 of the 380
+engine-level registers off the free clock. They hold in the workload, at
+about 5.7 uW each, 2.6 mW, less the five gates.
+
+The plan adds up to 30.5 mW against the 23.8 mW needed (236.8 mW down to
+213.0 mW), so 6.7 mW of margin.
+
+Left out, with the reason:
+
+- The BIST march units and controller (74 registers, 0.81 mW with their
+  logic) stay on the free clock. A gate there must open one cycle ahead of
+  the march's start, and the saving is under 0.5 mW.
+- The combine's stage 1 (480 registers an engine) could register fewer
+  terms only by moving the ranking into stage 2. A timing run on release
+  1.1's final layout at the slow corner (ideal clocks) gives stage 2 paths
+  1.07 ns of slack, against about 2 ns that the ranking takes.
+- The distributor's input queue (332 registers, 1.59 mW) was not examined
+  for a gate in this respin.
