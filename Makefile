@@ -140,7 +140,7 @@ $(FINAL_DIR)/$(DESIGN).def: $(BUILD_DIR)/final.sum
 	@grep "^stream:" $(@D)/../logs/stream.log
 
 %/$(DESIGN).gds: fill_args = --margin $(FILL_MARGIN) --macros $(SRAM_1P) $(SRAM_2P) \
-  --macro-margin $(FILL_MACRO_MARGIN) --tiles $(FILL_TILE_LAYERS)
+  --macro-margin $(FILL_MACRO_MARGIN) --tiles $(FILL_TILE_LAYERS) $(if $(FILL_TILE_KEEP),--tile-keep $(FILL_TILE_KEEP))
 %/$(DESIGN).gds: %/$(DESIGN)_unfilled.gds flow/fill.py $(FLOW_SETTINGS)
 	@echo "gds: fill, log in $(@D)/../logs/fill.log"
 	python3 flow/fill.py mark --gds $< --top $(DESIGN) $(fill_args) --out $(@D)/$(DESIGN)_fill_input.gds \

@@ -44,6 +44,7 @@ parser.add_argument("--macro-margin", type=float, default=1.0, help="um from a m
 parser.add_argument("--tiles", nargs="*", default=[], choices=sorted(TILES), help="layers that get our own tiles")
 parser.add_argument("--fill", help="the kit filler's output, for merge")
 parser.add_argument("--threads", type=int, default=4)
+parser.add_argument("--tile-keep", type=float, help="um from drawn metal to the tiles, in place of the table's")
 args = parser.parse_args()
 start = time.time()
 
@@ -176,6 +177,8 @@ else:
     # cut at a square's edge.
     for layer in args.tiles:
         tile, gap, keep, width, space = TILES[layer]
+        if args.tile_keep is not None:
+            keep = max(args.tile_keep, space)
         number = FILL_LAYERS[layer]
         pitch = um(tile + gap)
         grid = db.Region()

@@ -9,3 +9,9 @@ DESIGN_JSON = lp/design.json
 # routed, which fills 62% of the core less the macros at 2984 x 1492 um.
 export DIE_WIDTH = 2984
 export DIE_HEIGHT = 1492
+
+# Fill
+# With the tiles 0.6 um off drawn metal, one Metal2 window of the respin
+# reached only 24.9% against the kit's 25%, so they keep 0.5 um off here,
+# above the kit's 0.42 um.
+export FILL_TILE_KEEP = 0.5
