@@ -307,3 +307,72 @@ cover each finding.
        misses stand as the project's own pending rows with their figures.
      - ``make spare-gds-eco1``
      - own check
+
+Review of the power-recovery respin
+-----------------------------------
+
+Release 2.0, the all-layer respin of release 1.1 for power, was planned
+against four failing cases, P1 to P4. The last column names the checks of
+the respin's release run, ``katsura_siso_lp-release1``, that cover each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 27 14 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Release run
+   * - P1
+     - A first list of measures recovers far less than 23.8 mW. About 88 mW
+       is macro access that the workload needs, macro selects, the write
+       queue, the window descriptors and the acquisition recursion are
+       gated already, and the remaining holding registers (about 360)
+       give about 1.2 mW.
+     - serious
+     - The power of release 1.1 is broken down by unit and kind first
+       (``runs/power.rst``, ``make power-breakdown-eco1``), and the plan
+       takes its saving mainly from registers that are clocked in every
+       cycle: the branch metric units register 80 folded sums instead of
+       704 branch metrics.
+     - power record; sign-off ``power`` and the ``power_mw`` goal
+     - power, goals
+   * - P2
+     - A tree built for power up to the 0.6 ns skew limit allows about
+       0.4 ns more adverse skew than release 1.0's 0.15 ns bound, which
+       closed the metric store's read into the combine. Those paths would
+       miss by about 0.2 ns, and late leaves already broke scan hold in
+       the first ECO's third try.
+     - serious
+     - The respin keeps release 1.0's tree settings (skew bound 0.15 ns,
+       early macro clocks, full leaves), which ``flow/katsura_siso_lp.mk``
+       does not override.
+     - sign-off slack in every mode at both corners; ``make
+       CONFIG=katsura_siso_lp clock-report``
+     - slack, clocks
+   * - P3
+     - A gated group of 8 flops can be left with no clock tree by the tree
+       builder (ten sinks or fewer), which fails the sign-off's clock
+       check.
+     - moderate
+     - Every new gate drives 104 or 124 flops. The clock report traces each
+       gate to its sinks and fails on a gated net of ten sinks or fewer
+       that drives a sink directly; ``make clock-report-gated-fails``
+       shows it failing on a gate hung on eight flops.
+     - ``make CONFIG=katsura_siso_lp clock-report``
+     - clocks
+   * - P4
+     - A march unit's gate enabled from its registered running flag opens
+       one cycle after the one-cycle start pulse, so the march never
+       starts and the controller waits with ``in_ready`` low until the
+       watchdog. Stretching the start instead holds ``in_ready`` low for
+       5,128 cycles where the testbench requires 5,127.
+     - moderate
+     - The BIST march units and controller stay on the free clock. They
+       draw 0.81 mW with their logic in release 1.1, so a gate there is
+       not worth the risk. The synchronizers stay on the free clock.
+     - ``test=bist`` on the RTL and netlists; ``make CONFIG=katsura_siso_lp
+       bist-sim`` on the final netlist
+     - bench, gatesim

@@ -4,11 +4,11 @@
 DESIGN_JSON = lp/design.json
 
 # Outline
-# Release 1.0's routed cells came to 1.20 times its synthesized cell area.
-# The respin's 1.539 mm2 of synthesized cells so give about 1.85 mm2
-# routed, which fills 62% of the core less the macros at 2984 x 1492 um.
-export DIE_WIDTH = 2984
-export DIE_HEIGHT = 1492
+# The first routed layout at 2984 x 1492 um held 1.872 mm2 of cells in
+# 2.971 mm2 of core less the macros, 62.99%. The same cells fill 62.0% of
+# 3000 x 1500 um.
+export DIE_WIDTH = 3000
+export DIE_HEIGHT = 1500
 
 # Fill
 # With the tiles 0.6 um off drawn metal, one Metal2 window of the respin
