@@ -119,7 +119,7 @@ POWER_SPARE_NAMES ?= runs/eco1_spares.csv
 POWER_CSV ?= $(ECO_DIR)/reports/power_breakdown.csv
 POWER_CASES = tests/cases/power_small
 
-.PHONY: power-breakdown-eco1 power-breakdown-fails
+.PHONY: power-breakdown-eco1 power-breakdown-lp power-breakdown-fails
 
 power-breakdown-eco1:
 	@for file in $(POWER_SIGNOFF)/power/instances.tsv $(POWER_SIGNOFF)/report.json $(POWER_DEF) $(POWER_SPARE_NAMES); do \
@@ -128,6 +128,12 @@ power-breakdown-eco1:
 	python3 $(SCRIPTS)/power_breakdown.py --instances $(POWER_SIGNOFF)/power/instances.tsv --def $(POWER_DEF) \
 	  --report $(POWER_SIGNOFF)/report.json $(if $(POWER_SPARE_NAMES),--spare-names $(POWER_SPARE_NAMES)) \
 	  --csv $(POWER_CSV) --category-csv $(basename $(POWER_CSV))_categories.csv
+
+# Power of release 2.0's sign-off of record by unit and category
+power-breakdown-lp:
+	$(MAKE) power-breakdown-eco1 POWER_SIGNOFF=build/signoff/katsura_siso_lp-record1 \
+	  POWER_DEF=build/katsura_siso_lp/final/$(DESIGN).def POWER_SPARE_NAMES= \
+	  POWER_CSV=build/katsura_siso_lp/reports/power_breakdown.csv
 
 # Show that a missing instance, a changed total and a sum against another
 # sign-off figure are caught, after a good case walks its cells to their units
