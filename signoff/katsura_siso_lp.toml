@@ -65,6 +65,14 @@ modes = ["shift", "capture"]
 reason = "In scan test rst_n goes straight to every flop past the reset synchronizers, and the tester changes it only while clk is stopped"
 
 # Scan
+# Scan outputs in functional use
+[[crossing]]
+scheme = "other"
+from = ["u_tap.*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "A chain may end in a test access port register, which tck clocks in functional use. scan_out is read only in scan shift, where clk clocks every chain register through the test clock mux"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -83,5 +91,7 @@ extra_rules = false
 # equiv-layout).
 [[retimed]]
 registers = ["engines[0].u_engine.u_combine.out_llr", "engines[0].u_engine.u_combine.stage4_saturate",
-             "engines[1].u_engine.u_combine.out_llr", "engines[1].u_engine.u_combine.stage4_saturate"]
-reason = "synthesis rebuilds the combine's LLR clamp; the equivalence checker proves the netlists equal to the RTL with registers unpaired"
+             "engines[0].u_engine.u_combine.stage4_unopposed",
+             "engines[1].u_engine.u_combine.out_llr", "engines[1].u_engine.u_combine.stage4_saturate",
+             "engines[1].u_engine.u_combine.stage4_unopposed", "u_output.out_llr"]
+reason = "synthesis rebuilds the combine's LLR clamp and the configured magnitude of unopposed bits up to the lane register; the equivalence checker proves the netlists equal to the RTL with registers unpaired"
