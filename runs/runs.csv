@@ -38,3 +38,8 @@ date,commit,stage,cells,registers,area_mm2,wns_ns,tns_ns,hold_ns,overflow,drc,no
 2026-12-23 04:47,0e3241a,eco1,,11556,,0.208,0.00,0.087,,0,run e4: new flops clocked one level above the leaves; scan delays; sign-off electrical failed (scan enable slew 5.2 ns; 328 fF; fanout 9),,
 2026-12-23 05:19,627db53,eco1,,11556,,0.170,0.00,0.087,,0,run e5: repair-tree copies and a relief pair; sign-off electrical failed (2.776 ns on the apply select; 305 fF),,
 2026-12-23 05:38,f6c0ed6,eco1,,11556,,0.209,0.00,0.086,,0,run e6: 253 patch cells and 6 inverter pairs in 66 groups; 549 nets rerouted by the stage; sign-off electrical and slack pass (eco1-timing4),0.21032,0.086235
+2026-12-23 09:37,ac8f475,synth,126295,7814,2.931,-1.26,,,,,release 2.0 RTL: folded sums registered in the branch metric units; configuration and engine copies on clock gates (synthesis estimate),,
+2026-12-23 09:53,e897278,eco,,7814,,0.176,0.00,0.091,,0,release 2.0 run r1: die 2984 x 1492; utilization 62.99% over the check; Metal2 window 24.9%; skew 0.281 ns slow,0.17714,0.091076
+2026-12-23 10:25,139817b,eco,,7814,,0.059,0.00,0.096,,0,release 2.0 run r2: die 3000 x 1500; utilization 61.24%; tied spare flop 234.6 um from a buffer between macros,,
+2026-12-23 10:46,acd9d1c,eco,,7814,,0.057,0.00,0.090,,0,release 2.0 run r3: die 2994 x 1497 with macro gaps of 20.16 um; utilization 61.24%; clk skew 0.368 ns slow,,
+2026-12-23 11:17,5d546a4,eco,,7814,,0.223,0.00,0.080,,0,release 2.0 run r4: die 2982 x 1491; utilization 62.39%; every own check passes; clk skew 0.252 ns slow and 0.120 ns fast,,

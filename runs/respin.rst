@@ -1,0 +1,138 @@
+Release 2.0 layout runs
+=======================
+
+Release 2.0 is release 1.1's function, with the clamp register in the RTL,
+built again on all layers for lower power (``runs/power.rst``). Its RTL is
+commit ac8f475's ``lp/rtl/``, and every run below synthesizes it the same
+way: 126,295 cells with 7,814 registers and 2.931 mm2 of area with the
+macros, against release 1.0's 137,203 cells and 11,533 registers
+(``build/katsura_siso_lp/synth/results.rpt``). The layout is release 1.0's
+floorplan and flow with the settings of ``flow/katsura_siso_lp.mk``. Only
+the outline, the west column and the fill tiles' distance to drawn metal
+differ from release 1.0. Every run was built with ``make
+CONFIG=katsura_siso_lp gds``, runs r2 to r4 on clean clones of the commit
+named, and the figures are the flow's own (``logs/*.log``) unless a check
+is named.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Die (um)
+     - Setup slow / hold fast, routed (ns)
+     - After the ECO stage (ns)
+     - clk skew slow / fast (ns)
+     - Outcome
+   * - r1
+     - e897278
+     - 2984 x 1492
+     - +0.176 / +0.043
+     - +0.176 / +0.091
+     - 0.281 / 0.108
+     - utilization 62.99%, over the 62.5% check; Metal2 window 24.9%;
+       first whole sign-off (below)
+   * - r2
+     - 139817b
+     - 3000 x 1500
+     - +0.062 / +0.045
+     - +0.059 / +0.096
+     - 0.218 / 0.116
+     - utilization 61.24%; tied spare flop 234.6 um from a buffer between
+       two macros
+   * - r3
+     - acd9d1c
+     - 2994 x 1497
+     - +0.004 / +0.004
+     - +0.057 / +0.090
+     - 0.368 / 0.210
+     - utilization 61.24%; spares pass
+   * - r4
+     - 5d546a4
+     - 2982 x 1491
+     - +0.223 / +0.040
+     - +0.223 / +0.080
+     - 0.252 / 0.120
+     - every own check passes; the release layout
+
+Every run ended with 0 router DRC violations and 0 antenna violations.
+
+Outline
+-------
+
+The outline was first derived from release 1.0's ratio of routed to
+synthesized cell area (1.20), which put 1.85 mm2 of routed cells in
+2984 x 1492 um at 62%. The routed cells then came to 1.872 mm2, 1.849 mm2
+and 1.838 mm2 in runs r1 to r3, because the repair buffers differ from run
+to run, and the project's check wants 61.5% to 62.5%:
+
+==========  ===========  ===========  ===========
+Run         Cells (mm2)  Free (mm2)   Utilization
+==========  ===========  ===========  ===========
+r1          1.872        2.971        62.99%
+r2          1.849        3.019        61.24%
+r3          1.838        3.001        61.24%
+r4          1.850        2.966        62.39%
+==========  ===========  ===========  ===========
+
+Free is the core less the macros, as ``make check-layout`` counts it on
+each final DEF. Run r4's outline was set for r3's cells at 62.1%.
+
+Spares between the macros
+-------------------------
+
+The floorplan shares the space east of the west column among the metric
+store rows' gaps. In r2 these gaps grew to 32.6 um, and the placer put
+repair buffers in the 12.6 um left between the macro halos. The nearest spare
+group lay north of the macro row, so ``make spare-gds`` failed::
+
+  spare_report: tied flop        FAIL largest 234.6 um from load_slew83774 (sg13g2_buf_2) at (855.1, 13.2), 38 cells beyond 150 um, 128 left
+
+From r3 on, the west column is widened (``TOP_COLUMN_DENSITY``) until the
+gaps are 20.16 um, the two halos, and no cell fits between the macros.
+Run r4 passes with the farthest cell 116.9 um from a whole group.
+
+Fill
+----
+
+With the project's tiles 0.6 um off drawn metal, r1's Metal2 window at
+(1200, 400) reached 24.9% against the kit's 25% (``make density``), and
+the sign-off's DRC found the same window as M2Fil.h. The tiles keep
+0.5 um off drawn metal in the respin (``FILL_TILE_KEEP``), above the
+kit's 0.42 um, and r4's lowest windows are Metal5 27.5% and Metal2 28.4%.
+Release 1.0 and the ECO keep 0.6 um.
+
+Clock tree
+----------
+
+The tree keeps release 1.0's settings: the 0.15 ns skew bound, the early
+macro clocks and full leaves. In r3 the clock tree stage reported
+-1.557 ns at the slow corner on the reset into engine 1's combine, from the
+wider west column, which the routing stage's repair closed. Run r4's tree
+stage ended at setup +0.231 ns (slow) and hold +0.100 ns (fast). The
+respin takes its clock power from the 3,719 registers that no longer
+exist, and no other clock measure was tried.
+
+First whole sign-off
+--------------------
+
+``signoff run signoff/katsura_siso_lp.toml -j 4`` on r1's filled GDS
+(``build/signoff/katsura_siso_lp-run1``, commit e897278's layout) ended
+SIGNOFF FAIL with 26 checks passed and four failed:
+
+- rtl: 28 registers (``u_output.out_llr`` and the combines'
+  ``stage4_unopposed``) with next states that differ from the RTL, while
+  the equivalence check passed. Synthesis rebuilds the clamp up to the
+  lane register, so these join the retimed registers.
+- crossings: ``u_tap.ir_shift[1]`` (tck) to ``scan_out[15]`` in
+  functional mode, because chain 15 ends in a test access port register.
+  It is listed as a crossing of scheme other.
+- drc: the Metal2 window above.
+- record: no row yet.
+
+Its power was 203.24 mW against release 1.1's 236.79 mW, with setup
++0.177 ns and hold +0.091 ns. After that run the RTL was frozen
+(README). No RTL change followed.
