@@ -278,12 +278,14 @@ readme-picture: picture
 # takes hours. Run make final or make eco1 first.
 .PHONY: picture-routed picture-eco1
 
+ROUTED_PICTURE = $(if $(filter katsura_siso_lp,$(CONFIG)),doc/layout_lp.png,doc/layout_routed.png)
+
 picture-routed:
 	@rm -f $(BUILD_DIR)/routed.png
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(SCRIPTS)/picture_routed.tcl > $(LOG_DIR)/picture_routed.log 2>&1 \
 	  || (tail -20 $(LOG_DIR)/picture_routed.log; exit 1)
 	@grep "^picture:" $(LOG_DIR)/picture_routed.log
-	$(PYTHON_EXE) $(SCRIPTS)/shrink_picture.py $(BUILD_DIR)/routed.png doc/layout_routed.png --factor 4
+	$(PYTHON_EXE) $(SCRIPTS)/shrink_picture.py $(BUILD_DIR)/routed.png $(ROUTED_PICTURE) --factor 4
 
 picture-eco1:
 	@rm -f $(ECO_DIR)/eco1_patch.png
