@@ -366,3 +366,44 @@ The multicycle paths rest on the testbench's port check of the four cycles
 after a status word (``runs/eco1.rst``), not on a proof. The mutants check
 still lists release 1.0's two survivors, which ``make proof-mutants`` proves
 unable to change an output (``runs/mutants.rst``).
+
+make signoff from an empty build folder
+---------------------------------------
+
+``make signoff SIGNOFF_JOBS=6`` ran on a clean clone of commit 6bf01cb
+(``/var/cache/katsura_siso/release11``, its ``build/`` a link to an empty
+folder, HOME an empty folder) from 09:03 to 12:34 on 2026-12-23, in
+210 minutes 36 seconds, and ended with exit status 0. It rebuilt release
+1.0 from synthesis to the filled GDS and its hand-off views, signed it off,
+ran its own checks, and then patched the ECO's sources and netlist, ran the
+ECO stage on the rebuilt release 1.0 database, and signed off and checked
+the ECO. The lock item reads N/A in both runs, because a clean clone has no
+locked copy beside it to compare. Everything else ran:
+
+::
+
+   SIGNOFF PASS katsura_siso: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS katsura_siso_eco1: 30 passed; not applicable: lock, rebuilt, levels, faults
+   PASS  record       25 of 25 items passed, 0 s
+
+Both ``record`` items find every figure within 2% of ``runs/signoff.csv``:
+
+==========================  =============  ==========
+Figure                      Release 1.0    Release 1.1
+==========================  =============  ==========
+setup slack (ns)            +0.2081        +0.2103
+hold slack (ns)             +0.0867        +0.0862
+power (mW)                  236.14         236.79
+IR drop (%)                 0.661          0.663
+==========================  =============  ==========
+
+The own checks passed on both final layouts: density (0 misses) and the
+unfilled GDS refused, spares (release 1.1 with its six pending distances)
+and the three failing cases of the spare report, the clock report (0.205
+and 0.095 ns of skew on release 1.0), utilization 62.39% with the chains,
+scan shift (977 cycles on release 1.0, 983 on release 1.1), BIST, the
+BIST faults on release 1.1, the four-state reset, equivalence of each
+final netlist (52 s and 77 s), and on release 1.1 the hand-off views with
+their checks and the failing port-timing case. No step failed, so nothing
+was rerun.
