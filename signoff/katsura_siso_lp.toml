@@ -91,7 +91,8 @@ extra_rules = false
 # equiv-layout).
 [[retimed]]
 registers = ["engines[0].u_engine.u_combine.out_llr", "engines[0].u_engine.u_combine.stage4_saturate",
-             "engines[0].u_engine.u_combine.stage4_unopposed",
+             "engines[0].u_engine.u_combine.stage4_unopposed", "engines[0].u_engine.u_combine.stage5_unopposed",
              "engines[1].u_engine.u_combine.out_llr", "engines[1].u_engine.u_combine.stage4_saturate",
-             "engines[1].u_engine.u_combine.stage4_unopposed", "u_output.out_llr"]
-reason = "synthesis rebuilds the combine's LLR clamp and the configured magnitude of unopposed bits up to the lane register; the equivalence checker proves the netlists equal to the RTL with registers unpaired"
+             "engines[1].u_engine.u_combine.stage4_unopposed", "engines[1].u_engine.u_combine.stage5_unopposed",
+             "u_output.out_llr", "out_llr"]
+reason = "The per-bit registers of the combine's last stages are unpacked arrays of three, whose elements 0 and 2 synthesis names the other way round from the RTL reader here (element 1 and every packed bit pair up), so the LLRs 0 and 2 of each lane land on each other's lane register bits. Unpaired, they rest on the random runs; the equivalence checker proves the netlists equal to the RTL, and the synthesized next state of stage4_unopposed equals the RTL's for all 16 label combinations"
