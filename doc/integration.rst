@@ -10,6 +10,50 @@ shares with its neighbours, and on ``jtag_tck`` for its test access port.
 The ports and registers are specified in the interface specification
 (*Katsura-SISO interface*).
 
+Release 2.0
+-----------
+
+Release 2.0 is a new layout of the block with release 1.1's function and
+lower power. Its ports, registers, clocks and modes are those of release
+1.1, and the register ``LLR_CLAMP`` (address 0x06, reset 31) is part of its
+RTL rather than an ECO. Its outline and pin positions differ from release
+1.0's, and the sections below give release 1.0's figures unless they name
+release 2.0. The hand-off views of release 2.0 are made by ``make
+CONFIG=katsura_siso_lp handoff`` in ``build/katsura_siso_lp/handoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.0
+     - Release 1.0 and 1.1
+   * - die
+     - 2,982 x 1,491 um
+     - 3,140 x 1,570 um
+   * - core
+     - 2,961.60 x 1,466.64 um from (10.08, 11.34) um
+     - 3,119.52 x 1,546.02 um from (10.08, 11.34) um
+   * - pins
+     - the same edges; west and east edges in release 1.0's order; the 39
+       test pins of the south edge in another order within the same span
+       (pin order file)
+     - pin order file of release 1.0
+   * - supply taps
+     - five a rail on TopMetal2 at the north edge
+     - the same
+   * - power at the peak workload (typical corner)
+     - 202.20 mW
+     - 236.1 mW (1.0), 236.8 mW (1.1)
+   * - static drop at that power, VDD / VSS
+     - 0.514% (6.17 mV), worse rail
+     - 0.622% / 0.661% (1.0), 0.663% (1.1)
+
+The pins keep their edges and groups: ``in_`` pins mid-height on the west
+edge, ``clk`` and ``rst_n`` at its south end (``rst_n`` at 47.88 um,
+``clk`` at 49.98 um), each lane on the east edge at its own engine, and the
+test pins on the south edge west of the last metric store row. Take every
+position from release 2.0's own pin order file (``katsura_siso.pins``).
+
 Outline and pins
 ----------------
 
