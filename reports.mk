@@ -118,6 +118,10 @@ POWER_DEF ?= $(ECO_FINAL_DIR)/$(DESIGN).def
 POWER_SPARE_NAMES ?= runs/eco1_spares.csv
 POWER_CSV ?= $(ECO_DIR)/reports/power_breakdown.csv
 POWER_CASES = tests/cases/power_small
+POWER_CASE_DEF = $(BAD_CASES_DIR)/power_small.def
+
+$(POWER_CASE_DEF): tests/cases/make_power_case.py
+	python3 tests/cases/make_power_case.py $@
 
 .PHONY: power-breakdown-eco1 power-breakdown-lp power-breakdown-fails
 
@@ -137,17 +141,17 @@ power-breakdown-lp:
 
 # Show that a missing instance, a changed total and a sum against another
 # sign-off figure are caught, after a good case walks its cells to their units
-power-breakdown-fails:
+power-breakdown-fails: $(POWER_CASE_DEF)
 	@mkdir -p $(REPORT_DIR)
 	@echo "power-breakdown-fails: expecting $(POWER_CASES).tsv to pass with two cells attributed by fanout and one by fanin"
-	@python3 $(SCRIPTS)/power_breakdown.py --instances $(POWER_CASES).tsv --def $(POWER_CASES).def > $(REPORT_DIR)/power_small.log || \
+	@python3 $(SCRIPTS)/power_breakdown.py --instances $(POWER_CASES).tsv --def $(POWER_CASE_DEF) > $(REPORT_DIR)/power_small.log || \
 	  { cat $(REPORT_DIR)/power_small.log; echo "power-breakdown-fails: FAIL, the good case was rejected"; exit 1; }
 	@grep -q "^power_breakdown: 2 attributed by their fanout, 1 by their fanin, 0 left at top level$$" $(REPORT_DIR)/power_small.log && \
 	  grep -q "^engine 0 combine  *4 " $(REPORT_DIR)/power_small.log || \
 	  { cat $(REPORT_DIR)/power_small.log; echo "power-breakdown-fails: FAIL, the good case was attributed otherwise"; exit 1; }
 
 	@echo "power-breakdown-fails: expecting the script to reject tests/cases/power_missing_instance.tsv, whose output3 is not in the DEF"
-	@if python3 $(SCRIPTS)/power_breakdown.py --instances tests/cases/power_missing_instance.tsv --def $(POWER_CASES).def \
+	@if python3 $(SCRIPTS)/power_breakdown.py --instances tests/cases/power_missing_instance.tsv --def $(POWER_CASE_DEF) \
 	  > $(REPORT_DIR)/power_missing_instance.log; then \
 	  cat $(REPORT_DIR)/power_missing_instance.log; echo "power-breakdown-fails: FAIL, the script passed a missing instance"; exit 1; fi
 	@cat $(REPORT_DIR)/power_missing_instance.log
@@ -155,7 +159,7 @@ power-breakdown-fails:
 	  (echo "power-breakdown-fails: FAIL, the script failed for another reason"; exit 1)
 
 	@echo "power-breakdown-fails: expecting the script to reject tests/cases/power_changed_total.tsv, whose inverter total is 1 uW high"
-	@if python3 $(SCRIPTS)/power_breakdown.py --instances tests/cases/power_changed_total.tsv --def $(POWER_CASES).def \
+	@if python3 $(SCRIPTS)/power_breakdown.py --instances tests/cases/power_changed_total.tsv --def $(POWER_CASE_DEF) \
 	  > $(REPORT_DIR)/power_changed_total.log; then \
 	  cat $(REPORT_DIR)/power_changed_total.log; echo "power-breakdown-fails: FAIL, the script passed a changed total"; exit 1; fi
 	@cat $(REPORT_DIR)/power_changed_total.log
@@ -163,7 +167,7 @@ power-breakdown-fails:
 	  $(REPORT_DIR)/power_changed_total.log || (echo "power-breakdown-fails: FAIL, the script failed for another reason"; exit 1)
 
 	@echo "power-breakdown-fails: expecting the script to reject $(POWER_CASES).tsv against $(POWER_CASES)_report.json, which gives 0.080 mW"
-	@if python3 $(SCRIPTS)/power_breakdown.py --instances $(POWER_CASES).tsv --def $(POWER_CASES).def --report $(POWER_CASES)_report.json \
+	@if python3 $(SCRIPTS)/power_breakdown.py --instances $(POWER_CASES).tsv --def $(POWER_CASE_DEF) --report $(POWER_CASES)_report.json \
 	  > $(REPORT_DIR)/power_small_report.log; then \
 	  tail -3 $(REPORT_DIR)/power_small_report.log; echo "power-breakdown-fails: FAIL, the script passed a sum that disagrees"; exit 1; fi
 	@tail -3 $(REPORT_DIR)/power_small_report.log

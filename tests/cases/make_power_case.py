@@ -1,4 +1,12 @@
-VERSION 5.8 ;
+#!/usr/bin/env python3
+# Small layout of the power breakdown's test cases
+
+import pathlib
+import sys
+
+# Write the DEF that the power tables in tests/cases describe
+# Layout files are built, never committed, so the case is written here.
+DEF = """VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN power_small ;
@@ -31,3 +39,15 @@ NETS 7 ;
     - out_llr ( PIN out_llr ) ( output2 X ) + USE SIGNAL ;
 END NETS
 END DESIGN
+"""
+
+
+def main():
+    out = pathlib.Path(sys.argv[1])
+    out.parent.mkdir(parents=True, exist_ok=True)
+    out.write_text(DEF)
+    print(f"make_power_case: wrote {out}")
+
+
+if __name__ == "__main__":
+    main()
