@@ -208,7 +208,31 @@ set_io_pin_constraint -pin_names [get_ports {clk rst_n}] \
   -region left:[expr {$core_y0 + 10}]-[expr {$core_y0 + 40}]
 set test_ports [get_ports {scan_* test_mode jtag_*}]
 set test_x1 [expr {min($core_x0 + 10 + $::env(TEST_PIN_SPAN), $row_x0 - $halo)}]
-set_io_pin_constraint -pin_names $test_ports -region bottom:[expr {$core_x0 + 10}]-$test_x1
+if {[info exists ::env(TEST_PIN_PLACES)] && [string trim $::env(TEST_PIN_PLACES)] ne ""} {
+  # Test pins at given places
+  # A layout that keeps an earlier release's south edge lists each test pin
+  # with the x of its centre in um. Each is fixed there on the vertical pin
+  # layer, as wide as the layer's width and 0.72 um deep from the die's
+  # south edge at y 0, as the pin placer draws them, and the pin placer
+  # leaves fixed pins where they are.
+  set places $::env(TEST_PIN_PLACES)
+  if {[llength $places] != 2 * [llength $test_ports]} {
+    error "TEST_PIN_PLACES lists [expr {[llength $places] / 2}] pins, the design has [llength $test_ports] test pins"
+  }
+  set width [expr {[[[ord::get_db_tech] findLayer $::env(PIN_LAYER_VERTICAL)] getWidth] / double($dbu)}]
+  foreach {name x} $places {
+    if {[llength [get_ports $name]] != 1} {
+      error "TEST_PIN_PLACES names $name, which is not a port"
+    }
+    if {$x < $core_x0 + 10 || $x > $test_x1} {
+      error "TEST_PIN_PLACES puts $name at $x um, outside the test span"
+    }
+    place_pin -pin_name $name -layer $::env(PIN_LAYER_VERTICAL) \
+      -location [list $x 0.36] -pin_size [list $width 0.72]
+  }
+} else {
+  set_io_pin_constraint -pin_names $test_ports -region bottom:[expr {$core_x0 + 10}]-$test_x1
+}
 for {set e 0} {$e < $engines} {incr e} {
   set lane [list "out_valid\[$e\]"]
   for {set i 0} {$i < 18} {incr i} {
