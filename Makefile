@@ -40,6 +40,15 @@ CHECK_ROOT = $(BUILD_DIR)
 CHECK_SETTINGS = $(BUILD_DIR)/settings.mk
 endif
 
+# Pin order
+# Release 2.0 keeps release 1.0's pins on the same edges in the same order.
+# lp/pin_order.txt lists them as release 1.0's final DEF has them; make
+# pin-order-release10 writes it again from that DEF.
+PIN_ORDER_FILE = lp/pin_order.txt
+ifeq ($(CONFIG),katsura_siso_lp)
+PIN_ORDER_ARGS = --pin-order $(PIN_ORDER_FILE)
+endif
+
 # Bad layouts that the layout checks must reject
 # Layout files are built, never committed: the script writes them here.
 BAD_CASES_DIR = build/cases
@@ -242,7 +251,33 @@ early: $(BUILD_DIR)/place.odb
 # Floorplan check
 check-floorplan: $(BUILD_DIR)/place.odb $(CHECK_SETTINGS)
 	python3 $(SCRIPTS)/check_floorplan.py --def $(BUILD_DIR)/place.def --settings $(CHECK_SETTINGS) \
-	  --lef $(SC_LEF) $(MACRO_LEFS) --scan-chains $(SCAN_CHAINS)
+	  --lef $(SC_LEF) $(MACRO_LEFS) --scan-chains $(SCAN_CHAINS) $(PIN_ORDER_ARGS)
+
+# Write release 1.0's pin order from its final DEF
+.PHONY: pin-order-release10 check-pin-order-fails
+pin-order-release10:
+	@test "$(CONFIG)" = katsura_siso || { echo "$@: FAIL, it reads release 1.0's layout: run it without CONFIG"; exit 1; }
+	@test -f $(FINAL_DIR)/$(DESIGN).def || { echo "$@: FAIL, $(FINAL_DIR)/$(DESIGN).def is missing"; exit 1; }
+	python3 $(SCRIPTS)/check_floorplan.py --def $(FINAL_DIR)/$(DESIGN).def --settings $(CHECK_SETTINGS) \
+	  --lef $(SC_LEF) --write-pin-order $(PIN_ORDER_FILE)
+
+# Show that the pin order check catches two pins in swapped places: a copy of
+# the list with the first two south-edge pins swapped, against release 2.0's
+# placed DEF
+check-pin-order-fails:
+	@test "$(CONFIG)" = katsura_siso_lp || { echo "$@: FAIL, run it as make CONFIG=katsura_siso_lp $@"; exit 1; }
+	@test -f $(BUILD_DIR)/place.def || { echo "$@: FAIL, $(BUILD_DIR)/place.def is missing"; exit 1; }
+	@mkdir -p $(BAD_CASES_DIR) $(LOG_DIR)
+	@awk '$$1 == "south" && ++n <= 2 { held[n] = $$0; if (n == 2) { print held[2]; print held[1] }; next } { print }' \
+	  $(PIN_ORDER_FILE) > $(BAD_CASES_DIR)/pin_order_swapped.txt
+	@echo "$@: expecting the pin order check to reject $(BAD_CASES_DIR)/pin_order_swapped.txt"
+	@if python3 $(SCRIPTS)/check_floorplan.py --def $(BUILD_DIR)/place.def --settings $(CHECK_SETTINGS) \
+	  --lef $(SC_LEF) --checks pins --pin-order $(BAD_CASES_DIR)/pin_order_swapped.txt > $(LOG_DIR)/check_pin_order_fails.log; then \
+	  cat $(LOG_DIR)/check_pin_order_fails.log; echo "$@: FAIL, the check passed two swapped pins"; exit 1; fi
+	@cat $(LOG_DIR)/check_pin_order_fails.log
+	@grep -q "pin order .*FAIL.*south edge: pin 1 is" $(LOG_DIR)/check_pin_order_fails.log || \
+	  (echo "$@: FAIL, the check failed for another reason"; exit 1)
+	@echo "$@: PASS, the swapped pins were caught"
 
 # Show that the check catches a lane pin on the west edge and spares out of reach
 check-floorplan-fails: $(BAD_CASES)

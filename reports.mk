@@ -37,7 +37,8 @@ check-layout: $(CHECK_SETTINGS)
 	@for file in $(LAYOUT_CHECK_DEF) $(LAYOUT_BANDS_DEF); do \
 	  test -f $$file || { echo "$@: FAIL, $$file is missing"; exit 1; }; done
 	python3 $(SCRIPTS)/check_floorplan.py --def $(LAYOUT_CHECK_DEF) --settings $(CHECK_SETTINGS) \
-	  --lef $(SC_LEF) $(MACRO_LEFS) --scan-chains $(SCAN_CHAINS) --bands-def $(LAYOUT_BANDS_DEF) --final
+	  --lef $(SC_LEF) $(MACRO_LEFS) --scan-chains $(SCAN_CHAINS) --bands-def $(LAYOUT_BANDS_DEF) --final \
+	  $(PIN_ORDER_ARGS)
 
 # Show that a chain one flop short of the others is caught
 check-layout-fails: $(BAD_CASES)

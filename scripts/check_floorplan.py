@@ -254,6 +254,75 @@ def check_pins(check, design, settings):
                      (f", such as {lane_misses[0]}" if lane_misses else ""))
 
 
+EDGES = ("west", "south", "east", "north")
+
+
+def pin_edges(design):
+    """Signal pins of each edge, west and east from south to north, south and north from west to east."""
+    x0, y0, x1, y1 = design["die"]
+    edges = {edge: [] for edge in EDGES + ("inside",)}
+    for name, pin in design["pins"].items():
+        if name in ("VDD", "VSS") or not pin["location"]:
+            continue
+        x, y = pin["location"]
+        if x <= x0 + 1:
+            edges["west"].append((y, name))
+        elif x >= x1 - 1:
+            edges["east"].append((y, name))
+        elif y <= y0 + 1:
+            edges["south"].append((x, name))
+        elif y >= y1 - 1:
+            edges["north"].append((x, name))
+        else:
+            edges["inside"].append((x, name))
+    return {edge: [name for _, name in sorted(pins)] for edge, pins in edges.items()}
+
+
+def write_pin_order(design, def_file, path):
+    edges = pin_edges(design)
+    if edges["inside"]:
+        raise SystemExit(f"check_floorplan: FAIL, {def_file} has pins off the edges, such as {edges['inside'][0]}")
+    with open(path, "w") as out:
+        out.write(f"# Signal pins of each edge in order, written by scripts/check_floorplan.py --write-pin-order\n"
+                  f"# from {def_file}. One pin a line as EDGE NAME: the west and east edges from\n"
+                  f"# south to north, the south and north edges from west to east.\n")
+        for edge in EDGES:
+            for name in edges[edge]:
+                out.write(f"{edge} {name}\n")
+    print(f"check_floorplan: wrote {sum(len(edges[e]) for e in EDGES)} pins of {def_file} into {path}", flush=True)
+
+
+def check_pin_order(check, design, path):
+    wanted = {}
+    for number, line in enumerate(open(path), 1):
+        line = line.split("#", 1)[0].strip()
+        if not line:
+            continue
+        words = line.split()
+        if len(words) != 2 or words[0] not in EDGES:
+            raise SystemExit(f"check_floorplan: FAIL, {path} line {number} is not EDGE NAME: {line!r}")
+        wanted.setdefault(words[0], []).append(words[1])
+    if not wanted:
+        raise SystemExit(f"check_floorplan: FAIL, {path} lists no pins")
+    found = pin_edges(design)
+    misses = []
+    for edge in EDGES:
+        want, have = wanted.get(edge, []), found[edge]
+        if want == have:
+            continue
+        extra = [name for name in have if name not in want]
+        missing = [name for name in want if name not in have]
+        if extra or missing:
+            misses.append(f"{edge} edge: {len(extra)} pins not listed there" + (f" (such as {extra[0]})" if extra else "") +
+                          f", {len(missing)} listed pins not there" + (f" (such as {missing[0]})" if missing else ""))
+        else:
+            index = next(i for i, (a, b) in enumerate(zip(want, have)) if a != b)
+            misses.append(f"{edge} edge: pin {index + 1} is {have[index]} where the list has {want[index]}")
+    count = sum(len(names) for names in wanted.values())
+    detail = f"{count} pins on {len(wanted)} edges against {path}"
+    check.report("pin order", not misses, detail + ("; " + "; ".join(misses) if misses else ", each edge in the listed order"))
+
+
 def check_supply_pins(check, design, settings):
     top = design["die"][3]
     wanted = int(settings["SUPPLY_TAPS"])
@@ -462,6 +531,8 @@ def main():
     parser.add_argument("--checks", default="outline,utilization,pins,supply,macros,layers,scan,spares")
     parser.add_argument("--final", action="store_true",
                         help="the layout is routed, so utilization must also reach the target less the tolerance")
+    parser.add_argument("--pin-order", help="file of EDGE NAME lines: the pins of each edge must stand in its order")
+    parser.add_argument("--write-pin-order", help="write the DEF's pins of each edge in order into this file and stop")
     parser.add_argument("--bands-def", help="DEF whose engine regions and groups stand in for the checked DEF's, "
                                             "which the clock tree stage removes")
     args = parser.parse_args()
@@ -471,6 +542,9 @@ def main():
     settings = read_settings(args.settings)
     masters = read_lef(args.lef)
     design = read_def(args.def_file)
+    if args.write_pin_order:
+        write_pin_order(design, args.def_file, args.write_pin_order)
+        return 0
 
     # Take the engine bands from the placed design
     if args.bands_def and not design["regions"]:
@@ -490,6 +564,8 @@ def main():
         check_keepouts(check, design, settings, masters, cells)
     if "pins" in checks:
         check_pins(check, design, settings)
+        if args.pin_order:
+            check_pin_order(check, design, args.pin_order)
     if "supply" in checks:
         check_supply_pins(check, design, settings)
     if "macros" in checks:
