@@ -4,19 +4,22 @@
 DESIGN_JSON = lp/design.json
 
 # Outline
-# Three routed layouts gave 1.838 to 1.872 mm2 of cells: 62.99% of the core
-# less the macros at 2984 x 1492 um, 61.24% at 3000 x 1500 um and 61.24% at
-# 2994 x 1497 um. 2982 x 1491 um leaves 2.961 mm2, which 1.838 mm2 fills to
-# 62.1%.
-export DIE_WIDTH = 2982
-export DIE_HEIGHT = 1491
+# Five routed layouts gave 1.838 to 1.872 mm2 of cells (mean 1.854 mm2),
+# as repair buffers and resizing differ from run to run: 62.99% of the core
+# less the macros at 2984 x 1492 um, 61.24% at 3000 x 1500 um, 61.24% at
+# 2994 x 1497 um, then 62.39% and 62.78% at 2982 x 1491 um. 2990 x 1495 um
+# leaves 2.989 mm2, which the mean fills to 62.0% and the runs' extremes
+# to 61.5% and 62.6%.
+export DIE_WIDTH = 2990
+export DIE_HEIGHT = 1495
 
 # West column
 # The column is widened until the metric store rows keep gaps of about
 # 20 um, the two macro halos. At 3000 x 1500 um the gaps of 32.6 um held
 # repair buffers 235 um from the nearest spare flop, south of the macro
-# rows' reach of any spare group.
-export TOP_COLUMN_DENSITY = 0.525
+# rows' reach of any spare group. At 2990 x 1495 um a density of 0.497
+# gives a column of 156.1 um and gaps of 20.16 um.
+export TOP_COLUMN_DENSITY = 0.497
 
 # Fill
 # With the tiles 0.6 um off drawn metal, one Metal2 window of the respin
