@@ -28,14 +28,15 @@ CONFIG=katsura_siso_lp handoff`` in ``build/katsura_siso_lp/handoff``.
      - Release 2.0
      - Release 1.0 and 1.1
    * - die
-     - 2,982 x 1,491 um
+     - 2,990 x 1,495 um
      - 3,140 x 1,570 um
    * - core
-     - 2,961.60 x 1,466.64 um from (10.08, 11.34) um
+     - 2,969.76 x 1,470.42 um from (10.08, 11.34) um
      - 3,119.52 x 1,546.02 um from (10.08, 11.34) um
    * - pins
-     - the same edges; west and east edges in release 1.0's order; the 39
-       test pins of the south edge in another order within the same span
+     - the same edges in release 1.0's order; the 39 test pins of the
+       south edge at release 1.0's places (20.64 to 131.04 um from the
+       west edge), the west and east pins at positions of their own
        (pin order file)
      - pin order file of release 1.0
    * - supply taps

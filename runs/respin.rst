@@ -9,10 +9,11 @@ macros, against release 1.0's 137,203 cells and 11,533 registers
 (``build/katsura_siso_lp/synth/results.rpt``). The layout is release 1.0's
 floorplan and flow with the settings of ``flow/katsura_siso_lp.mk``. Only
 the outline, the west column and the fill tiles' distance to drawn metal
-differ from release 1.0. Every run was built with ``make
+differ from release 1.0, and from r5 on the south-edge test pins stand at
+release 1.0's places. Every run was built with ``make
 CONFIG=katsura_siso_lp gds``, runs r2 to r4 on clean clones of the commit
-named, and the figures are the flow's own (``logs/*.log``) unless a check
-is named.
+named and r5 and r6 in the working checkout at the commit named, and the
+figures are the flow's own (``logs/*.log``) unless a check is named.
 
 Runs
 ----
@@ -56,7 +57,23 @@ Runs
      - +0.223 / +0.040
      - +0.223 / +0.080
      - 0.252 / 0.120
-     - every own check passes; the release layout
+     - every own check passes; its sign-off of record failed rtl alone;
+       the test pins are out of release 1.0's order
+   * - r5
+     - 36178a9
+     - 2982 x 1491
+     - +0.187 / +0.048
+     - +0.187 / +0.091
+     - 0.213 / 0.104
+     - test pins at release 1.0's places; utilization 62.78%, over the
+       62.5% check
+   * - r6
+     - fa05551
+     - 2990 x 1495
+     - +0.203 / +0.053
+     - +0.203 / +0.095
+     - 0.306 / 0.106
+     - utilization 62.25%; the release layout
 
 Every run ended with 0 router DRC violations and 0 antenna violations.
 
@@ -76,10 +93,21 @@ r1          1.872        2.971        62.99%
 r2          1.849        3.019        61.24%
 r3          1.838        3.001        61.24%
 r4          1.850        2.966        62.39%
+r5          1.862        2.966        62.78%
+r6          1.861        2.989        62.25%
 ==========  ===========  ===========  ===========
 
 Free is the core less the macros, as ``make check-layout`` counts it on
-each final DEF. Run r4's outline was set for r3's cells at 62.1%.
+each final DEF. Run r4's outline was set for r3's cells at 62.1%. The
+same netlist at the same outline routed 1.850 mm2 in r4 and 1.862 mm2 in
+r5, where only the test pins moved: the timing repair's buffers and sizes
+differ from run to run (r5 had 1,540 fewer 8-site decaps, 452 more
+``inv_1`` and 434 more ``inv_2`` than r4), so one run's cell area is no
+ground for the outline. From r6 the outline is set for the mean of r1 to
+r5, 1.854 mm2, at 62.0%: 2990 x 1495 um leaves 2.989 mm2, and the five
+runs' extremes would fill it to 61.5% and 62.6%. The west column's
+density falls from 0.525 to 0.497, so the metric store rows keep gaps of
+20.16 um.
 
 Spares between the macros
 -------------------------
@@ -94,6 +122,21 @@ group lay north of the macro row, so ``make spare-gds`` failed::
 From r3 on, the west column is widened (``TOP_COLUMN_DENSITY``) until the
 gaps are 20.16 um, the two halos, and no cell fits between the macros.
 Run r4 passes with the farthest cell 116.9 um from a whole group.
+
+Test pins
+---------
+
+Release 1.0's floorplan orders the input and lane pins, but leaves the
+39 test pins of the south edge to the pin placer within their span, so
+r1 to r4 had them in another order than release 1.0 (r4's sixth pin from
+the west was ``scan_in[14]``, release 1.0's ``scan_out[0]``). From r5 the
+floorplan fixes each at release 1.0's place (``TEST_PIN_PLACES``, the x of
+each pin's centre in release 1.0's final DEF), and release 1.0's own
+floorplan, which sets none, is rebuilt byte for byte. The floorplan and
+layout checks compare the pins of each edge, in order, with
+``lp/pin_order.txt``, written from release 1.0's final DEF by ``make
+pin-order-release10``: r4's final DEF fails it at south pin 6, r5 and r6
+pass with 184 pins on three edges.
 
 Fill
 ----

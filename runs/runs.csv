@@ -42,4 +42,6 @@ date,commit,stage,cells,registers,area_mm2,wns_ns,tns_ns,hold_ns,overflow,drc,no
 2026-12-23 09:53,e897278,eco,,7814,,0.176,0.00,0.091,,0,release 2.0 run r1: die 2984 x 1492; utilization 62.99% over the check; Metal2 window 24.9%; skew 0.281 ns slow,0.17714,0.091076
 2026-12-23 10:25,139817b,eco,,7814,,0.059,0.00,0.096,,0,release 2.0 run r2: die 3000 x 1500; utilization 61.24%; tied spare flop 234.6 um from a buffer between macros,,
 2026-12-23 10:46,acd9d1c,eco,,7814,,0.057,0.00,0.090,,0,release 2.0 run r3: die 2994 x 1497 with macro gaps of 20.16 um; utilization 61.24%; clk skew 0.368 ns slow,,
-2026-12-23 11:17,5d546a4,eco,,7814,,0.223,0.00,0.080,,0,release 2.0 run r4: die 2982 x 1491; utilization 62.39%; every own check passes; clk skew 0.252 ns slow and 0.120 ns fast,,
+2026-12-23 11:17,5d546a4,eco,,7814,,0.223,0.00,0.080,,0,release 2.0 run r4: die 2982 x 1491; utilization 62.39%; every own check passes; clk skew 0.252 ns slow and 0.120 ns fast,0.222424,0.058494
+2026-12-23 16:14,36178a9,eco,,7814,,0.187,0.00,0.091,,0,release 2.0 run r5: test pins at release 1.0's places; die 2982 x 1491; utilization 62.78% over the check; clk skew 0.213 ns slow,,
+2026-12-23 16:40,fa05551,eco,,7814,,0.203,0.00,0.095,,0,release 2.0 run r6: die 2990 x 1495 for the mean routed cell area at 62%; utilization 62.25%; clk skew 0.306 ns slow and 0.106 ns fast,,

@@ -44,3 +44,25 @@ katsura_siso_eco1,synth_cells,137446
 katsura_siso_eco1,throughput_per_engine_msym_s,127.65
 katsura_siso_eco1,timed_endpoints,107708
 katsura_siso_eco1,wire_length_um,8.60279e+06
+katsura_siso_lp,bench_cycles,129985
+katsura_siso_lp,bench_engines,2
+katsura_siso_lp,bench_latency_cycles,534
+katsura_siso_lp,bench_loaded_latency_cycles,1406
+katsura_siso_lp,bench_throughput_5400_msym_s,254.6
+katsura_siso_lp,bench_throughput_768_msym_s,254.5
+katsura_siso_lp,bench_throughput_msym_s,255.3
+katsura_siso_lp,bench_throughput_per_engine_msym_s,127.65
+katsura_siso_lp,cell_area_um2,1.86075e+06
+katsura_siso_lp,core_area_um2,4.36679e+06
+katsura_siso_lp,die_area_um2,4.47005e+06
+katsura_siso_lp,excepted_endpoints,31456
+katsura_siso_lp,exceptions,10
+katsura_siso_lp,hold_slack_ns,0.095295
+katsura_siso_lp,max_delays_ns,7.8
+katsura_siso_lp,period_ns,7.8125
+katsura_siso_lp,power_mw,202.375
+katsura_siso_lp,setup_slack_ns,0.203438
+katsura_siso_lp,synth_cells,126285
+katsura_siso_lp,throughput_per_engine_msym_s,127.65
+katsura_siso_lp,timed_endpoints,74039
+katsura_siso_lp,wire_length_um,7.38908e+06
