@@ -43,10 +43,10 @@ CONFIG=katsura_siso_lp handoff`` in ``build/katsura_siso_lp/handoff``.
      - five a rail on TopMetal2 at the north edge
      - the same
    * - power at the peak workload (typical corner)
-     - 202.20 mW
+     - 202.37 mW
      - 236.1 mW (1.0), 236.8 mW (1.1)
    * - static drop at that power, VDD / VSS
-     - 0.514% (6.17 mV), worse rail
+     - 0.527% / 0.536% (6.44 mV on VSS)
      - 0.622% / 0.661% (1.0), 0.663% (1.1)
 
 The pins keep their edges and groups: ``in_`` pins mid-height on the west

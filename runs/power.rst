@@ -233,63 +233,68 @@ Left out, with the reason:
 Release 2.0 against release 1.1
 -------------------------------
 
-The respin's sign-off of record (``build/signoff/katsura_siso_lp-record1``,
-``signoff run signoff/katsura_siso_lp.toml --record`` on layout run r4 of
-commit 5d546a4, ``runs/respin.rst``; SIGNOFF FAIL on the rtl check alone,
-see the README) gives 202.20 mW at the same corner
-and workload, 34.60 mW (14.6%) below release 1.1 and 10.80 mW below the
-213.0 mW of the specification. ``make power-breakdown-lp`` splits it in
-the same way. Both engines are summed in the table by unit.
+The respin's sign-off of record (``build/signoff/katsura_siso_lp-record5``,
+``signoff run signoff/katsura_siso_lp.toml --record`` on layout run r6 of
+commit fa05551, ``runs/respin.rst``) gives 202.37 mW at the same corner and
+workload, 34.42 mW (14.5%) below release 1.1 and 10.63 mW below the
+213.0 mW of the specification. ``make power-breakdown-lp`` splits it in the
+same way (its sums agree with the sign-off's figure and groups within
+0.01 mW). Both engines are summed in the table by unit.
 
 =============  ========  ========  ========
 Category       1.1 (mW)  2.0 (mW)  Change
 =============  ========  ========  ========
-clock network     20.27     13.98     -6.29
-register          66.79     40.30    -26.49
+clock network     20.27     13.58     -6.69
+register          66.79     40.86    -25.93
 macro             85.38     85.38      0.00
-combinational     64.35     62.54     -1.81
-total            236.79    202.20    -34.60
+combinational     64.35     62.56     -1.80
+total            236.79    202.37    -34.42
 =============  ========  ========  ========
 
 =============================  =========  =========  ========  ========  ========
 Unit (both engines)            1.1 regs   2.0 regs   1.1 (mW)  2.0 (mW)  Change
 =============================  =========  =========  ========  ========  ========
-branch metrics, fwd and bwd         2946        450     35.53      6.53    -29.00
-branch metrics, acquisition         1446        198      2.58      0.50     -2.08
-recursions, fwd and bwd              384        384     19.72     24.10     +4.38
-recursions, acquisition              192        192      1.48      1.78     +0.30
-combine                             1886       1886     42.21     42.56     +0.36
-metric store                         456        456     88.58     88.90     +0.33
-configuration                        279        281      1.98      0.49     -1.49
-engine top                           380        380      2.20      1.02     -1.19
-clock network                          0          0     20.27     13.98     -6.29
-lanes                                 75         75      1.10      1.45     +0.36
-all other units                     3649       3636     21.17     20.90     -0.27
-total                              11693       7938    236.79    202.20    -34.60
+branch metrics, fwd and bwd         2946        450     35.52      6.70    -28.82
+branch metrics, acquisition         1446        198      2.58      0.48     -2.09
+recursions, fwd and bwd              384        384     19.72     24.05     +4.33
+recursions, acquisition              192        192      1.48      1.81     +0.33
+combine                             1886       1886     42.21     43.64     +1.43
+metric store                         456        456     88.58     89.24     +0.66
+configuration                        279        281      1.98      0.42     -1.56
+engine top                           380        380      2.20      1.01     -1.19
+clock network                          0          0     20.27     13.58     -6.69
+lanes                                 75         75      1.10      0.76     -0.33
+all other units                     3649       3636     21.17     20.68     -0.49
+total                              11693       7938    236.79    202.37    -34.42
 =============================  =========  =========  ========  ========  ========
 
 The branch metric units keep 100 and 125 registers an engine: the 80
 folded sums, the held products, the anchor, the tag and the valid. The
-energy subtraction now sits in the recursions and adds 4.68 mW of their
-logic, and 0.69 mW in the combine and the metric store's write data. The
-lanes gain 0.36 mW because the clamp's logic now ends at the lane register
-and is counted there. The clock network loses 6.29 mW with 3,755
-fewer registers, the gated configuration and the smaller die, which this
-breakdown cannot separate.
+energy subtraction now sits in the recursions and adds 4.66 mW of their
+logic, and 2.09 mW in the combine and the metric store's write data. The
+clock network loses 6.69 mW with 3,755 fewer registers, the gated
+configuration and the smaller die, which this breakdown cannot separate.
 
 ======  ===================================  ===========  ===========
 Item    Measure                              Expected mW  Measured mW
 ======  ===================================  ===========  ===========
-M1      folded sums registered                      27.0         25.7
+M1      folded sums registered                      27.0         24.2
 M2      configuration on clock gates                 2.5          2.7
-M1-M3   clock network (all three)                (4.2+1.0)        6.3
-Other   lanes and all other units                     --         -0.1
-Sum                                                 30.5         34.6
+M1-M3   clock network (all three)                (4.2+1.0)        6.7
+Other   lanes and all other units                     --          0.8
+Sum                                                 30.5         34.4
 ======  ===================================  ===========  ===========
 
 M1's measured figure is the change of the branch metric units, the
-recursions, the combines and the metric stores (-31.08 + 5.36), and M2's
+recursions, the combines and the metric stores (-30.92 + 6.75), and M2's
 that of the configuration and the engines' own registers. The expected 27.0
 for M1 held 4.2 mW of clock network, which the measured row shows apart.
 Each figure comes from the one record run, since no run was made with one
 measure alone.
+
+The same RTL on layout r4 (``katsura_siso_lp-record1``, 2982 x 1491 um,
+before the test pins moved) gave 202.20 mW: M1 25.7, M2 2.7, clock
+network 6.3 and the lanes 1.45 mW. A unit's figure thus moves by up to
+about 1 mW from one layout of the same netlist to the next (the
+combine's 42.56 against 43.64 mW, the lanes' 1.45 against 0.76 mW), with
+its buffers and wires, while the total moved by 0.17 mW.

@@ -407,3 +407,101 @@ BIST faults on release 1.1, the four-state reset, equivalence of each
 final netlist (52 s and 77 s), and on release 1.1 the hand-off views with
 their checks and the failing port-timing case. No step failed, so nothing
 was rerun.
+
+Release 2.0
+===========
+
+Release 2.0 is layout run r6 of ``runs/respin.rst``, built from commit
+fa05551 with ``make CONFIG=katsura_siso_lp gds`` and signed off by the run
+of record ``build/signoff/katsura_siso_lp-record5`` (``signoff run
+signoff/katsura_siso_lp.toml --record -j 6``, commit ad7d94a's settings).
+Every figure below is measured on the final database
+(``build/katsura_siso_lp/final/katsura_siso.odb``), the filled GDS and the
+netlist written from it, each with ``make CONFIG=katsura_siso_lp`` in the
+working checkout.
+
+Exit criteria
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Criterion
+     - Figure
+     - Source
+   * - spare-cell spacing
+     - 124 groups of 8 cells and their ties, the largest distance from a
+       standard cell to a group 117.4 um (limit 150 um), groups 0.96% of
+       cell area
+     - ``make spare-gds`` on the final GDS
+   * - density of every layer
+     - every layer within its global and window limits, lowest window
+       Metal5 26.8%
+     - ``make density`` on the final GDS
+   * - utilization and chains
+     - 62.25% (1.861 mm2 of cells in 2.989 mm2), 16 chains of 488 and 489
+       flops, 184 pins in release 1.0's order
+     - ``make check-layout`` on the final DEF
+   * - static IR drop at the workload's power (202.37 mW)
+     - VDD 0.527% (6.33 mV), VSS 0.536% (6.44 mV), against 1.6%
+     - sign-off ``ir`` of the run of record
+   * - memory BIST through the test access port at 128 MHz, and three
+       memory faults
+     - BIST_STATUS done (00000002) 5,511 cycles after the request, no fail,
+       on all 10 macros; each fault caught on its own macro
+     - ``make bist-sim``, ``make bist-faults`` on the final netlist
+   * - scan shift through all 16 chains
+     - 16 chains of 488 and 489 flops shifted 745 cycles with every bit
+       unchanged
+     - ``make scan-sim`` on the final netlist
+   * - four-state reset check
+     - no control output unknown in 400 cycles
+     - ``make reset-x-layout`` on the final netlist
+   * - equivalence
+     - the final netlist EQUIVALENT to the RTL in 51 s
+     - ``make equiv-layout`` on the final netlist
+   * - hand-off views
+     - LEF against the GDS and the pin order within 1 nm; 572 port timing
+       figures a corner within 0.010 ns (largest 0.0027 ns, slow
+       clock-to-output of ``out_llr[35]``)
+     - ``make handoff`` (``check-views``, ``check-port-timing``)
+
+Lines of the logs:
+
+::
+
+   spare_report: distance         ok   largest 117.4 um from engines[1].u_engine._090747_ (sg13g2_inv_1) at (1496.9, 500.9), limit 150 um
+   density: Metal5     global  50.2% (35 to 60), 21 windows  26.8% at (1200, 400) to  60.6% at (0, 0) (25 to 75)  PASS
+   check_floorplan: utilization                ok   62.25% (1.861 mm2 of cells, 2.989 mm2 free), 61.5% to 62.5% wanted
+   check_floorplan: pin order                  ok   184 pins on 3 edges against lp/pin_order.txt, each edge in the listed order
+   bist: cycle 6180, BIST_STATUS 00000002 after 23 polls, 5511 cycles after the request
+   bist-faults: PASS, the clean run passed and the march caught each fault on its own macro
+   SCAN PASS: 16 chains shifted 745 cycles
+   RESET_X PASS: no control output unknown in 400 cycles
+   equiv-layout: eqcheck exit 0 after 51 s
+   check_views: PASS within a tolerance of 1 nm
+   port_timing: slow 572 figures within 0.010 ns: PASS
+
+Rebuild from committed files
+----------------------------
+
+CI on a clean clone of commit ad7d94a with an empty HOME and an empty
+build folder passed 36 of 36 steps in 1,497 s (25 minutes, beside the
+sign-off of record). Its release 2.0 flow, rebuilt from synthesis, gave a
+routed database (``eco.odb``) equal byte for byte to r6's, and equal
+floorplan, placed and routed DEF files.
+
+make signoff from an empty build folder
+---------------------------------------
+
+``make signoff SIGNOFF_JOBS=6`` was started on a clean clone of commit
+fa05551 (empty build folder, empty HOME) at 16:41 on 2026-12-23. It
+rebuilt release 1.0 to its filled GDS and hand-off views, and its release
+1.0 sign-off passed 19 checks before the machine ran out of memory at
+17:41 with the release 2.0 run of record beside it: the kernel killed the
+sign-off's process (12.5 GB resident), and make stopped. Two whole
+sign-offs with 6 jobs each do not fit in this machine's 47 GB together.
+The run was not repeated in this work, because with the release run of
+release 2.0 it needs over five hours alone. An earlier clone of commit
+36178a9 was stopped by hand after 45 minutes, when its layout of release
+2.0 (run r5) was replaced.

@@ -179,3 +179,34 @@ SIGNOFF FAIL with 26 checks passed and four failed:
 Its power was 203.24 mW against release 1.1's 236.79 mW, with setup
 +0.177 ns and hold +0.091 ns. After that run the RTL was frozen
 (README). No RTL change followed.
+
+Runs of record
+--------------
+
+Each is ``signoff run signoff/katsura_siso_lp.toml --record`` on the filled
+GDS of the run named, with 5 or 6 jobs:
+
+- ``katsura_siso_lp-record1`` on r4, commit a982a26's settings: SIGNOFF
+  FAIL, 28 passed, rtl failed on 28 registers (``stage5_unopposed``
+  elements 0 and 2, LLR 0 and 2 of each lane), the pattern of three-element
+  unpacked arrays named in reverse order by synthesis and the check's RTL
+  reader. Commit 4eaaf83 leaves them unpaired, and the miss stood as a
+  pending row. Setup +0.222 ns, hold +0.058 ns, 202.20 mW, IR 0.514%.
+- ``katsura_siso_lp-record2`` on r4 and ``katsura_siso_lp-record3`` on r5
+  were stopped before their end, the first to free the machine, the second
+  when r5 missed the utilization check.
+- ``katsura_siso_lp-record4`` on r6, commit 4eaaf83's settings: SIGNOFF
+  FAIL, 28 passed; the rtl comparison passed, and the check failed only
+  because the pending row ``katsura_siso_lp:rtl:registers`` had nothing
+  left under it. The row was removed (commit ad7d94a).
+- ``katsura_siso_lp-record5`` on r6 with the row removed (commit ad7d94a):
+  SIGNOFF PASS, 29 passed, 96 minutes beside CI; the sign-off of record
+  (README, Release 2.0). Its 22 figures equal record4's, which are in
+  ``runs/signoff.csv``.
+
+::
+
+   PASS  rtl          7 of 7 items passed, 4950 s
+   PASS  ir           2 of 2 items passed, 3632 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS katsura_siso_lp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
