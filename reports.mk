@@ -135,7 +135,7 @@ power-breakdown-eco1:
 	  --csv $(POWER_CSV) --category-csv $(basename $(POWER_CSV))_categories.csv
 
 # Power of release 2.0's sign-off of record by unit and category
-POWER_LP_SIGNOFF = build/signoff/katsura_siso_lp-record4
+POWER_LP_SIGNOFF = build/signoff/katsura_siso_lp-record5
 power-breakdown-lp:
 	$(MAKE) power-breakdown-eco1 POWER_SIGNOFF=$(POWER_LP_SIGNOFF) \
 	  POWER_DEF=build/katsura_siso_lp/final/$(DESIGN).def POWER_SPARE_NAMES= \
