@@ -313,8 +313,9 @@ Review of the power-recovery respin
 
 Release 2.0, the all-layer respin of release 1.1 for power, was planned
 against four failing cases, P1 to P4. The last column names the sign-off
-checks that cover each, which passed in the respin's first run of record
-(``katsura_siso_lp-record1``); its release run is still to run.
+checks that cover each, which passed in the respin's run of record
+(``katsura_siso_lp-record5``, layout r6) and its release run
+(``katsura_siso_lp-release1``), both SIGNOFF PASS.
 
 .. list-table::
    :header-rows: 1

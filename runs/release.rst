@@ -482,6 +482,26 @@ Lines of the logs:
    check_views: PASS within a tolerance of 1 nm
    port_timing: slow 572 figures within 0.010 ns: PASS
 
+Release run
+-----------
+
+``signoff run signoff/katsura_siso_lp.toml --release -j 8`` on r6's filled
+GDS, commit edc5cd8, alone on the machine, 68 minutes
+(``build/signoff/katsura_siso_lp-release1``):
+
+::
+
+   PASS  rtl          7 of 7 items passed, 3354 s
+   PASS  ir           2 of 2 items passed, 2753 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS katsura_siso_lp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its ``record`` item compares 24 figures with release 2.0's rows of
+``runs/signoff.csv`` and finds them all within 2%. Among its notes this
+stands open, as in release 1.0: 147 of 26,583 compare points of the rtl
+check rest on 20,000 random cycles (the acquisition correlators'
+``out_products``), which the equivalence proof of the netlists covers.
+
 Rebuild from committed files
 ----------------------------
 

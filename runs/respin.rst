@@ -210,3 +210,10 @@ GDS of the run named, with 5 or 6 jobs:
    PASS  ir           2 of 2 items passed, 3632 s
    PASS  goals        4 of 4 items passed, 0 s
    SIGNOFF PASS katsura_siso_lp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The release run ``signoff run signoff/katsura_siso_lp.toml --release -j 8``
+on the same GDS (``build/signoff/katsura_siso_lp-release1``, commit
+edc5cd8, alone on the machine, 68 minutes)::
+
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS katsura_siso_lp: 30 passed; not applicable: frozen, rebuilt, levels, faults
