@@ -509,7 +509,9 @@ CI on a clean clone of commit ad7d94a with an empty HOME and an empty
 build folder passed 36 of 36 steps in 1,497 s (25 minutes, beside the
 sign-off of record). Its release 2.0 flow, rebuilt from synthesis, gave a
 routed database (``eco.odb``) equal byte for byte to r6's, and equal
-floorplan, placed and routed DEF files.
+floorplan, placed and routed DEF files. CI on a clean clone of commit
+9ebfaa6 with an empty HOME, alone on the machine, passed 36 of 36 in 986 s
+(16 minutes 26 seconds).
 
 make signoff from an empty build folder
 ---------------------------------------
