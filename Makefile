@@ -348,7 +348,7 @@ FINAL_DB = LAYOUT_DB=$(FINAL_DIR)/$(DESIGN).odb
 define signoff_checks
 	signoff run signoff/$(CONFIG).toml $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) --out $(SIGNOFF_OUT)
 	$(MAKE) density density-fails spare-gds spare-gds-fails clock-report check-layout LAYOUT_CHECK_DEF=$(FINAL_DIR)/$(DESIGN).def
-	$(MAKE) scan-sim bist-sim reset-x-layout equiv-layout $(FINAL_DB)
+	$(MAKE) scan-sim bist-sim bist-faults reset-x-layout equiv-layout $(FINAL_DB)
 endef
 
 .PHONY: signoff signoff-lp
