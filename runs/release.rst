@@ -516,14 +516,68 @@ floorplan, placed and routed DEF files. CI on a clean clone of commit
 make signoff from an empty build folder
 ---------------------------------------
 
-``make signoff SIGNOFF_JOBS=6`` was started on a clean clone of commit
-fa05551 (empty build folder, empty HOME) at 16:41 on 2026-12-23. It
-rebuilt release 1.0 to its filled GDS and hand-off views, and its release
-1.0 sign-off passed 19 checks before the machine ran out of memory at
-17:41 with the release 2.0 run of record beside it: the kernel killed the
-sign-off's process (12.5 GB resident), and make stopped. Two whole
-sign-offs with 6 jobs each do not fit in this machine's 47 GB together.
-The run was not repeated in this work, because with the release run of
-release 2.0 it needs over five hours alone. An earlier clone of commit
-36178a9 was stopped by hand after 45 minutes, when its layout of release
-2.0 (run r5) was replaced.
+``make signoff SIGNOFF_JOBS=6`` ran on a clean clone of commit fd96352
+(``/var/cache/katsura_siso/release20``, its ``build/`` a link to an empty
+folder, HOME an empty folder), alone on the machine, from 21:26:58 on
+2026-12-23 to 00:27:26 on 2026-12-24, in 180 minutes 28 seconds, and ended
+with exit status 0. One sign-off ran at a time. It rebuilt release 1.0
+from synthesis to the filled GDS and its hand-off views, signed it off and
+ran its own checks; then patched the ECO's sources and netlist, ran the
+ECO stage on the rebuilt release 1.0 database, and signed off and checked
+release 1.1; then synthesized and laid out release 2.0 from its RTL to the
+filled GDS and its hand-off views, and signed it off and checked it. The
+lock item reads N/A in all three runs, because a clean clone has no locked
+copy beside it to compare. Everything else ran:
+
+::
+
+   SIGNOFF PASS katsura_siso: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS katsura_siso_eco1: 30 passed; not applicable: lock, rebuilt, levels, faults
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS katsura_siso_lp: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   PASS  record       24 of 24 items passed, 0 s
+
+The longest sign-off item took 3,268 s (release 1.0, mutants), 2,672 s
+(release 1.1) and 2,336 s (release 2.0). Each ``record`` item finds every
+figure within 2% of ``runs/signoff.csv``; the main ones, read from each
+run's ``report.json``:
+
+==========================  =============  ===========  ===========
+Figure                      Release 1.0    Release 1.1  Release 2.0
+==========================  =============  ===========  ===========
+setup slack (ns)            +0.2081        +0.2103      +0.2034
+hold slack (ns)             +0.0867        +0.0862      +0.0953
+power (mW)                  236.14         236.79       202.37
+IR drop (%)                 0.661          0.663        0.536
+clock skew (ns)             0.161          0.326        0.244
+==========================  =============  ===========  ===========
+
+The own checks passed on all three final layouts. On release 2.0: density
+(0 misses, lowest window Metal5 26.8%) and the unfilled GDS refused;
+spares (124 groups, 0.96%, farthest cell 117.4 um) and the three failing
+cases of the spare report; the clock report (insertion delay and skew
+2.440 and 0.306 ns slow, 1.060 and 0.106 ns fast, no unbuffered gated net
+of ten sinks or fewer); utilization 62.25% with 16 chains and the 184 pins
+in release 1.0's order; scan shift (745 cycles); BIST (done 5,511 cycles
+after the request, in_ready low 5,127 cycles); the four-state reset;
+equivalence of the final netlist (EQUIVALENT, 29 s); and the hand-off
+views with ``check-views`` (1 nm) and ``check-port-timing`` (572 figures
+a corner within 0.010 ns, largest 0.0027 ns). Release 1.0 and 1.1
+passed the same checks as in the make signoff run of release 1.1 above,
+with the same scan shift (977 and 983 cycles), clock report (0.205 and
+0.095 ns of skew on release 1.0), utilization (62.39%) and BIST figures,
+and equivalence in 35 s and 33 s. No step failed, so nothing was rerun.
+
+This make signoff ran the three memory-fault BIST runs (``bist-faults``)
+on release 1.1 only. From commit b4ad422 it runs them on every final
+layout; they were then run with ``make bist-faults`` on the same clone's
+final databases of release 1.0 and release 2.0, and passed on both (each
+fault caught on its own macro, 10 s each).
+
+An earlier attempt on a clean clone of commit fa05551, started at 16:41
+on 2026-12-23, was killed by the kernel for memory at 17:41 during
+release 1.0's sign-off (12.5 GB resident), with the release 2.0 run of
+record beside it: two whole sign-offs with 6 jobs each do not fit in this
+machine's 47 GB together. A clone of commit 36178a9 was stopped by hand
+after 45 minutes, when its layout of release 2.0 (run r5) was replaced.

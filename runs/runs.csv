@@ -45,3 +45,4 @@ date,commit,stage,cells,registers,area_mm2,wns_ns,tns_ns,hold_ns,overflow,drc,no
 2026-12-23 11:17,5d546a4,eco,,7814,,0.223,0.00,0.080,,0,release 2.0 run r4: die 2982 x 1491; utilization 62.39%; every own check passes; clk skew 0.252 ns slow and 0.120 ns fast,0.222424,0.058494
 2026-12-23 16:14,36178a9,eco,,7814,,0.187,0.00,0.091,,0,release 2.0 run r5: test pins at release 1.0's places; die 2982 x 1491; utilization 62.78% over the check; clk skew 0.213 ns slow,,
 2026-12-23 16:40,fa05551,eco,,7814,,0.203,0.00,0.095,,0,release 2.0 run r6: die 2990 x 1495 for the mean routed cell area at 62%; utilization 62.25%; clk skew 0.306 ns slow and 0.106 ns fast,,
+2026-12-24 00:27,fd96352,signoff,,7814,,0.203,0.00,0.095,,0,make signoff on a clean clone from an empty build folder: releases 1.0 and 1.1 and 2.0 rebuilt and signed off one after another in 180 min; SIGNOFF PASS for each with record 24/25/24 within 2%; every own check passes; release 2.0 power 202.37 mW,0.203438,0.095295
