@@ -511,7 +511,9 @@ sign-off of record). Its release 2.0 flow, rebuilt from synthesis, gave a
 routed database (``eco.odb``) equal byte for byte to r6's, and equal
 floorplan, placed and routed DEF files. CI on a clean clone of commit
 9ebfaa6 with an empty HOME, alone on the machine, passed 36 of 36 in 986 s
-(16 minutes 26 seconds).
+(16 minutes 26 seconds). CI on a clean clone of commit 25950c3 (the
+record of make signoff below) with an empty HOME, alone on the machine,
+passed 36 of 36 in 538 s.
 
 make signoff from an empty build folder
 ---------------------------------------
