@@ -317,6 +317,105 @@ Every macro has its functional and BIST ports driven through its wrapper,
 captured in flops at its pins with no logic between, because the 2P read
 takes 6.56 ns at the slow corner and the 1P read 5.15 ns.
 
+Metric store of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.0 keeps every function, port and figure above and builds the
+metric store of each engine from four RM_IHPSG13_1P_256x64_c2_bm_bist macros,
+the symbol buffer's macro, so that all ten macros are of one type. A symbol's
+entry stays 128 bits (the 96 metric bits and the 32 correlator bits above) and
+lies in two macros side by side, a pair, with bits 63 to 0 in the pair's low
+macro and bits 127 to 64 in its high macro. The two pairs hold 256 words each,
+the two slots of the release's store.
+
+Even symbols of a window go to pair 0 and odd symbols to pair 1. Within its
+pair, symbol k of a window in slot s takes word {s, w} with w = floor(k / 2)
+in one use of the slot and w = 127 - floor(k / 2) in the next, so a slot
+still alternates its word order between uses. The engine control issues the
+address as ``{slot, w, k mod 2}``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address bits
+     - Meaning
+   * - 8
+     - slot
+   * - 7 to 1
+     - word w in the pair, ascending or descending by the slot's use
+   * - 0
+     - pair, the parity of the symbol
+
+The forward pass writes one entry a cycle in symbol order and the backward
+pass reads one a cycle in reverse, so each pass alternates between the pairs.
+Every window holds a multiple of four symbols, so each pass also alternates
+across a window boundary (a write of symbol L, which is odd, is followed by
+symbol 0 of the next window, and a read of symbol 0 by symbol L of the next).
+Once the two passes fall on different pairs they stay so, and each pair does
+one access a cycle. A macro is never read and written in one cycle: a read
+takes its pair, and a write whose pair is being read waits in a write buffer
+of one entry. The buffer's entry then finds its pair free in the next cycle,
+because the read has moved on to the other pair, while the write behind it
+goes to the pair being read and waits in its turn. A gap in either pass (an
+input stall, an idle engine) can change the alignment either way, and the
+same holds after it. One entry is therefore always enough, and an assertion
+in the RTL watches it. ``MEN`` of a pair is
+high only on an access, ``WEN`` only on a write and ``REN`` only on a read,
+because the macro charges 72.6 pJ for a cycle with both high.
+
+The address-order rule carries over. The forward pass into a slot still
+waits until the backward pass on the slot's previous window has started, and
+the word that symbol k overwrites held symbol 254 - k or 256 - k of that
+window, which the backward pass reads no later than one cycle after symbol
+255 - k. The forward pass reaches the store several cycles behind the
+backward pass, so every word is read before it is written again, and a word
+is always written before the backward pass asks for it. The testbench's store
+check confirms both on every run, with the check that no macro is read and
+written in one cycle.
+
+The timing of the store's interface is release 2.0's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle after the request
+     - Write
+     - Read
+   * - 1
+     - request registered; products taken one cycle late
+     - pair's enables and address at the pins
+   * - 2
+     - pair's enables and address at the pins; entry on ``A_DIN`` from the
+       products register and the recursion, or from the buffer
+     - macro read
+   * - 3
+     -
+     - read data in each macro's own pin register; products through the
+       pair multiplexer to the backward branch metric unit
+   * - 4
+     -
+     - metrics through the pair multiplexer into the combine's input register
+
+Each macro's read data is captured in flops at its pins with no logic
+between, as in the earlier releases, and the metrics are registered again
+after the pair multiplexer. That keeps the multiplexer off the path from the
+store into the combine, which is the path that needed the clock tree's 0.15 ns
+skew bound in release 1.0. The read registers of a pair, the products'
+late register, the buffer's data and the metrics' register each sit on a
+clock gate whose enable is a flop: a pair's read registers are clocked only in
+the cycle after the pair was read, by the engine or by the march.
+
+The other organization, two symbols a word over all four macros written and
+read in alternate cycles, would need 128-bit staging registers on both sides
+clocked on every access, and would tie the backward pass to one phase of a
+two-cycle rhythm, so that about half of the windows would wait a cycle to
+start. The macro energy is the same for both (one 128-bit write and one
+128-bit read a cycle, 226 pJ an engine in the typical Liberty, against 313 pJ
+on the four 2P macros), so the even/odd split was chosen for its smaller and
+mostly idle registers and for its schedule, which is release 2.0's: the
+latency stays 534 cycles and each engine keeps 127.65 Msym/s in the
+testbench's workload run.
+
 Configuration
 -------------
 
@@ -392,6 +491,15 @@ and each metric-store macro over 512 words, written through port A and read
 through port B. A read is compared one cycle after the read data reaches the
 wrapper's read register. A run takes 10 x 512 operations plus a few cycles
 (about 5,130 cycles, 40 us).
+
+In release 3.0 the march keeps its 512 steps. Address bit 8 picks the store
+pair and bits 7 to 0 the word, so each element runs over one pair and then the
+other, and every store macro gets a whole March C- over its 256 words, while
+the symbol buffer sits out the upper half as before. Each store macro's read
+is compared in that macro's own pin register, whose clock gate also opens on
+a march read of its pair, so a fault in either pair is seen. The run takes
+the same 10 x 512 operations, and ``in_ready`` stays low for 5,127 cycles on
+an idle block, as in release 2.0.
 
 The controller is started and read through the test access port (instructions
 ``BIST_RUN`` and ``BIST_STATUS``). A request is taken at once when the block
