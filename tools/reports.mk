@@ -171,3 +171,16 @@ check-port-timing-fails:
 	@grep -q "^port_timing: slow out_valid\[0\] clock-to-output rise max .* FAIL$$" $(HANDOFF_WORK)/check_port_timing_fails.log || \
 	  (echo "check-port-timing-fails: FAIL, the check failed for another reason"; exit 1)
 	@echo "check-port-timing-fails: PASS, the late lane output was caught"
+
+# Worst path of each timing class at the slow corner, functional mode
+# Each line gives the class's worst setup slack and the clock period that the
+# class alone would allow, for a later speed grade.
+.PHONY: timing-classes
+timing-classes:
+	$(require_route)
+	@mkdir -p $(REPORT_DIR)
+	@echo "timing-classes: $(ROUTE_DB) at the slow corner, log in $(REPORT_DIR)/timing_classes.log"
+	@CORNER=slow CORNER_LIBS="$(slow_LIBS)" MODE_SDC=constraints/func.sdc LAYOUT_DB=$(ROUTE_DB) LAYOUT_SPEF=$(ROUTE_SPEF) \
+	  $(PNR) $(SCRIPTS)/timing_classes.tcl > $(REPORT_DIR)/timing_classes.log 2>&1 || \
+	  { grep "^timing_classes:" $(REPORT_DIR)/timing_classes.log; tail -5 $(REPORT_DIR)/timing_classes.log; exit 1; }
+	@grep "^timing_classes:" $(REPORT_DIR)/timing_classes.log | tee $(REPORT_DIR)/timing_classes.rpt
