@@ -378,3 +378,58 @@ checks that cover each, which passed in the respin's run of record
      - ``test=bist`` on the RTL and netlists; ``make CONFIG=katsura_siso_lp
        bist-sim`` on the final netlist
      - bench, gatesim
+
+Review of the single-port metric store
+--------------------------------------
+
+Release 3.0, release 2.0 with its metric store on four single-port 256x64
+macros an engine, was planned against three failing cases, S1 to S3. The
+last column names the runs that cover each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 27 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A march sized to the 256-word macros holds ``in_ready`` low for
+       about 2,567 cycles, while the locked testbench times BIST as
+       10 x ``STORE_WORDS`` + 7 cycles from the package (5,127). Lowering
+       ``STORE_WORDS`` would also change the engine control's
+       {slot, index} addressing.
+     - serious
+     - The store constants keep their meaning and the march keeps 512
+       steps, with address bit 8 choosing the pair, so that each store
+       macro gets a whole March C- over its 256 words and the symbol
+       buffer skips the upper half as before.
+     - ``test=bist`` on the RTL and netlists; ``make
+       CONFIG=katsura_siso_sp bist-sim`` on the final netlist
+   * - S2
+     - The 1P macro's signal pins all lie on one long edge on Metal2,
+       which only Metal5 and TopMetal1 cross. In a block of two rows the
+       outer row's pins face the inner row's back, and its some 280 nets
+       a pair must cross the inner row on TopMetal1 between the grid's
+       straps (about 180 tracks over a pair, an estimate). A row of four
+       (3,198 um) does not fit the core.
+     - serious
+     - Each pair is a row of its own facing its engine's band: one row on
+       the die edge and one on the band's inner side, the two engines'
+       inner rows back to back at the centre with the clock channel
+       between them.
+     - the placement runs' congestion and global-route overflow; sign-off
+       ``electrical`` (capacitance); the floorplan check of macro
+       orientation (``make CONFIG=katsura_siso_sp check-floorplan``)
+   * - S3
+     - A march that compares after the pair multiplexer misses a fault in
+       the other pair, and a read register gated only by functional reads
+       makes it compare stale words.
+     - moderate
+     - The march compares each macro's own pin register, and the clock
+       gate of a pair's read registers opens on the march's reads of that
+       pair too.
+     - ``make CONFIG=katsura_siso_sp bist-faults`` (a stuck read data bit
+       in a macro of each pair); ``test=bist``
