@@ -24,6 +24,12 @@ sdc = ["constraints/shift.sdc"]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
 
+# The metric store's check holds a copy of every word for its assertions and
+# drives nothing, so synthesis leaves it out.
+[[mutants.keep]]
+module = "siso_store_check"
+reason = "It is the metric store's assertion checker, which drives no signal of the design. A mutant there could only weaken or break a check, not change the design's function"
+
 # BIST handshake between clk and tck
 [[crossing]]
 scheme = "synchroniser"

@@ -11,6 +11,7 @@
     "lp/rtl/siso_acs.sv",
     "lp/rtl/siso_combine.sv",
     "rtl/siso_symbol_buffer.sv",
+    "sp/rtl/siso_store_check.sv",
     "sp/rtl/siso_metric_store.sv",
     "sp/rtl/siso_engine_ctrl.sv",
     "sp/rtl/siso_bist_march.sv",
@@ -50,8 +51,8 @@
   "bench": {
     "top": "katsura_siso_tb",
     "files": [
-      "build/katsura_siso_eco1/src/tb/siso_tb_pkg.sv",
-      "build/katsura_siso_eco1/src/tb/katsura_siso_tb.sv"
+      "build/katsura_siso_sp/src/tb/siso_tb_pkg.sv",
+      "build/katsura_siso_sp/src/tb/katsura_siso_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -69,7 +70,8 @@
       "+test=review",
       "+test=config +seed=2",
       "+test=small +seed=3",
-      "+test=clamp"
+      "+test=clamp",
+      "+test=store"
     ]
   },
   "spec": "doc/specification.rst",

@@ -152,6 +152,7 @@ module siso_engine_ctrl
   logic [7:0] store_index;
   logic [7:0] store_next;
   logic store_order;
+  logic read_aligned;
 
   // Backward reader
   logic backward_slot;
@@ -533,7 +534,11 @@ module siso_engine_ctrl
 
   // Start the backward pass once the forward pass and the acquisition are done
   // A window has at least four symbols, so its first read is never its last.
-  assign backward_start = !backward_active && !load_pending && slot_done[backward_slot] && slot_ready[backward_slot] && (!slot_has_head[backward_slot] || token_valid);
+  // The first read is of the window's last symbol, which is odd, and the store takes a write one cycle after its
+  // request. A write of an even symbol in the start cycle would therefore meet the second read on its pair, and with
+  // both passes running on, every later write would wait in the store's buffer. The start waits one cycle instead.
+  assign read_aligned = !(store_write && !store_next[0]);
+  assign backward_start = !backward_active && !load_pending && slot_done[backward_slot] && slot_ready[backward_slot] && (!slot_has_head[backward_slot] || token_valid) && read_aligned;
   assign backward_end = backward_active && (backward_read_index == '0);
   assign read_index = backward_start ? slot_last[backward_slot] : backward_read_index;
   assign read_order = backward_start ? slot_order[backward_slot] : backward_order;

@@ -285,4 +285,21 @@ module siso_metric_store
     end
   end
 
+  // Check pins, order and words
+  siso_store_check u_check (
+    .clk(clk),
+    .rst_n(rst_n),
+    .write(write),
+    .write_address(write_address),
+    .write_products(write_products),
+    .write_metrics(write_metrics),
+    .read(read),
+    .read_address(read_address),
+    .read_products(read_products),
+    .read_metrics(read_metrics),
+    .men_pin(men_pin),
+    .wen_pin(wen_pin),
+    .ren_pin(ren_pin)
+  );
+
 endmodule

@@ -4,7 +4,8 @@
 
 module bist_tap_tb #(
   parameter int ENGINES = 2,
-  parameter int CHAINS = 16
+  parameter int CHAINS = 16,
+  parameter bit PAIRED_STORE = 0
 );
 
   localparam realtime CLK_PERIOD = 7.8125ns;
@@ -87,9 +88,22 @@ module bist_tap_tb #(
           $display("bist: fault %s, engine 0 symbol buffer A_DOUT[17] stuck at 1", fault);
         end
         "store_data": begin
-          force dut.\engines[1].u_engine.u_store.macros[1].u_sram.u_macro .B_DOUT[5] = 1'b0;
+          if (PAIRED_STORE)
+            $fatal(1, "bist: fault %s is in a two-port store", fault);
           expected_status = 32'h0000_0406;
           $display("bist: fault %s, engine 1 metric store 1 B_DOUT[5] stuck at 0", fault);
+        end
+        "store_pair0_data": begin
+          if (!PAIRED_STORE)
+            $fatal(1, "bist: fault %s is in a store of single-port pairs", fault);
+          expected_status = 32'h0000_0026;
+          $display("bist: fault %s, engine 0 metric store 1 (pair 0, bits 127 to 64) A_DOUT[40] stuck at 0", fault);
+        end
+        "store_pair1_data": begin
+          if (!PAIRED_STORE)
+            $fatal(1, "bist: fault %s is in a store of single-port pairs", fault);
+          expected_status = 32'h0000_0806;
+          $display("bist: fault %s, engine 1 metric store 2 (pair 1, bits 63 to 0) A_DOUT[5] stuck at 1", fault);
         end
         // The macro takes A_BIST_ADDR over A_ADDR while A_BIST_EN is high, so
         // only the BIST address pins are seen by the march.
@@ -102,6 +116,27 @@ module bist_tap_tb #(
           $fatal(1, "bist: unknown fault %s", fault);
         end
       endcase
+    end
+  end
+
+  // Force the store's pins by the store's own instance paths
+  // A path into a store that the netlist lacks would stop the elaboration, so
+  // each kind of store has its faults in a block of its own.
+  if (PAIRED_STORE) begin : paired_store_faults
+    initial begin
+      string name;
+      if ($value$plusargs("bist_fault=%s", name)) begin
+        if (name == "store_pair0_data")
+          force dut.\engines[0].u_engine.u_store.pairs[0].halves[1].u_macro .A_DOUT[40] = 1'b0;
+        if (name == "store_pair1_data")
+          force dut.\engines[1].u_engine.u_store.pairs[1].halves[0].u_macro .A_DOUT[5] = 1'b1;
+      end
+    end
+  end else begin : two_port_store_faults
+    initial begin
+      string name;
+      if ($value$plusargs("bist_fault=%s", name) && name == "store_data")
+        force dut.\engines[1].u_engine.u_store.macros[1].u_sram.u_macro .B_DOUT[5] = 1'b0;
     end
   end
 
