@@ -3,15 +3,22 @@
 # Layout configuration
 # Release 1.0 is katsura_siso. Any other configuration reads its own settings
 # after flow/config.mk and may override any of them, for example
-# make CONFIG=katsura_siso_lp place.
+# make CONFIG=katsura_siso_lp place. A settings file that includes another
+# adds that one to FLOW_SETTINGS after the include, so that the files stand
+# in the order in which they take effect.
 CONFIG = katsura_siso
 DESIGN_JSON = design.json
 FLOW_SETTINGS = flow/config.mk
 include flow/config.mk
 ifneq ($(CONFIG),katsura_siso)
-FLOW_SETTINGS += flow/$(CONFIG).mk
 include flow/$(CONFIG).mk
+FLOW_SETTINGS += flow/$(CONFIG).mk
 endif
+
+# Floorplan script and the macros that the layout holds
+# Release 3.0 has a floorplan of its own and no 2P macro.
+FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
+SRAM_MACROS ?= $(SRAM_1P) $(SRAM_2P)
 
 export BUILD_DIR = build/$(CONFIG)
 export LOG_DIR = $(BUILD_DIR)/logs
@@ -61,6 +68,7 @@ include eco.mk
 include tools/tools.mk
 include tools/verify.mk
 include tests/proofs/proofs.mk
+include sp/sp.mk
 
 .PHONY: all synth floorplan place cts route eco final gds density density-fails spare-gds spare-gds-eco1 spare-gds-fails drc-extra early check-floorplan check-floorplan-fails \
   picture readme-picture clean
@@ -83,9 +91,10 @@ gds: $(FINAL_DIR)/$(DESIGN).gds
 synth_inputs = $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl $(SYNTH_SDC)
 synth_settings = DESIGN LIB_SLOW MACRO_LIBS_SLOW TECH_LEF SC_LEF MACRO_LEFS SYNTH_DONT_USE \
   CLOCK_GATE_CELL SYNTH_KEEP_MODULES SYNTH_SDC
-floorplan_inputs = $(NETLIST) flow/setup.tcl flow/floorplan.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
+floorplan_inputs = $(NETLIST) flow/setup.tcl $(FLOORPLAN_SCRIPT) $(FLOW_SETTINGS) $(FLOW_SDC)
 floorplan_settings = $(LAYOUT_SETTINGS)
 floorplan_input =
+floorplan_script = $(FLOORPLAN_SCRIPT)
 place_inputs = $(BUILD_DIR)/floorplan.odb flow/setup.tcl flow/place.tcl flow/pdn.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
 place_settings = $(LAYOUT_SETTINGS)
 place_input = $(BUILD_DIR)/floorplan.odb
@@ -148,7 +157,7 @@ $(FINAL_DIR)/$(DESIGN).def: $(BUILD_DIR)/final.sum
 	  --gds $(CELL_GDS) $(MACRO_GDS) --out $@ > $(@D)/../logs/stream.log 2>&1 || (tail -20 $(@D)/../logs/stream.log; exit 1)
 	@grep "^stream:" $(@D)/../logs/stream.log
 
-%/$(DESIGN).gds: fill_args = --margin $(FILL_MARGIN) --macros $(SRAM_1P) $(SRAM_2P) \
+%/$(DESIGN).gds: fill_args = --margin $(FILL_MARGIN) --macros $(SRAM_MACROS) \
   --macro-margin $(FILL_MACRO_MARGIN) --tiles $(FILL_TILE_LAYERS) $(if $(FILL_TILE_KEEP),--tile-keep $(FILL_TILE_KEEP))
 %/$(DESIGN).gds: %/$(DESIGN)_unfilled.gds flow/fill.py $(FLOW_SETTINGS)
 	@echo "gds: fill, log in $(@D)/../logs/fill.log"
@@ -305,15 +314,16 @@ picture: $(BUILD_DIR)/place.odb
 	@grep "^picture:" $(LOG_DIR)/picture.log
 
 # README picture, committed as doc/layout.png
+README_PICTURE ?= doc/layout.png
 readme-picture: picture
-	$(PYTHON_EXE) $(SCRIPTS)/shrink_picture.py $(BUILD_DIR)/place.png doc/layout.png --factor 2
+	$(PYTHON_EXE) $(SCRIPTS)/shrink_picture.py $(BUILD_DIR)/place.png $(README_PICTURE) --factor 2
 
 # Pictures of the final layouts, committed as doc/layout_routed.png and doc/eco1_patch.png
 # They draw the final DEF as built and do not rebuild it, because a rebuild
 # takes hours. Run make final or make eco1 first.
 .PHONY: picture-routed picture-eco1
 
-ROUTED_PICTURE = $(if $(filter katsura_siso_lp,$(CONFIG)),doc/layout_lp.png,doc/layout_routed.png)
+ROUTED_PICTURE ?= $(if $(filter katsura_siso_lp,$(CONFIG)),doc/layout_lp.png,doc/layout_routed.png)
 
 picture-routed:
 	@rm -f $(BUILD_DIR)/routed.png

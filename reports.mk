@@ -19,9 +19,9 @@ ROUTE_BAD_CASE = tests/cases/route_setup_miss.tcl
 ROUTE_BAD_PENDING = tests/cases/route_setup_miss.pending
 
 # BIST enable tied off in the failing case
-BIST_CUT_MACRO = engines[1].u_engine.u_store.macros[2].u_sram.u_macro
-BIST_CUT_PIN = A_BIST_EN
-BIST_CUT_NAME = engine 1 metric store 2
+BIST_CUT_MACRO ?= engines[1].u_engine.u_store.macros[2].u_sram.u_macro
+BIST_CUT_PIN ?= A_BIST_EN
+BIST_CUT_NAME ?= engine 1 metric store 2
 
 # Final layout figures
 # The final DEF is read once it exists. The engine bands come from the placed

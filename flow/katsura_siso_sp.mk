@@ -4,15 +4,50 @@
 DESIGN_JSON = sp/design.json
 
 # Outline
-# First estimate from release 2.0's routed cell area (1.861 mm2) with about
-# 0.04 mm2 more for the store's read and write registers, at 62% over the
-# core less the ten macros (0.932 mm2), 2:1.
-export DIE_WIDTH = 2850
-export DIE_HEIGHT = 1425
+# Release 2.0 routed 1.861 mm2 of cells from 1.539 mm2 synthesized (x1.21),
+# so the derivative's 1.594 mm2 would route at about 1.93 mm2, a core of
+# 4.045 mm2 at 62% beside the ten macros (0.932 mm2) and a die of 2874 x
+# 1437 um. Placed at that size (run p2 of runs/single_port.rst), the chosen
+# floorplan held 1.857 mm2 of cells. Release 2.0 grew by 2.4% from placement
+# to the routed layout, which gives 1.902 mm2 and, at 62%, 3.067 mm2 beside
+# the macros, a core of 3.999 mm2. A die of 2H x H with 10 um margins,
+# (2H - 20)(H - 20) = 3.999 mm2, gives H = 1429 um: 2858 x 1429 um
+# (4.084 mm2, under the 4.2 mm2 limit).
+export DIE_WIDTH = 2858
+export DIE_HEIGHT = 1429
+
+# Floorplan
+# Every macro is the single-port 256x64. Each engine has its symbol buffer
+# and two rows of two, one pair a row (STORE_PAIR_INSTANCE within the
+# engine), and the settings' 2P macro is not in the netlist.
+FLOORPLAN_SCRIPT = flow/floorplan_sp.tcl
+export STORE_MACRO = $(SRAM_1P)
+export STORE_PAIR_INSTANCE = u_store.pairs\[%d\]
+SRAM_MACROS = $(SRAM_1P)
+
+# Metric store rows
+# The outer rows stand against the west column, over the correlator and the
+# forward recursion that writes them, and the inner rows against the east
+# side, so each band has one macro row along either edge of its west and
+# east halves. With both rows over the east end (STORE_OUTER_ROWS = east,
+# configuration katsura_siso_sp_alt) the global route of the placed layout
+# overflowed on 108 edges against 66 here and took 2.3% more wire (runs p1
+# and p2 of runs/single_port.rst).
+export STORE_OUTER_ROWS = west
+
+# Pictures
+# Each configuration draws into pictures of its own, so that release 1.0's
+# stay as they are.
+ROUTED_PICTURE = doc/layout_$(CONFIG:katsura_siso_%=%).png
+README_PICTURE = doc/layout_$(CONFIG:katsura_siso_%=%)_placed.png
 
 # Fill
 # As in release 2.0, the tiles keep 0.5 um off drawn metal.
 export FILL_TILE_KEEP = 0.5
+
+# Pins
+# The pins keep release 1.0's edges and order, as in release 2.0.
+PIN_ORDER_ARGS = --pin-order $(PIN_ORDER_FILE)
 
 # South-edge test pins at release 1.0's places (see flow/katsura_siso_lp.mk)
 export TEST_PIN_PLACES = \

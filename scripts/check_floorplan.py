@@ -10,6 +10,7 @@ import numpy
 
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 SUPPLY_LAYERS = SIGNAL_LAYERS + ["TopMetal2"]
+ROW_HEIGHT = 3.78
 
 
 def read_settings(path):
@@ -19,6 +20,12 @@ def read_settings(path):
         match = re.match(r"\s*(?:export\s+)?([A-Z][A-Z0-9_]*)\s*[:?]?=\s*(.*?)\s*$", line)
         if match:
             settings[match.group(1)] = match.group(2).replace("\\", "")
+
+    # Expand references to other settings, such as $(SRAM_1P)
+    for name, value in settings.items():
+        for _ in range(4):
+            value = re.sub(r"\$\((\w+)\)", lambda m: settings.get(m.group(1), m.group(0)), value)
+        settings[name] = value
     return settings
 
 
@@ -213,8 +220,9 @@ def check_pins(check, design, settings):
     pins = design["pins"]
     misses = []
     placed = {name: p for name, p in pins.items() if p["location"] and name not in ("VDD", "VSS")}
+    store = settings.get("STORE_MACRO", settings["SRAM_2P"])
     row_x0 = min((c["location"][0] for c in design["components"].values()
-                  if c["master"] == settings["SRAM_2P"] and c["location"]), default=x1)
+                  if c["master"] == store and c["location"]), default=x1)
     for name, pin in placed.items():
         x, y = pin["location"]
         if name.startswith("in_"):
@@ -430,6 +438,119 @@ def check_macros(check, design, settings, masters):
                  f"{len(rows)} rows of {[len(b) for b in rows.values()]} macros, ENGINES = {settings['ENGINES']}")
 
 
+def check_store_rows(check, design, settings, masters):
+    """Single-port metric store: per engine an outer and an inner row of two, and the symbol buffer."""
+    store = settings["STORE_MACRO"]
+    master = masters[store]
+    halo = float(settings["MACRO_HALO"])
+    gap_wanted = float(settings["MACRO_GAP"])
+    x0, y0, x1, y1 = design["die"]
+    margin = float(settings["CORE_MARGIN"])
+    core = (x0 + margin, y0 + margin, x1 - margin, y1 - margin)
+    engine_pattern = re.escape(settings["ENGINE_INSTANCE"]).replace("%d", r"(\d+)") + r"\."
+    pair_pattern = re.escape(settings["STORE_PAIR_INSTANCE"]).replace("%d", r"(\d+)") + r"\."
+    boxes = {name: cell_box(c, masters) for name, c in design["components"].items()
+             if masters[c["master"]]["class"].startswith("BLOCK") and c["location"]}
+    rings = {name: (b[0] - halo, b[1] - halo, b[2] + halo, b[3] + halo) for name, b in boxes.items()}
+
+    # Sort the macros into rows
+    rows = {}
+    buffers = {}
+    strays = []
+    for name, component in design["components"].items():
+        if component["master"] != store:
+            continue
+        engine = re.match(engine_pattern, name)
+        if not engine or not component["location"]:
+            strays.append(name)
+            continue
+        e = int(engine.group(1))
+        pair = re.match(pair_pattern, name[engine.end():])
+        if pair:
+            rows.setdefault((e, int(pair.group(1))), []).append(name)
+        else:
+            buffers.setdefault(e, []).append(name)
+
+    # Check that every macro faces its band
+    # A strip two halos deep just past the halo on the pin edge must be clear
+    # of other macros' halos and lie in the engine's region, so a row whose
+    # pins face another row's back, the core edge or the clock channel fails.
+    wrong = []
+    for e, names in sorted([(e, n) for (e, _), n in rows.items()] + list(buffers.items())):
+        region = design["regions"].get(f"engine_{e}", [])
+        for name in names:
+            box = boxes[name]
+            facing = pin_edge(master, design["components"][name]["location"][2])
+            if facing == "south":
+                probe = (box[0], box[1] - 3 * halo, box[2], box[1] - halo)
+            else:
+                probe = (box[0], box[3] + halo, box[2], box[3] + 3 * halo)
+            area = (probe[2] - probe[0]) * (probe[3] - probe[1])
+            blocked = [other for other, ring in rings.items() if other != name and overlap(probe, ring) > 0]
+            inside = sum(overlap(probe, b) for b in region)
+            if blocked:
+                wrong.append(f"{name} faces {facing} onto {blocked[0]}")
+            elif overlap(probe, core) < 0.999 * area or inside < 0.9 * area:
+                wrong.append(f"{name} faces {facing}, away from engine {e}'s band")
+    count = sum(len(n) for n in rows.values()) + sum(len(n) for n in buffers.values())
+    check.report("orientation store macros", count > 0 and not wrong and not strays,
+                 f"{count} macros, {len(wrong)} with pins away from their engine's band" +
+                 (f"; {wrong[0]}" if wrong else "") + (f"; {strays[0]} in no engine" if strays else ""))
+
+    # Check the rows
+    # Pair 0 is each engine's outer row, against the core's north or south
+    # edge, and pair 1 its inner row, back to back with the other engine's
+    # across the clock channel. The symbol buffers stand on the centre line
+    # west of the inner rows, which run against the east side. The outer
+    # rows stand against the east side too, or against the west column where
+    # STORE_OUTER_ROWS is west.
+    engines = int(settings["ENGINES"])
+    outer_place = settings.get("STORE_OUTER_ROWS", "east")
+    problems = []
+    gaps = []
+    for e in range(engines):
+        for q in (0, 1):
+            row = sorted((boxes[n] for n in rows.get((e, q), [])), key=lambda b: b[0])
+            if len(row) != 2 or abs(row[0][1] - row[1][1]) > 0.01:
+                problems.append(f"engine {e} pair {q} is not a row of two")
+                continue
+            gaps.append(row[1][0] - row[0][2])
+        if len(buffers.get(e, [])) != 1:
+            problems.append(f"engine {e} has {len(buffers.get(e, []))} symbol buffers")
+    if problems or engines != 2:
+        check.report("store rows", False, "; ".join(problems) or f"ENGINES = {engines}, two wanted")
+        return
+
+    def row_box(e, q):
+        row = [boxes[n] for n in rows[(e, q)]]
+        return (min(b[0] for b in row), min(b[1] for b in row), max(b[2] for b in row), max(b[3] for b in row))
+
+    outer = {e: row_box(e, 0) for e in (0, 1)}
+    inner = {e: row_box(e, 1) for e in (0, 1)}
+    buffer = {e: boxes[buffers[e][0]] for e in (0, 1)}
+    channel = inner[0][1] - inner[1][3] - 2 * halo
+    if abs(outer[0][3] - core[3]) > ROW_HEIGHT or abs(outer[1][1] - core[1]) > ROW_HEIGHT:
+        problems.append("an outer row is off the core's edge")
+    if not outer[0][1] > inner[0][3] > inner[0][1] > inner[1][3] > outer[1][3]:
+        problems.append("the rows are out of order north to south")
+    if channel < float(settings["CHANNEL_HEIGHT"]) - 0.01:
+        problems.append(f"the clock channel is {channel:.2f} um")
+    if min(gaps) < gap_wanted:
+        problems.append(f"a gap of {min(gaps):.2f} um within a row")
+    for e in (0, 1):
+        if abs(buffer[e][1] - inner[e][1]) > 0.01 or inner[e][0] - buffer[e][2] < gap_wanted:
+            problems.append(f"engine {e}'s symbol buffer is not on the centre line west of its inner row")
+        if abs(inner[e][2] - core[2]) > 1.0:
+            problems.append(f"engine {e}'s inner row is off the east side")
+        wanted = core[2] if outer_place == "east" else buffer[e][0]
+        found = outer[e][2] if outer_place == "east" else outer[e][0]
+        if abs(found - wanted) > 1.0:
+            problems.append(f"engine {e}'s outer row is not at the {outer_place} end")
+    check.report("store rows", not problems,
+                 f"4 rows of 2 macros, outer rows at the {outer_place} end, clock channel {channel:.2f} um, "
+                 f"gaps of {min(gaps):.2f} um or more" + ("; " + "; ".join(problems) if problems else ""))
+
+
 def check_layers(check, design, settings):
     low, high = settings["MIN_ROUTING_LAYER"], settings["MAX_ROUTING_LAYER"]
     ok = low in SIGNAL_LAYERS and high in SIGNAL_LAYERS and SIGNAL_LAYERS.index(low) <= SIGNAL_LAYERS.index(high)
@@ -569,7 +690,10 @@ def main():
     if "supply" in checks:
         check_supply_pins(check, design, settings)
     if "macros" in checks:
-        check_macros(check, design, settings, masters)
+        if "STORE_MACRO" in settings:
+            check_store_rows(check, design, settings, masters)
+        else:
+            check_macros(check, design, settings, masters)
     if "layers" in checks:
         check_layers(check, design, settings)
     if "scan" in checks and args.scan_chains > 0:
