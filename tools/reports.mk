@@ -87,8 +87,11 @@ check-route-fails:
 	@echo "check-route-fails: PASS, the pending row let the listed miss through"
 
 # Memory BIST through the test access port on the layout netlist
+# Release 3.0's metric store is two pairs of single-port macros, whose
+# instance paths the testbench takes when PAIRED_STORE is set.
 BIST_DIR = $(VERIFY_DIR)/bist/$(LAYOUT_STAGE)
-BIST_SIM = $(SIM) $(CELL_MODELS) tests/bist/bist_tap_tb.sv --top bist_tap_tb -GENGINES=$(ENGINES) -GCHAINS=$(SCAN_CHAINS)
+BIST_SIM = $(SIM) $(CELL_MODELS) tests/bist/bist_tap_tb.sv --top bist_tap_tb -GENGINES=$(ENGINES) -GCHAINS=$(SCAN_CHAINS) \
+  $(if $(filter katsura_siso_sp,$(CONFIG)),-GPAIRED_STORE=1)
 
 bist-sim bist-sim-fails: LAYOUT_DB = $(ROUTE_DB)
 

@@ -22,10 +22,11 @@ $(BUILD_DIR)/synth/$(DESIGN).v: $(BUILD_DIR)/synth.sum
 	@grep -h "FLOW-040" $(LOG_DIR)/synth.log
 
 # Layout stages
+# A stage runs flow/STAGE.tcl unless STAGE_script names another script.
 $(BUILD_DIR)/%.odb: $(BUILD_DIR)/%.sum
 	@echo "layout: $*, log in $(LOG_DIR)/$*.log"
 	@mkdir -p $(LOG_DIR)
-	INPUT_DB=$($*_input) $(PNR) flow/$*.tcl > $(LOG_DIR)/$*.log 2>&1 || (tail -20 $(LOG_DIR)/$*.log; exit 1)
+	INPUT_DB=$($*_input) $(PNR) $(or $($*_script),flow/$*.tcl) > $(LOG_DIR)/$*.log 2>&1 || (tail -20 $(LOG_DIR)/$*.log; exit 1)
 
 # Tool presence
 TOOL_COMMANDS = $(SYNTH) laypnr poppy eqcheck openroad signoff verilator python3

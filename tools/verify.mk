@@ -180,6 +180,11 @@ equiv-eco1: $(ECO_NETLIST) $(ECO_SRC)/design.json
 BIST_FAULT_DIR = $(BUILD_DIR)/bist_faults/$(LAYOUT_STAGE)
 BIST_FAULTS = buffer_data store_data buffer_address
 
+# Release 3.0 gets a stuck data-out bit in one macro of each store pair
+ifeq ($(CONFIG),katsura_siso_sp)
+BIST_FAULTS = buffer_data store_pair0_data store_pair1_data buffer_address
+endif
+
 .PHONY: bist-faults
 bist-faults: LAYOUT_DB = $(ROUTE_DB)
 bist-faults: LAYOUT_DIR = $(BIST_FAULT_DIR)
@@ -199,3 +204,49 @@ bist-faults:
 	done; \
 	if [ $$failed -ne 0 ]; then echo "bist-faults: FAIL, $$failed of $(words clean $(BIST_FAULTS)) runs"; exit 1; fi
 	@echo "bist-faults: PASS, the clean run passed and the march caught each fault on its own macro"
+
+# Show that release 3.0's store checker catches a broken store
+# The copy's staged write ignores the read on its pair, so a pair is read and
+# written in one cycle. The case passes only if the store test, whose slow
+# input makes writes meet reads on one pair, fails on the check's message for
+# that.
+STORE_CASE_DIR = build/katsura_siso_sp/cases/store_rule_broken
+STORE_CASE_PATCH = tests/cases/store_rule_broken.patch
+STORE_CASE_STORE = $(STORE_CASE_DIR)/sp/rtl/siso_metric_store.sv
+STORE_CASE_FILES = $(shell python3 -c 'import json, sys; design = json.load(open("sp/design.json")); \
+  print(" ".join([sys.argv[1] if name == "sp/rtl/siso_metric_store.sv" else name for name in design["files"]] \
+  + design["bench"]["files"]))' $(STORE_CASE_STORE))
+STORE_CASE_SIM = $(SIM) $(CELL_MODELS) $(STORE_CASE_FILES) --top katsura_siso_tb +test=store
+
+.PHONY: store-check-fails
+store-check-fails: sp-src
+	@rm -rf $(STORE_CASE_DIR)
+	@mkdir -p $(dir $(STORE_CASE_STORE))
+	@cp sp/rtl/siso_metric_store.sv $(STORE_CASE_STORE)
+	@patch -s -d $(STORE_CASE_DIR) -p1 < $(STORE_CASE_PATCH)
+	@echo "store-check-fails: expecting the store checker to reject the store with $(STORE_CASE_PATCH), log in $(STORE_CASE_DIR)/bench.log"
+	@$(STORE_CASE_SIM) > $(STORE_CASE_DIR)/bench.log 2>&1; status=$$?; \
+	  grep -m 2 "store check: pair" $(STORE_CASE_DIR)/bench.log; \
+	  grep "^BENCH " $(STORE_CASE_DIR)/bench.log; \
+	  if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $(STORE_CASE_DIR)/bench.log; then \
+	    echo "store-check-fails: FAIL, the bench passed on the broken store"; exit 1; fi
+	@grep -q "store check: pair [01] read and written in one cycle" $(STORE_CASE_DIR)/bench.log || \
+	  (echo "store-check-fails: FAIL, the bench failed for another reason"; exit 1)
+	@echo "store-check-fails: PASS, the checker caught a pair read and written in one cycle"
+
+# Count the metric store's requests and the writes that wait in its buffer
+# The statistics are bound into the store in the simulator only, since the
+# sign-off's bench may not reach inside the design.
+STORE_STATS_TESTS = workload frames store
+STORE_STATS_DIR = build/katsura_siso_sp/store_stats
+STORE_STATS_FILES = $(shell python3 -c 'import json; design = json.load(open("sp/design.json")); \
+  print(" ".join(design["files"] + design["bench"]["files"]))') tests/store/store_stats.sv
+
+.PHONY: store-stats
+store-stats: sp-src
+	@mkdir -p $(STORE_STATS_DIR)
+	@for test in $(STORE_STATS_TESTS); do \
+	  $(SIM) $(CELL_MODELS) $(STORE_STATS_FILES) --top katsura_siso_tb +test=$$test > $(STORE_STATS_DIR)/$$test.log 2>&1 || \
+	    { tail -5 $(STORE_STATS_DIR)/$$test.log; echo "store-stats: FAIL, test=$$test"; exit 1; }; \
+	  grep "^store stats:" $(STORE_STATS_DIR)/$$test.log | sed "s/^store stats: /store-stats: test=$$test /"; \
+	done
