@@ -46,7 +46,7 @@ proc report_class {class from to} {
     incr missing
     return
   }
-  set args [list -path_delay max -group_path_count 1]
+  set args [list -path_delay max -group_path_count 1 -sort_by_slack]
   if {$from ne "*"} {
     lappend args -from $from
   }
@@ -74,6 +74,9 @@ proc pins_of {cells} {
   return [get_cells $cells]
 }
 
+# Whole design
+report_class "worst of the design" * *
+
 # Macro reads
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -93,6 +96,8 @@ foreach engine {0 1} {
   set store [cells_under $prefix.u_store.]
   report_class "store $prefix" [pins_of $store] [pins_of $store]
   report_class "store read into the combine $prefix" [pins_of $store] [pins_of [cells_under $prefix.u_combine.]]
+  set settings [concat [cells_under $prefix.energy] [cells_under $prefix.tap] [cells_under $prefix.scale]]
+  report_class "configuration copy $prefix" [pins_of $settings] *
   set combine [cells_under $prefix.u_combine.]
   report_class "combine $prefix" [pins_of $combine] [pins_of $combine]
 }
