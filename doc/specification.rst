@@ -352,7 +352,12 @@ Every window holds a multiple of four symbols, so each pass also alternates
 across a window boundary (a write of symbol L, which is odd, is followed by
 symbol 0 of the next window, and a read of symbol 0 by symbol L of the next).
 Once the two passes fall on different pairs they stay so, and each pair does
-one access a cycle. A macro is never read and written in one cycle: a read
+one access a cycle. The engine control aligns them when a backward pass
+starts: its first read is of an odd symbol, and the store takes a write one
+cycle after its request, so a backward pass that would start in a cycle with
+a write request of an even symbol starts one cycle later. Only a gap of an
+odd number of cycles in one pass while the other runs can then put the
+passes on one pair. A macro is never read and written in one cycle: a read
 takes its pair, and a write whose pair is being read waits in a write buffer
 of one entry. The buffer's entry then finds its pair free in the next cycle,
 because the read has moved on to the other pair, while the write behind it
@@ -412,9 +417,10 @@ two-cycle rhythm, so that about half of the windows would wait a cycle to
 start. The macro energy is the same for both (one 128-bit write and one
 128-bit read a cycle, 226 pJ an engine in the typical Liberty, against 313 pJ
 on the four 2P macros), so the even/odd split was chosen for its smaller and
-mostly idle registers and for its schedule, which is release 2.0's: the
-latency stays 534 cycles and each engine keeps 127.65 Msym/s in the
-testbench's workload run.
+mostly idle registers and for its schedule, which is release 2.0's but for
+the aligned start: the latency is 535 cycles against 534 and each engine
+keeps 127.65 Msym/s in the testbench's workload run, in which no write waits
+in the buffer (``make store-stats``).
 
 Configuration
 -------------
