@@ -374,9 +374,11 @@ the word that symbol k overwrites held symbol 254 - k or 256 - k of that
 window, which the backward pass reads no later than one cycle after symbol
 255 - k. The forward pass reaches the store several cycles behind the
 backward pass, so every word is read before it is written again, and a word
-is always written before the backward pass asks for it. The testbench's store
-check confirms both on every run, with the check that no macro is read and
-written in one cycle.
+is always written before the backward pass asks for it. The store's check,
+``siso_store_check``, confirms both in every testbench run, together with the
+rule that no macro is read and written in one cycle and that every read
+returns the word that the forward pass wrote. It is made of assertions over a
+copy of the written words, which drives nothing, so synthesis leaves it out.
 
 The timing of the store's interface is release 2.0's:
 
