@@ -271,10 +271,10 @@ pin-order-release10:
 	  --lef $(SC_LEF) --write-pin-order $(PIN_ORDER_FILE)
 
 # Show that the pin order check catches two pins in swapped places: a copy of
-# the list with the first two south-edge pins swapped, against release 2.0's
-# placed DEF
+# the list with the first two south-edge pins swapped, against the placed DEF
+# of release 2.0 or 3.0
 check-pin-order-fails:
-	@test "$(CONFIG)" = katsura_siso_lp || { echo "$@: FAIL, run it as make CONFIG=katsura_siso_lp $@"; exit 1; }
+	@test -n "$(PIN_ORDER_ARGS)" || { echo "$@: FAIL, run it as make CONFIG=katsura_siso_lp or katsura_siso_sp $@"; exit 1; }
 	@test -f $(BUILD_DIR)/place.def || { echo "$@: FAIL, $(BUILD_DIR)/place.def is missing"; exit 1; }
 	@mkdir -p $(BAD_CASES_DIR) $(LOG_DIR)
 	@awk '$$1 == "south" && ++n <= 2 { held[n] = $$0; if (n == 2) { print held[2]; print held[1] }; next } { print }' \

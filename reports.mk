@@ -8,7 +8,7 @@ REPORT_DIR = $(CHECK_ROOT)/reports
 # Clock limits of the specification
 CLOCK_MAX_INSERTION = 3.0
 CLOCK_MAX_SKEW = 0.6
-CLOCK_BAD_CASE = tests/cases/clock_heavy_leaf.tcl
+CLOCK_BAD_CASE ?= tests/cases/clock_heavy_leaf.tcl
 CLOCK_GATED_BAD_CASE = tests/cases/clock_bare_gate.tcl
 
 # Routed layout gates
@@ -124,7 +124,7 @@ POWER_CASE_DEF = $(BAD_CASES_DIR)/power_small.def
 $(POWER_CASE_DEF): tests/cases/make_power_case.py
 	python3 tests/cases/make_power_case.py $@
 
-.PHONY: power-breakdown-eco1 power-breakdown-lp power-breakdown-fails
+.PHONY: power-breakdown-eco1 power-breakdown-lp power-breakdown-sp power-breakdown-fails
 
 power-breakdown-eco1:
 	@for file in $(POWER_SIGNOFF)/power/instances.tsv $(POWER_SIGNOFF)/report.json $(POWER_DEF) $(POWER_SPARE_NAMES); do \
@@ -132,7 +132,7 @@ power-breakdown-eco1:
 	@mkdir -p $(dir $(POWER_CSV))
 	python3 $(SCRIPTS)/power_breakdown.py --instances $(POWER_SIGNOFF)/power/instances.tsv --def $(POWER_DEF) \
 	  --report $(POWER_SIGNOFF)/report.json $(if $(POWER_SPARE_NAMES),--spare-names $(POWER_SPARE_NAMES)) \
-	  --csv $(POWER_CSV) --category-csv $(basename $(POWER_CSV))_categories.csv
+	  --csv $(POWER_CSV) --category-csv $(basename $(POWER_CSV))_categories.csv $(POWER_OPTIONS)
 
 # Power of release 2.0's sign-off of record by unit and category
 POWER_LP_SIGNOFF = build/signoff/katsura_siso_lp-record5
@@ -140,6 +140,14 @@ power-breakdown-lp:
 	$(MAKE) power-breakdown-eco1 POWER_SIGNOFF=$(POWER_LP_SIGNOFF) \
 	  POWER_DEF=build/katsura_siso_lp/final/$(DESIGN).def POWER_SPARE_NAMES= \
 	  POWER_CSV=build/katsura_siso_lp/reports/power_breakdown.csv
+
+# Power of release 3.0's sign-off by unit and category, with the parts of its
+# metric store apart
+POWER_SP_SIGNOFF = build/signoff/katsura_siso_sp-run1
+power-breakdown-sp:
+	$(MAKE) power-breakdown-eco1 POWER_SIGNOFF=$(POWER_SP_SIGNOFF) \
+	  POWER_DEF=build/katsura_siso_sp/final/$(DESIGN).def POWER_SPARE_NAMES= \
+	  POWER_CSV=build/katsura_siso_sp/reports/power_breakdown.csv POWER_OPTIONS=--split-store
 
 # Show that a missing instance, a changed total and a sum against another
 # sign-off figure are caught, after a good case walks its cells to their units

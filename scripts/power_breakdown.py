@@ -50,6 +50,17 @@ ENGINE_UNITS = {
     "u_march": "BIST march",
 }
 ENGINE_TOP = "engine top"
+
+# Parts of release 3.0's metric store, by the name inside u_store
+STORE_PARTS = [
+    (re.compile(r"pairs\["), "metric store macros"),
+    (re.compile(r"(pin_q|captures|arrive)"), "metric store read registers"),
+    (re.compile(r"(read_metrics|return_pair|returned|u_metrics_gate)"), "metric store pair multiplexer"),
+    (re.compile(r"(held|u_held_gate)"), "metric store write buffer"),
+    (re.compile(r"(products_late|u_products_gate)"), "metric store products register"),
+]
+STORE_CONTROL = "metric store control"
+split_store = False
 ENGINE_NAME = re.compile(r"engines\[(\d+)\]\.u_engine\.(.*)")
 GENERATED_NAME = re.compile(r"_\d+_$")
 
@@ -217,6 +228,10 @@ def unit_from_name(name):
         first = rest.split(".")[0]
         if GENERATED_NAME.match(first):
             return None
+        if split_store and first == "u_store":
+            inside = rest[len("u_store."):]
+            part = next((label for pattern, label in STORE_PARTS if pattern.match(inside)), STORE_CONTROL)
+            return f"engine {engine} {part}"
         return f"engine {engine} {ENGINE_UNITS.get(first, ENGINE_TOP)}"
     if "." not in name:
         return None
@@ -324,7 +339,11 @@ def unit_order(units):
     engines = sorted({int(unit.split()[1]) for unit in units if unit.startswith("engine ")})
     order = list(TOP_UNITS.values())
     for engine in engines:
-        for label in list(dict.fromkeys(ENGINE_UNITS.values())) + [ENGINE_TOP]:
+        labels = list(dict.fromkeys(ENGINE_UNITS.values()))
+        if split_store:
+            index = labels.index("metric store")
+            labels[index:index + 1] = [label for _, label in STORE_PARTS] + [STORE_CONTROL]
+        for label in labels + [ENGINE_TOP]:
             order.append(f"engine {engine} {label}")
     order += [TOP_LEVEL, CLOCK_NETWORK, SPARES]
     return [unit for unit in order if unit in units]
@@ -352,7 +371,11 @@ def main():
     parser.add_argument("--csv", help="table by unit")
     parser.add_argument("--category-csv", help="table by category")
     parser.add_argument("--groups", type=int, default=10, help="register groups to list")
+    parser.add_argument("--split-store", action="store_true",
+                        help="give the parts of a metric store of two single-port pairs apart")
     arguments = parser.parse_args()
+    global split_store
+    split_store = arguments.split_store
     start = time.time()
 
     # Read the power table and the layout

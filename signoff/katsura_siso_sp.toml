@@ -24,12 +24,6 @@ sdc = ["constraints/shift.sdc"]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
 
-# The metric store's check holds a copy of every word for its assertions and
-# drives nothing, so synthesis leaves it out.
-[[mutants.keep]]
-module = "siso_store_check"
-reason = "It is the metric store's assertion checker, which drives no signal of the design. A mutant there could only weaken or break a check, not change the design's function"
-
 # BIST handshake between clk and tck
 [[crossing]]
 scheme = "synchroniser"
@@ -68,13 +62,8 @@ modes = ["shift", "capture"]
 reason = "In scan test rst_n goes straight to every flop past the reset synchronizers, and the tester changes it only while clk is stopped"
 
 # Scan
-# Scan outputs in functional use
-[[crossing]]
-scheme = "other"
-from = ["u_tap.*"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "A chain may end in a test access port register, which tck clocks in functional use. scan_out is read only in scan shift, where clk clocks every chain register through the test clock mux"
+# No chain of release 3.0's layout ends in a test access port register, so
+# scan_out takes no tck register in functional use and needs no entry here.
 
 [[inserted]]
 hold = { scan_en = 0 }

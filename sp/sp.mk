@@ -25,3 +25,8 @@ $(SP_BENCH) &: $(wildcard tb/*.sv) eco/tb.patch sp/tb.patch
 ifeq ($(CONFIG),katsura_siso_sp)
 BIST_CUT_MACRO = engines[1].u_engine.u_store.pairs[1].halves[0].u_macro
 endif
+
+# Clock leaf loaded in the failing case of the clock report
+ifeq ($(CONFIG),katsura_siso_sp)
+CLOCK_BAD_CASE = tests/cases/clock_heavy_leaf_sp.tcl
+endif

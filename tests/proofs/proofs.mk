@@ -1,7 +1,7 @@
 # Proofs of the surviving mutants
 
 PROOF_DIR = build/proofs
-PROOF_CASES = march-start window-contract window-exists
+PROOF_CASES = march-start window-contract window-exists sp-window-contract sp-window-exists
 PROOF_BAD_CASES = march-sampled window-target window-free window-closed
 
 .PHONY: proof-mutants proof-mutants-fails

@@ -52,6 +52,25 @@ CASES = {
         # which alone had not ended after 10 minutes
         "engine": "abc scorr; pdr",
     },
+    "sp-window-contract": {
+        "about": "the same contract for release 3.0's engine control (line 226 there)",
+        "top": "window_contract",
+        "sources": [PACKAGE, *GATE_SOURCES, "rtl/siso_distributor.sv", "sp/rtl/siso_engine_ctrl.sv",
+                    "tests/proofs/window_contract.sv"],
+        "checks": ["chformal -remove t:$check a:src=siso_* %i a:src=siso_engine_ctrl.sv:226.* %d"],
+        "engine": "abc pdr",
+    },
+    "sp-window-exists": {
+        "about": "release 3.0's siso_engine_ctrl:472 'acquisition_exists' stuck at 1 in the logic of free_stop_valid, "
+                 "engine 1",
+        "top": "ctrl_pair",
+        "sources": [PACKAGE, *GATE_SOURCES, "sp/rtl/siso_engine_ctrl.sv", "tests/proofs/ctrl_pair.sv"],
+        "patch": PROOFS / "sp_ctrl_free_stop_exists.patch",
+        "mutant": "siso_engine_ctrl",
+        "checks": ["chformal -assert2assume t:$check a:src=siso_engine_ctrl.sv:226.* %i",
+                   "chformal -remove -assert t:$check a:src=siso_* %i"],
+        "engine": "abc scorr; pdr",
+    },
 }
 
 # Bad inputs, on which each proof must find a counterexample
