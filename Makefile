@@ -347,7 +347,8 @@ include reports.mk
 # Whole sign-off from a clean checkout
 # Builds every stage to the filled GDS and the hand-off views, runs the
 # sign-off command and then the project's own checks of the final layout,
-# first for release 1.0, then for its first ECO and then for release 2.0.
+# first for release 1.0, then for its first ECO, then for release 2.0 and
+# then for release 3.0.
 # One sign-off runs at a time, because each takes most of the memory.
 # It runs outside CI, and each failure is the next work.
 SIGNOFF_OUT = build/signoff/$(CONFIG)
@@ -361,11 +362,12 @@ define signoff_checks
 	$(MAKE) scan-sim bist-sim bist-faults reset-x-layout equiv-layout $(FINAL_DB)
 endef
 
-.PHONY: signoff signoff-lp
+.PHONY: signoff signoff-lp signoff-sp
 signoff: gds handoff
 	$(signoff_checks)
 	$(MAKE) signoff-eco1
 	$(MAKE) CONFIG=katsura_siso_lp signoff-lp
+	$(MAKE) CONFIG=katsura_siso_sp signoff-sp
 
 # Whole sign-off of release 2.0
 # Its testbench is the first ECO's patched copy, so the patched sources are
@@ -376,4 +378,16 @@ signoff-lp: $(ECO_SRC)/design.json gds handoff
 else
 signoff-lp:
 	@echo "signoff-lp: FAIL, run it as make CONFIG=katsura_siso_lp signoff-lp"; exit 1
+endif
+
+# Whole sign-off of release 3.0
+# Its testbench is a patched copy (make sp-src), so that copy is made first.
+# make CONFIG=katsura_siso_sp signoff-sp rebuilds and signs off release 3.0
+# alone.
+ifeq ($(CONFIG),katsura_siso_sp)
+signoff-sp: sp-src gds handoff
+	$(signoff_checks)
+else
+signoff-sp:
+	@echo "signoff-sp: FAIL, run it as make CONFIG=katsura_siso_sp signoff-sp"; exit 1
 endif

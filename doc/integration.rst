@@ -55,6 +55,59 @@ edge, ``clk`` and ``rst_n`` at its south end (``rst_n`` at 47.88 um,
 test pins on the south edge west of the last metric store row. Take every
 position from release 2.0's own pin order file (``katsura_siso.pins``).
 
+Release 3.0
+-----------
+
+Release 3.0 is release 2.0 with each engine's metric store on four
+single-port 256x64 macros in two pairs instead of four two-port 512x32
+macros. Its ports, registers, clocks, modes and pin order are those of
+release 2.0, and its outline is smaller. The hand-off views of release 3.0
+are made by ``make CONFIG=katsura_siso_sp handoff`` in
+``build/katsura_siso_sp/handoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 3.0
+     - Release 2.0
+   * - die
+     - 2,858 x 1,429 um (4.084 mm2)
+     - 2,990 x 1,495 um (4.470 mm2)
+   * - core
+     - 2,837.76 x 1,406.16 um from (10.08, 11.34) um
+     - 2,969.76 x 1,470.42 um from (10.08, 11.34) um
+   * - macros
+     - ten RM_IHPSG13_1P_256x64_c2_bm_bist: in each half of the die a
+       store pair row on the die edge at the west end, a store pair row at
+       the centre east of the symbol buffer, and the symbol buffer at the
+       west end of the centre line
+     - two RM_IHPSG13_1P_256x64_c2_bm_bist and eight
+       RM_IHPSG13_2P_512x32_c2_bm_bist in rows on the north and south
+       edges
+   * - pins
+     - release 1.0's edges and order; the 39 test pins at release 1.0's
+       places, ``rst_n`` at 47.88 um and ``clk`` at 49.98 um on the west
+       edge, the other west and east pins at positions of their own (pin
+       order file)
+     - the same edges and order, positions of its own
+   * - supply taps
+     - five a rail on TopMetal2 at the north edge
+     - the same
+   * - power at the peak workload (typical corner)
+     - 178.82 mW
+     - 202.37 mW
+   * - static drop at that power
+     - 0.483% (5.80 mV)
+     - 0.536% (6.44 mV)
+   * - memory BIST
+     - ``in_ready`` low for 5,127 cycles (40.1 us) on an idle block; the
+       result 5,511 cycles after the request through the test access port
+     - the same
+
+Take every position from release 3.0's own pin order file
+(``katsura_siso.pins`` in its hand-off views).
+
 Outline and pins
 ----------------
 

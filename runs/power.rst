@@ -298,3 +298,77 @@ network 6.3 and the lanes 1.45 mW. A unit's figure thus moves by up to
 about 1 mW from one layout of the same netlist to the next (the
 combine's 42.56 against 43.64 mW, the lanes' 1.45 against 0.76 mW), with
 its buffers and wires, while the total moved by 0.17 mW.
+
+Release 3.0 against release 2.0
+-------------------------------
+
+Release 3.0's first whole sign-off (``build/signoff/katsura_siso_sp-run1``,
+layout run r2 of ``runs/single_port.rst``, RTL of commit 1c6bc8b) gives
+178.82 mW at the same corner and workload, 23.55 mW (11.6%) below release
+2.0 and 9.18 mW below the 188 mW of the specification. ``make
+power-breakdown-sp`` splits it with the metric store's parts apart
+(``--split-store``); the release 2.0 figures below are the same split of its
+final layout, whose sign-off in the clean clone's ``make signoff`` gives
+202.37 mW as its run of record does. Both engines are summed.
+
+=============  ========  ========  ========
+Category       2.0 (mW)  3.0 (mW)  Change
+=============  ========  ========  ========
+clock network     13.58     14.91     +1.33
+register          40.86     43.22     +2.36
+macro             85.38     56.03    -29.35
+combinational     62.56     64.65     +2.09
+total            202.37    178.82    -23.55
+=============  ========  ========  ========
+
+==================================  ========  ========  ========  ========  ========
+Unit (both engines)                 2.0 regs  3.0 regs  2.0 (mW)  3.0 (mW)  Change
+==================================  ========  ========  ========  ========  ========
+metric store macros                        0         0     80.84     51.49    -29.35
+metric store logic, 2.0                  456        --      8.40        --     -8.40
+store macros' write data logic            --         0        --      4.65     +4.65
+store read registers                      --       520        --      2.99     +2.99
+store pair multiplexer                    --       198        --      3.27     +3.27
+store write buffer                        --       282        --      2.78     +2.78
+store products register                   --        64        --      0.74     +0.74
+store control                             --        64        --      0.66     +0.66
+symbol buffers                          1466      1466      9.04      9.08     +0.04
+combine                                 1886      1886     43.64     41.24     -2.39
+recursions, all                          576       576     25.86     25.53     -0.33
+clock network                              0         0     13.58     14.91     +1.33
+all other units                         3554      3587     21.02     21.48     +0.46
+total                                   7938      8643    202.37    178.82    -23.55
+==================================  ========  ========  ========  ========  ========
+
+The store's macros fall from 80.84 to 51.49 mW. Each pair takes a
+128-bit write or read in every cycle of the workload, and ``MEN``, ``WEN``
+and ``REN`` are high only for what the pair does. The walk that gives
+unnamed cells to a unit puts the write data's logic before the macros
+(the entry's last adders and the buffer's multiplexers, about 2,000 cells
+an engine) with the macros it drives, 4.65 mW. The store's registers now
+hold each macro's read data at its pins (256 an engine, on gated clocks that
+open only for a read of their pair), the metrics again after the pair
+multiplexer (96), the late products (32) and the write buffer (141, which
+rests in the workload: ``make store-stats`` counts no write that waits).
+The combine's 2.39 mW less comes with the new layout, within the
+movement of a unit's figure from one layout to the next that release 2.0
+showed.
+
+=========================================  ===========  ===========
+Item                                       Expected mW  Measured mW
+=========================================  ===========  ===========
+store macros, 313 against 226 pJ an
+engine and cycle in the typical Liberty          -22.3        -29.35
+store registers, multiplexers and buffer   a few mW          +6.69
+clock network                                       --        +1.33
+other units                                         --        -2.22
+Sum                                                 --       -23.55
+=========================================  ===========  ===========
+
+The expected macro saving is the architecture's, from the Liberty's
+energies per access. Sign-off evaluates the macros' Liberty conditions
+from the workload's pin activity instead, which gave 25.75 mW a store
+against 40.42 mW for the four 2P macros. The store's own logic grows from
+8.40 to 15.09 mW, so the store as a whole draws 22.66 mW less. The figures
+come from one sign-off run; no run was made with a part of the change
+alone.

@@ -46,3 +46,10 @@ date,commit,stage,cells,registers,area_mm2,wns_ns,tns_ns,hold_ns,overflow,drc,no
 2026-12-23 16:14,36178a9,eco,,7814,,0.187,0.00,0.091,,0,release 2.0 run r5: test pins at release 1.0's places; die 2982 x 1491; utilization 62.78% over the check; clk skew 0.213 ns slow,,
 2026-12-23 16:40,fa05551,eco,,7814,,0.203,0.00,0.095,,0,release 2.0 run r6: die 2990 x 1495 for the mean routed cell area at 62%; utilization 62.25%; clk skew 0.306 ns slow and 0.106 ns fast,,
 2026-12-24 00:27,fd96352,signoff,,7814,,0.203,0.00,0.095,,0,make signoff on a clean clone from an empty build folder: releases 1.0 and 1.1 and 2.0 rebuilt and signed off one after another in 180 min; SIGNOFF PASS for each with record 24/25/24 within 2%; every own check passes; release 2.0 power 202.37 mW,0.203438,0.095295
+2026-12-24 01:38,9a06240,synth,129379,8490,2.526,,,,,,release 3.0 first RTL: store on two pairs of single-port macros; equivalence EQUIVALENT in 31 s,,
+2026-12-24 01:47,9a06240 + floorplan of 4e52d72,place,,8490,,0.39,,-0.51,108,,release 3.0 p1: both store rows at the east end; die 2874 x 1437; global route overflow 108 tracks and -0.312 ns,,
+2026-12-24 01:49,9a06240 + floorplan of 4e52d72,place,,8490,,0.37,,-0.51,66,,release 3.0 p2: outer rows at the west end; die 2874 x 1437; global route overflow 66 tracks and -0.266 ns; kept,,
+2026-12-24 01:58,9a06240 + settings of 4e52d72,eco,,8490,,0.12,0.00,0.09,,0,release 3.0 r1: die 2858 x 1429; utilization 62.01%; clk skew 0.310 ns slow,,
+2026-12-24 02:08,1c6bc8b,synth,130327,8490,2.536,,,,,,release 3.0 RTL with the aligned backward start and the store check (left out by synthesis),,
+2026-12-24 02:29,1c6bc8b + settings of 4e52d72,eco,,8490,,0.292,0.00,0.096,,0,release 3.0 r2: utilization 62.11%; clk skew 0.236 ns slow and 0.132 ns fast; release layout,,
+2026-12-24 03:06,70d07f2,signoff,,8490,,0.292,0.00,0.096,,0,release 3.0 katsura_siso_sp-run1 on r2: 27 passed; failed mutants and crossings on settings and record before a --record run; power 178.82 mW; RTL freeze,0.29338,0.082944
