@@ -143,7 +143,7 @@ power-breakdown-lp:
 
 # Power of release 3.0's sign-off by unit and category, with the parts of its
 # metric store apart
-POWER_SP_SIGNOFF = build/signoff/katsura_siso_sp-run1
+POWER_SP_SIGNOFF = build/signoff/katsura_siso_sp-record1
 power-breakdown-sp:
 	$(MAKE) power-breakdown-eco1 POWER_SIGNOFF=$(POWER_SP_SIGNOFF) \
 	  POWER_DEF=build/katsura_siso_sp/final/$(DESIGN).def POWER_SPARE_NAMES= \

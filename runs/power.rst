@@ -302,9 +302,9 @@ its buffers and wires, while the total moved by 0.17 mW.
 Release 3.0 against release 2.0
 -------------------------------
 
-Release 3.0's first whole sign-off (``build/signoff/katsura_siso_sp-run1``,
-layout run r2 of ``runs/single_port.rst``, RTL of commit 1c6bc8b) gives
-178.82 mW at the same corner and workload, 23.55 mW (11.6%) below release
+Release 3.0's sign-off of record (``build/signoff/katsura_siso_sp-record1``,
+layout run r2 of ``runs/single_port.rst``, RTL of commit 1c6bc8b, equal to
+its first whole sign-off ``katsura_siso_sp-run1``) gives 178.82 mW at the same corner and workload, 23.55 mW (11.6%) below release
 2.0 and 9.18 mW below the 188 mW of the specification. ``make
 power-breakdown-sp`` splits it with the metric store's parts apart
 (``--split-store``); the release 2.0 figures below are the same split of its

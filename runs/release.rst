@@ -583,3 +583,81 @@ release 1.0's sign-off (12.5 GB resident), with the release 2.0 run of
 record beside it: two whole sign-offs with 6 jobs each do not fit in this
 machine's 47 GB together. A clone of commit 36178a9 was stopped by hand
 after 45 minutes, when its layout of release 2.0 (run r5) was replaced.
+
+Release 3.0
+===========
+
+Release 3.0 is layout run r2 of ``runs/single_port.rst``, built from the
+RTL of commit 1c6bc8b and the settings of commit 4e52d72 with ``make
+CONFIG=katsura_siso_sp gds handoff``, and signed off by the run of record
+``build/signoff/katsura_siso_sp-record1`` (``signoff run
+signoff/katsura_siso_sp.toml --record -j 8``, commit 67d4155's settings).
+Every figure below is measured on the final database
+(``build/katsura_siso_sp/final/katsura_siso.odb``), the filled GDS and the
+netlist written from it, each with ``make CONFIG=katsura_siso_sp`` in the
+working checkout.
+
+Exit criteria
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Criterion
+     - Figure
+     - Source
+   * - spare-cell spacing
+     - 153 groups of 8 cells and their ties, the largest distance from a
+       standard cell to a group 115.6 um (limit 150 um), groups 1.15% of
+       cell area; the three failing cases caught
+     - ``make spare-gds``, ``make spare-gds-fails`` on the final GDS
+   * - density of every layer
+     - every layer within its global and window limits, lowest window
+       Metal3 33.0%; the unfilled GDS refused
+     - ``make density``, ``make density-fails`` on the final GDS
+   * - utilization and chains
+     - 62.11% (1.905 mm2 of cells in 3.067 mm2), bands 64.7% and 64.3%,
+       16 chains of 530 and 531 flops, 184 pins in release 1.0's order, the
+       store rows and their orientation
+     - ``make check-layout`` on the final DEF
+   * - static IR drop at the workload's power (178.82 mW)
+     - 0.483% (5.80 mV), against 1.6%
+     - sign-off ``ir`` of the run of record
+   * - memory BIST through the test access port at 128 MHz, and four
+       memory faults
+     - BIST_STATUS done (00000002) 5,511 cycles after the request, no fail,
+       on all 10 macros, ``in_ready`` low for 5,127 cycles; each fault
+       caught on its own macro, among them a stuck read data bit in a macro
+       of each store pair
+     - ``make bist-sim``, ``make bist-faults`` on the final netlist
+   * - scan shift through all 16 chains
+     - 16 chains of 530 and 531 flops shifted 787 cycles with every bit
+       unchanged
+     - ``make scan-sim`` on the final netlist
+   * - four-state reset check
+     - no control output unknown in 400 cycles
+     - ``make reset-x-layout`` on the final netlist
+   * - equivalence
+     - the final netlist EQUIVALENT to the RTL in 27 s
+     - ``make equiv-layout`` on the final netlist
+   * - hand-off views
+     - LEF against the GDS and the pin order within 1 nm; 572 port timing
+       figures a corner within 0.010 ns (largest 0.0023 ns, slow
+       clock-to-output of ``out_index[21]``)
+     - ``make handoff`` (``check-views``, ``check-port-timing``)
+
+Lines of the logs:
+
+::
+
+   spare_report: distance         ok   largest 115.6 um from engines[0].u_engine._064263_ (sg13g2_or2_1) at (1011.6, 791.9), limit 150 um
+   density: Metal3     global  37.1% (35 to 60), 21 windows  33.0% at (1600, 400) to  42.3% at (0, 629) (25 to 75)  PASS
+   check_floorplan: utilization                ok   62.11% (1.905 mm2 of cells, 3.067 mm2 free), 61.5% to 62.5% wanted
+   check_floorplan: orientation store macros   ok   10 macros, 0 with pins away from their engine's band
+   bist: cycle 6180, BIST_STATUS 00000002 after 23 polls, 5511 cycles after the request
+   bist-faults: PASS, the clean run passed and the march caught each fault on its own macro
+   SCAN PASS: 16 chains shifted 787 cycles
+   RESET_X PASS: no control output unknown in 400 cycles
+   equiv-layout: eqcheck exit 0 after 27 s
+   check_views: PASS within a tolerance of 1 nm
+   port_timing: fast 572 figures within 0.010 ns: PASS

@@ -66,3 +66,25 @@ katsura_siso_lp,synth_cells,126285
 katsura_siso_lp,throughput_per_engine_msym_s,127.65
 katsura_siso_lp,timed_endpoints,74039
 katsura_siso_lp,wire_length_um,7.38908e+06
+katsura_siso_sp,bench_cycles,129986
+katsura_siso_sp,bench_engines,2
+katsura_siso_sp,bench_latency_cycles,535
+katsura_siso_sp,bench_loaded_latency_cycles,1407
+katsura_siso_sp,bench_throughput_5400_msym_s,254.6
+katsura_siso_sp,bench_throughput_768_msym_s,254.5
+katsura_siso_sp,bench_throughput_msym_s,255.3
+katsura_siso_sp,bench_throughput_per_engine_msym_s,127.65
+katsura_siso_sp,cell_area_um2,1.9049e+06
+katsura_siso_sp,core_area_um2,3.99034e+06
+katsura_siso_sp,die_area_um2,4.08408e+06
+katsura_siso_sp,excepted_endpoints,34160
+katsura_siso_sp,exceptions,10
+katsura_siso_sp,hold_slack_ns,0.082944
+katsura_siso_sp,max_delays_ns,7.8
+katsura_siso_sp,period_ns,7.8125
+katsura_siso_sp,power_mw,178.816
+katsura_siso_sp,setup_slack_ns,0.29338
+katsura_siso_sp,synth_cells,130317
+katsura_siso_sp,throughput_per_engine_msym_s,127.65
+katsura_siso_sp,timed_endpoints,81161
+katsura_siso_sp,wire_length_um,7.78907e+06

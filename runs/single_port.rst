@@ -236,3 +236,16 @@ clock mean latency 2.039 ns and skew 0.224 ns, 130,317 synthesized cells,
 die 4,084,082 um2, 0 DRC violations, LVS clean, coverage 99.39% of lines
 and 99.02% of branches. The two surviving mutants are in the README's
 Release 3.0 section.
+
+``signoff run signoff/katsura_siso_sp.toml --record -j 8`` on the same
+GDS with the settings of 67d4155 (``build/signoff/katsura_siso_sp-record1``,
+37 min) is the sign-off of record. It ends SIGNOFF PASS with 29 checks and
+writes its 22 figures to ``runs/signoff.csv``; its figures equal run1's.
+
+::
+
+   PASS  crossings    10 of 10 items passed, 214 s
+   PASS  mutants      2 of 2 items passed, 1890 s
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   record       22 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS katsura_siso_sp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
