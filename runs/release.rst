@@ -661,3 +661,14 @@ Lines of the logs:
    equiv-layout: eqcheck exit 0 after 27 s
    check_views: PASS within a tolerance of 1 nm
    port_timing: fast 572 figures within 0.010 ns: PASS
+
+Rebuild from committed files
+----------------------------
+
+CI on a clean clone of commit 2416274 with an empty HOME and an empty build
+folder, alone on the machine, passed 41 of 41 steps in 700 s (11 minutes
+40 seconds). It checks the lock, design and bench of all four
+configurations, with coverage and mutants for release 3.0, and builds
+release 3.0 alone from synthesis through detailed routing and the ECO stage
+with its gates; the released configurations are frozen, and ``make
+signoff`` rebuilds them.
