@@ -662,6 +662,27 @@ Lines of the logs:
    check_views: PASS within a tolerance of 1 nm
    port_timing: fast 572 figures within 0.010 ns: PASS
 
+Release run
+-----------
+
+``signoff run signoff/katsura_siso_sp.toml --release -j 8`` on r2's filled
+GDS, commit 2416274's settings, alone on the machine, 36 minutes
+(``build/signoff/katsura_siso_sp-release1``):
+
+::
+
+   PASS  rtl          7 of 7 items passed, 2015 s
+   PASS  mutants      2 of 2 items passed, 2120 s
+   PASS  ir           2 of 2 items passed, 2131 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS katsura_siso_sp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its ``record`` item compares 24 figures with release 3.0's rows of
+``runs/signoff.csv`` and finds them all within 2%. Among its notes this
+stands open, as in releases 1.0 and 2.0: 149 of 28,359 compare points of
+the rtl check rest on 20,000 random cycles (the acquisition correlators'
+``out_products``), which the equivalence proof of the netlists covers.
+
 Rebuild from committed files
 ----------------------------
 

@@ -249,3 +249,8 @@ writes its 22 figures to ``runs/signoff.csv``; its figures equal run1's.
    PASS  goals        4 of 4 items passed, 0 s
    N/A   record       22 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS katsura_siso_sp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The release run, ``signoff run signoff/katsura_siso_sp.toml --release -j 8``
+on the same GDS (``build/signoff/katsura_siso_sp-release1``, 36 min), ends
+SIGNOFF PASS with 30 checks, its record item finding the 24 figures within
+2% (``runs/release.rst``, Release 3.0).
