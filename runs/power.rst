@@ -189,10 +189,10 @@ longer clocked saves its own power and its share of the clock tree, about
 Item  Measure                                                  Expected mW
 ====  =======================================================  ============
 M1    Branch metric units register the eight folded sums        27.0
-      (80 flops) instead of the 64 branch metrics (704 flops),
-      in all six units; the recursions, the combine and the
-      metric store's write data subtract the energy after the
-      register, in carry-save form
+      (80 flops) instead of the 64 branch metrics (704
+      flops), in all six units; the recursions, the combine
+      and the metric store's write data subtract the energy
+      after the register, in carry-save form
 M2    Clock gates on the configuration's staged and applied     2.5
       registers (124 flops each) and on each engine's copy of
       the configuration (104 flops), opened by a write, an
@@ -280,7 +280,7 @@ Item    Measure                              Expected mW  Measured mW
 ======  ===================================  ===========  ===========
 M1      folded sums registered                      27.0         24.2
 M2      configuration on clock gates                 2.5          2.7
-M1-M3   clock network (all three)                (4.2+1.0)        6.7
+M1-M3   clock network (all three)                4.2+1.0          6.7
 Other   lanes and all other units                     --          0.8
 Sum                                                 30.5         34.4
 ======  ===================================  ===========  ===========
@@ -357,16 +357,18 @@ showed.
 =========================================  ===========  ===========
 Item                                       Expected mW  Measured mW
 =========================================  ===========  ===========
-store macros, 313 against 226 pJ an
-engine and cycle in the typical Liberty          -22.3        -29.35
-store registers, multiplexers and buffer   a few mW          +6.69
+store macros                                     -22.3       -29.35
+store registers, multiplexers and buffer            --        +6.69
 clock network                                       --        +1.33
 other units                                         --        -2.22
 Sum                                                 --       -23.55
 =========================================  ===========  ===========
 
-The expected macro saving is the architecture's, from the Liberty's
-energies per access. Sign-off evaluates the macros' Liberty conditions
+The expected macro saving is the architecture's, from the typical
+Liberty's energies per access: 313 pJ an engine and cycle on the four 2P
+macros against 226 pJ on the two pairs. The architecture left the cost of
+the new registers and multiplexers open (a flop clocked in every cycle
+costs about 5.5 to 10 uW). Sign-off evaluates the macros' Liberty conditions
 from the workload's pin activity instead, which gave 25.75 mW a store
 against 40.42 mW for the four 2P macros. The store's own logic grows from
 8.40 to 15.09 mW, so the store as a whole draws 22.66 mW less. The figures
