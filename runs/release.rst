@@ -693,3 +693,34 @@ configurations, with coverage and mutants for release 3.0, and builds
 release 3.0 alone from synthesis through detailed routing and the ECO stage
 with its gates; the released configurations are frozen, and ``make
 signoff`` rebuilds them.
+
+make signoff from an empty build folder
+---------------------------------------
+
+``make signoff SIGNOFF_JOBS=8`` started at 04:39:03 on 2026-12-24 on a
+clean clone of commit b30507a (``/var/cache/katsura_siso/release30``, its
+``build/`` a link to an empty folder, HOME an empty folder), alone on the
+machine. It rebuilds and signs off releases 1.0, 1.1, 2.0 and 3.0 one after
+another. It had not ended when the work stopped, so the item stays open.
+By then:
+
+::
+
+   SIGNOFF PASS katsura_siso: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS katsura_siso_eco1: 30 passed; not applicable: lock, rebuilt, levels, faults
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS katsura_siso_lp: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   PASS  record       24 of 24 items passed, 0 s
+
+Releases 1.0 and 1.1 were rebuilt from synthesis and signed off with the
+same figures as in the clean-clone run of release 2.0 above (setup
++0.2081 and +0.2103 ns, hold +0.0867 and +0.0862 ns, power 236.14 and
+236.79 mW, IR drop 0.661% and 0.663%), and their own checks passed. So the
+shared flow scripts and checks that release 3.0 changed keep the released
+results. Release 2.0 was then rebuilt from synthesis and signed off at
+07:19 (setup +0.2034 ns, hold +0.0953 ns, 202.37 mW, IR drop 0.536%, its
+record's 24 figures within 2%). Its own checks were running and release 3.0
+had not started when the work stopped at about 07:25. The whole run, which
+takes about four hours with release 3.0 last, is the first thing to run in
+the next session.
