@@ -697,12 +697,13 @@ signoff`` rebuilds them.
 make signoff from an empty build folder
 ---------------------------------------
 
-``make signoff SIGNOFF_JOBS=8`` started at 04:39:03 on 2026-12-24 on a
-clean clone of commit b30507a (``/var/cache/katsura_siso/release30``, its
-``build/`` a link to an empty folder, HOME an empty folder), alone on the
-machine. It rebuilds and signs off releases 1.0, 1.1, 2.0 and 3.0 one after
-another. It had not ended when the work stopped, so the item stays open.
-By then:
+``make signoff SIGNOFF_JOBS=8`` ran on a clean clone of commit b896b78
+(``/var/cache/katsura_siso/release30``, its ``build/`` a link to an empty
+folder, HOME an empty folder), alone on the machine, from 07:34:36 to
+10:49:21 on 2026-12-24 (194 minutes 45 seconds), and exited 0. It rebuilt
+releases 1.0, 1.1, 2.0 and 3.0 from synthesis (1.1 by its ECO on release
+1.0's final layout), signed them off one after another and ran every own
+check of each final layout:
 
 ::
 
@@ -712,15 +713,34 @@ By then:
    PASS  record       25 of 25 items passed, 0 s
    SIGNOFF PASS katsura_siso_lp: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
    PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS katsura_siso_sp: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   PASS  record       24 of 24 items passed, 0 s
 
-Releases 1.0 and 1.1 were rebuilt from synthesis and signed off with the
-same figures as in the clean-clone run of release 2.0 above (setup
-+0.2081 and +0.2103 ns, hold +0.0867 and +0.0862 ns, power 236.14 and
-236.79 mW, IR drop 0.661% and 0.663%), and their own checks passed. So the
-shared flow scripts and checks that release 3.0 changed keep the released
-results. Release 2.0 was then rebuilt from synthesis and signed off at
-07:19 (setup +0.2034 ns, hold +0.0953 ns, 202.37 mW, IR drop 0.536%, its
-record's 24 figures within 2%). Its own checks were running and release 3.0
-had not started when the work stopped at about 07:25. The whole run, which
-takes about four hours with release 3.0 last, is the first thing to run in
-the next session.
+The sign-off figures of that run equal each release's record:
+
+==========  ==========  =========  ========  ========
+Release     setup (ns)  hold (ns)  power mW  IR drop
+==========  ==========  =========  ========  ========
+1.0         +0.2081     +0.0867    236.14    0.661%
+1.1         +0.2103     +0.0862    236.79    0.663%
+2.0         +0.2034     +0.0953    202.37    0.536%
+3.0         +0.2934     +0.0829    178.82    0.483%
+==========  ==========  =========  ========  ========
+
+Release 3.0's own checks passed on the rebuilt layout: density (lowest
+window Metal3 33.0%) and density-fails, spare-gds and its three failing
+cases, the clock report, check-layout, scan shift through 16 chains of 530
+to 531 flops (787 cycles), BIST (5,511 cycles after the request) with its
+four faults each caught on its own macro, the four-state reset check (400
+cycles), the final netlist proved equivalent to the RTL (29 s), and the
+hand-off views (check-views at 1 nm, check-port-timing 572 figures a
+corner within 0.010 ns, largest 0.0023 ns). Lock reads N/A, since a clean
+clone has no locked copy to compare against. The sign-off logs stay in the
+clone's ``build/signoff/`` folders and the make log in
+``/var/cache/katsura_siso/release30.log`` on the machine; neither is
+committed.
+
+An earlier run on a clean clone of b30507a (04:39 to about 07:25 on the
+same day) was stopped before release 3.0, after the same results for
+releases 1.0, 1.1 and 2.0.
+

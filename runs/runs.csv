@@ -55,3 +55,4 @@ date,commit,stage,cells,registers,area_mm2,wns_ns,tns_ns,hold_ns,overflow,drc,no
 2026-12-24 03:06,70d07f2,signoff,,8490,,0.292,0.00,0.096,,0,release 3.0 katsura_siso_sp-run1 on r2: 27 passed; failed mutants and crossings on settings and record before a --record run; power 178.82 mW; RTL freeze,0.29338,0.082944
 2026-12-24 03:46,67d4155,signoff,,8490,,0.292,0.00,0.096,,0,release 3.0 katsura_siso_sp-record1 on r2: SIGNOFF PASS with 29 checks; 22 figures recorded; power 178.82 mW; IR 0.483%,0.29338,0.082944
 2026-12-24 04:39,2416274,signoff,,8490,,0.292,0.00,0.096,,0,release 3.0 katsura_siso_sp-release1 on r2: --release SIGNOFF PASS with 30 checks; record 24 of 24 within 2%,0.29338,0.082944
+2026-12-24 10:49,b896b78,signoff,,8490,,0.292,0.00,0.096,,0,make signoff SIGNOFF_JOBS=8 on a clean clone from an empty build folder: releases 1.0 and 1.1 and 2.0 and 3.0 rebuilt and signed off one after another in 194 min 45 s (exit 0); SIGNOFF PASS for each with record 24/25/24/24 within 2%; every own check passes; release 3.0 power 178.82 mW and IR 0.483%,0.29338,0.082944
