@@ -692,7 +692,9 @@ folder, alone on the machine, passed 41 of 41 steps in 700 s (11 minutes
 configurations, with coverage and mutants for release 3.0, and builds
 release 3.0 alone from synthesis through detailed routing and the ECO stage
 with its gates; the released configurations are frozen, and ``make
-signoff`` rebuilds them.
+signoff`` rebuilds them. CI on a clean clone of commit 515b37c (this
+record with the make signoff result below), with an empty HOME and alone
+on the machine, passed 41 of 41 steps in 694 s.
 
 make signoff from an empty build folder
 ---------------------------------------
