@@ -25,6 +25,8 @@ export LOG_DIR = $(BUILD_DIR)/logs
 export FLOW_DIR = flow
 export FLOW_SDC ?= constraints/func.sdc
 export SYNTH_SDC ?= $(FLOW_SDC)
+# Port constraints that FLOW_SDC sources
+PORT_CONSTRAINTS ?= constraints/ports.tcl
 export SYNTH_DIR = $(BUILD_DIR)/synth
 export SYNTH_FILE_LIST = $(SYNTH_DIR)/files.f
 export NETLIST = $(SYNTH_DIR)/$(DESIGN).v
@@ -69,6 +71,7 @@ include tools/tools.mk
 include tools/verify.mk
 include tests/proofs/proofs.mk
 include sp/sp.mk
+include hs/hs.mk
 
 .PHONY: all synth floorplan place cts route eco final gds density density-fails spare-gds spare-gds-eco1 spare-gds-fails drc-extra early check-floorplan check-floorplan-fails \
   picture readme-picture clean
@@ -98,13 +101,13 @@ floorplan_script = $(FLOORPLAN_SCRIPT)
 place_inputs = $(BUILD_DIR)/floorplan.odb flow/setup.tcl flow/place.tcl flow/pdn.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
 place_settings = $(LAYOUT_SETTINGS)
 place_input = $(BUILD_DIR)/floorplan.odb
-cts_inputs = $(BUILD_DIR)/place.odb flow/setup.tcl flow/cts.tcl $(FLOW_SETTINGS) $(FLOW_SDC) constraints/ports.tcl
+cts_inputs = $(BUILD_DIR)/place.odb flow/setup.tcl flow/cts.tcl $(FLOW_SETTINGS) $(FLOW_SDC) $(PORT_CONSTRAINTS)
 cts_settings = $(LAYOUT_SETTINGS) CTS_TOOL_ARGS REPAIR_HELD_ARGS REPAIR_SETUP_ARGS
 cts_input = $(BUILD_DIR)/place.odb
-route_inputs = $(BUILD_DIR)/cts.odb flow/setup.tcl flow/route.tcl flow/extract.tcl flow/extract_rc.tcl $(FLOW_SETTINGS) $(FLOW_SDC) constraints/ports.tcl
+route_inputs = $(BUILD_DIR)/cts.odb flow/setup.tcl flow/route.tcl flow/extract.tcl flow/extract_rc.tcl $(FLOW_SETTINGS) $(FLOW_SDC) $(PORT_CONSTRAINTS)
 route_settings = $(LAYOUT_SETTINGS) REPAIR_SETUP_ARGS
 route_input = $(BUILD_DIR)/cts.odb
-eco_inputs = $(BUILD_DIR)/route.odb flow/setup.tcl flow/eco.tcl flow/extract.tcl flow/extract_rc.tcl $(FLOW_SETTINGS) $(FLOW_SDC) constraints/ports.tcl
+eco_inputs = $(BUILD_DIR)/route.odb flow/setup.tcl flow/eco.tcl flow/extract.tcl flow/extract_rc.tcl $(FLOW_SETTINGS) $(FLOW_SDC) $(PORT_CONSTRAINTS)
 eco_settings = $(LAYOUT_SETTINGS) REPAIR_HELD_ARGS REPAIR_SETUP_ARGS
 eco_input = $(BUILD_DIR)/route.odb
 final_inputs = $(BUILD_DIR)/eco.odb flow/setup.tcl flow/final.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
