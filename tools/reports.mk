@@ -91,7 +91,7 @@ check-route-fails:
 # instance paths the testbench takes when PAIRED_STORE is set.
 BIST_DIR = $(VERIFY_DIR)/bist/$(LAYOUT_STAGE)
 BIST_SIM = $(SIM) $(CELL_MODELS) tests/bist/bist_tap_tb.sv --top bist_tap_tb -GENGINES=$(ENGINES) -GCHAINS=$(SCAN_CHAINS) \
-  $(if $(filter katsura_siso_sp,$(CONFIG)),-GPAIRED_STORE=1)
+  $(if $(filter $(PAIRED_STORE_CONFIGS),$(CONFIG)),-GPAIRED_STORE=1)
 
 bist-sim bist-sim-fails: LAYOUT_DB = $(ROUTE_DB)
 
@@ -183,7 +183,54 @@ timing-classes:
 	$(require_route)
 	@mkdir -p $(REPORT_DIR)
 	@echo "timing-classes: $(ROUTE_DB) at the slow corner, log in $(REPORT_DIR)/timing_classes.log"
-	@CORNER=slow CORNER_LIBS="$(slow_LIBS)" MODE_SDC=constraints/func.sdc LAYOUT_DB=$(ROUTE_DB) LAYOUT_SPEF=$(ROUTE_SPEF) \
+	@CORNER=slow CORNER_LIBS="$(slow_LIBS)" MODE_SDC=$(MODE_SDC_PREFIX)func.sdc LAYOUT_DB=$(ROUTE_DB) LAYOUT_SPEF=$(ROUTE_SPEF) \
 	  $(PNR) $(SCRIPTS)/timing_classes.tcl > $(REPORT_DIR)/timing_classes.log 2>&1 || \
 	  { grep "^timing_classes:" $(REPORT_DIR)/timing_classes.log; tail -5 $(REPORT_DIR)/timing_classes.log; exit 1; }
 	@grep "^timing_classes:" $(REPORT_DIR)/timing_classes.log | tee $(REPORT_DIR)/timing_classes.rpt
+
+# Every failing setup endpoint of the routed layout, grouped by class
+# One session a mode at the slow corner with the extracted wires; the
+# classes, their worst slack, total negative slack and endpoint count go to
+# $(TIMING_GROUP_DIR)/groups.md and each class's worst path to the mode's log.
+# A failing endpoint that no class takes fails the target.
+MODE_SDC_PREFIX ?= constraints/
+TIMING_GROUP_DIR ?= $(REPORT_DIR)/timing_groups
+timing_groups_run = CORNER=slow CORNER_LIBS="$(slow_LIBS)" MODE=$(1) MODE_SDC=$(MODE_SDC_PREFIX)$(1).sdc \
+  GROUP_DIR=$(2) GROUP_SCRIPT=$(SCRIPTS)/timing_groups.py LAYOUT_DB=$(3) LAYOUT_SPEF=$(4) \
+  $(PNR) $(SCRIPTS)/timing_groups.tcl > $(2)/$(1).log 2>&1
+define timing_groups_all
+	@rm -rf $(1) && mkdir -p $(1)
+	@echo "$@: $(2) at the slow corner under $(MODE_SDC_PREFIX)*.sdc, logs in $(1)"
+	@$(foreach mode,func shift capture,$(call timing_groups_run,$(mode),$(1),$(2),$(3)) &) wait
+	@status=0; for mode in func shift capture; do grep "^timing_groups:" $(1)/$$mode.log | grep -v "worst path of" || true; \
+	  grep -q "^timing_groups: done" $(1)/$$mode.log || { tail -3 $(1)/$$mode.log; status=1; }; done; \
+	  test $$status -eq 0 || { echo "$@: FAIL"; exit 1; }
+	@python3 $(SCRIPTS)/timing_groups.py table --tables $(foreach mode,func shift capture,$(1)/groups_$(mode).txt) --out $(1)/groups.md
+endef
+
+.PHONY: timing-groups trial-timing trial-classes
+timing-groups:
+	$(require_route)
+	$(call timing_groups_all,$(TIMING_GROUP_DIR),$(ROUTE_DB),$(ROUTE_SPEF:.spef=_slow.spef))
+
+# Release 3.0's routed database (its ECO stage) at release 4.0's constraints
+# make CONFIG=katsura_siso_hs trial-timing trial-classes
+TRIAL_DB = build/katsura_siso_sp/eco.odb
+TRIAL_SPEF = build/katsura_siso_sp/eco.spef
+TRIAL_DIR = build/katsura_siso_hs/trial_timing
+define require_trial
+	@test "$(CONFIG)" = katsura_siso_hs || { echo "$@: FAIL, run it as make CONFIG=katsura_siso_hs $@"; exit 1; }
+	@for file in $(TRIAL_DB) $(TRIAL_SPEF:.spef=_slow.spef); do \
+	  test -f $$file || { echo "$@: FAIL, $$file is missing: make CONFIG=katsura_siso_sp eco"; exit 1; }; done
+endef
+trial-timing:
+	$(require_trial)
+	$(call timing_groups_all,$(TRIAL_DIR),$(TRIAL_DB),$(TRIAL_SPEF:.spef=_slow.spef))
+
+trial-classes:
+	$(require_trial)
+	@mkdir -p $(TRIAL_DIR)
+	@CORNER=slow CORNER_LIBS="$(slow_LIBS)" MODE_SDC=$(MODE_SDC_PREFIX)func.sdc LAYOUT_DB=$(TRIAL_DB) LAYOUT_SPEF=$(TRIAL_SPEF) \
+	  $(PNR) $(SCRIPTS)/timing_classes.tcl > $(TRIAL_DIR)/timing_classes.log 2>&1 || \
+	  { grep "^timing_classes:" $(TRIAL_DIR)/timing_classes.log; tail -5 $(TRIAL_DIR)/timing_classes.log; exit 1; }
+	@grep "^timing_classes:" $(TRIAL_DIR)/timing_classes.log | tee $(TRIAL_DIR)/timing_classes.rpt

@@ -180,8 +180,8 @@ equiv-eco1: $(ECO_NETLIST) $(ECO_SRC)/design.json
 BIST_FAULT_DIR = $(BUILD_DIR)/bist_faults/$(LAYOUT_STAGE)
 BIST_FAULTS = buffer_data store_data buffer_address
 
-# Release 3.0 gets a stuck data-out bit in one macro of each store pair
-ifeq ($(CONFIG),katsura_siso_sp)
+# Releases 3.0 and 4.0 get a stuck data-out bit in one macro of each store pair
+ifneq ($(filter $(PAIRED_STORE_CONFIGS),$(CONFIG)),)
 BIST_FAULTS = buffer_data store_pair0_data store_pair1_data buffer_address
 endif
 
@@ -250,3 +250,62 @@ store-stats: sp-src
 	    { tail -5 $(STORE_STATS_DIR)/$$test.log; echo "store-stats: FAIL, test=$$test"; exit 1; }; \
 	  grep "^store stats:" $(STORE_STATS_DIR)/$$test.log | sed "s/^store stats: /store-stats: test=$$test /"; \
 	done
+
+# Show that release 4.0's march check catches a march that stops early
+# The copy's march ends after its first element (!finishing stuck at 0 where
+# the element ends), which reads as a healthy memory would. The case passes
+# only if the BIST test fails on the check's message.
+MARCH_CASE_DIR = build/katsura_siso_hs/cases/march_stops_early
+MARCH_CASE_PATCH = tests/cases/march_stops_early.patch
+MARCH_CASE_MARCH = $(MARCH_CASE_DIR)/sp/rtl/siso_bist_march.sv
+MARCH_CASE_FILES = $(shell python3 -c 'import json, sys; design = json.load(open("hs/design.json")); \
+  print(" ".join([sys.argv[1] if name == "sp/rtl/siso_bist_march.sv" else name for name in design["files"]] \
+  + design["bench"]["files"]))' $(MARCH_CASE_MARCH))
+MARCH_CASE_SIM = $(SIM) $(CELL_MODELS) $(MARCH_CASE_FILES) --top katsura_siso_tb +test=bist
+
+.PHONY: march-check-fails
+march-check-fails: hs-src
+	@rm -rf $(MARCH_CASE_DIR)
+	@mkdir -p $(dir $(MARCH_CASE_MARCH))
+	@cp sp/rtl/siso_bist_march.sv $(MARCH_CASE_MARCH)
+	@patch -s -d $(MARCH_CASE_DIR) -p1 < $(MARCH_CASE_PATCH)
+	@echo "march-check-fails: expecting the march check to reject the march with $(MARCH_CASE_PATCH), log in $(MARCH_CASE_DIR)/bench.log"
+	@$(MARCH_CASE_SIM) > $(MARCH_CASE_DIR)/bench.log 2>&1; status=$$?; \
+	  grep -m 2 "march check:" $(MARCH_CASE_DIR)/bench.log; \
+	  grep "^BENCH " $(MARCH_CASE_DIR)/bench.log; \
+	  if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $(MARCH_CASE_DIR)/bench.log; then \
+	    echo "march-check-fails: FAIL, the bench passed on the march that stops early"; exit 1; fi
+	@grep -q "march check: the march ended after 512 writes and 0 reads" $(MARCH_CASE_DIR)/bench.log || \
+	  (echo "march-check-fails: FAIL, the bench failed for another reason"; exit 1)
+	@echo "march-check-fails: PASS, the check caught a march that stopped after its first element"
+
+# Release 4.0's march check on release 3.0's bench
+# The check is bound into release 3.0's engine in the simulator only
+# (tests/bist/march_check_bind.sv), so its RTL and netlists stay as released.
+# The BIST test must pass with release 3.0's march and fail on the check's
+# message with the march that stops after its first element.
+MARCH_SP_DIR = build/katsura_siso_sp/march_check
+MARCH_SP_MARCH = $(MARCH_SP_DIR)/case/sp/rtl/siso_bist_march.sv
+march_sp_files = $(shell python3 -c 'import json, sys; design = json.load(open("sp/design.json")); \
+  print(" ".join([sys.argv[1] if name == "sp/rtl/siso_bist_march.sv" else name for name in design["files"]] \
+  + design["bench"]["files"]))' $(1)) hs/rtl/siso_march_check.sv tests/bist/march_check_bind.sv
+
+.PHONY: march-check-sp
+march-check-sp: sp-src
+	@rm -rf $(MARCH_SP_DIR)
+	@mkdir -p $(dir $(MARCH_SP_MARCH))
+	@cp sp/rtl/siso_bist_march.sv $(MARCH_SP_MARCH)
+	@patch -s -d $(MARCH_SP_DIR)/case -p1 < $(MARCH_CASE_PATCH)
+	@echo "march-check-sp: release 3.0's bench, test=bist, with the march check bound in, logs in $(MARCH_SP_DIR)"
+	@$(SIM) $(CELL_MODELS) $(call march_sp_files,sp/rtl/siso_bist_march.sv) --top katsura_siso_tb +test=bist \
+	  > $(MARCH_SP_DIR)/released.log 2>&1; status=$$?; grep "^BENCH " $(MARCH_SP_DIR)/released.log; \
+	  if [ $$status -ne 0 ] || ! grep -q "^BENCH PASS" $(MARCH_SP_DIR)/released.log || grep -q "march check:" $(MARCH_SP_DIR)/released.log; then \
+	    grep -m 2 "march check:" $(MARCH_SP_DIR)/released.log; echo "march-check-sp: FAIL, release 3.0's march"; exit 1; fi
+	@$(SIM) $(CELL_MODELS) $(call march_sp_files,$(MARCH_SP_MARCH)) --top katsura_siso_tb +test=bist \
+	  > $(MARCH_SP_DIR)/stops_early.log 2>&1; status=$$?; grep -m 1 "march check:" $(MARCH_SP_DIR)/stops_early.log; \
+	  grep "^BENCH " $(MARCH_SP_DIR)/stops_early.log; \
+	  if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $(MARCH_SP_DIR)/stops_early.log; then \
+	    echo "march-check-sp: FAIL, the bench passed on the march that stops early"; exit 1; fi
+	@grep -q "march check: the march ended after 512 writes and 0 reads" $(MARCH_SP_DIR)/stops_early.log || \
+	  (echo "march-check-sp: FAIL, the march that stops early failed for another reason"; exit 1)
+	@echo "march-check-sp: PASS, release 3.0's march passes the check and the march that stops early fails it"
