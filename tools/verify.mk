@@ -238,12 +238,16 @@ store-check-fails: sp-src
 # The statistics are bound into the store in the simulator only, since the
 # sign-off's bench may not reach inside the design.
 STORE_STATS_TESTS = workload frames store
-STORE_STATS_DIR = build/katsura_siso_sp/store_stats
-STORE_STATS_FILES = $(shell python3 -c 'import json; design = json.load(open("sp/design.json")); \
+# Release 4.0's (make CONFIG=katsura_siso_hs store-stats) run on its own
+# design file and bench.
+STORE_STATS_CONFIG = $(if $(filter katsura_siso_hs,$(CONFIG)),katsura_siso_hs,katsura_siso_sp)
+STORE_STATS_DESIGN = $(if $(filter katsura_siso_hs,$(CONFIG)),hs/design.json,sp/design.json)
+STORE_STATS_DIR = build/$(STORE_STATS_CONFIG)/store_stats
+STORE_STATS_FILES = $(shell python3 -c 'import json; design = json.load(open("$(STORE_STATS_DESIGN)")); \
   print(" ".join(design["files"] + design["bench"]["files"]))') tests/store/store_stats.sv
 
 .PHONY: store-stats
-store-stats: sp-src
+store-stats: sp-src $(if $(filter katsura_siso_hs,$(CONFIG)),hs-src)
 	@mkdir -p $(STORE_STATS_DIR)
 	@for test in $(STORE_STATS_TESTS); do \
 	  $(SIM) $(CELL_MODELS) $(STORE_STATS_FILES) --top katsura_siso_tb +test=$$test > $(STORE_STATS_DIR)/$$test.log 2>&1 || \
