@@ -275,9 +275,9 @@ pin-order-release10:
 
 # Show that the pin order check catches two pins in swapped places: a copy of
 # the list with the first two south-edge pins swapped, against the placed DEF
-# of release 2.0 or 3.0
+# of release 2.0, 3.0 or 4.0
 check-pin-order-fails:
-	@test -n "$(PIN_ORDER_ARGS)" || { echo "$@: FAIL, run it as make CONFIG=katsura_siso_lp or katsura_siso_sp $@"; exit 1; }
+	@test -n "$(PIN_ORDER_ARGS)" || { echo "$@: FAIL, run it as make CONFIG=katsura_siso_lp, katsura_siso_sp or katsura_siso_hs $@"; exit 1; }
 	@test -f $(BUILD_DIR)/place.def || { echo "$@: FAIL, $(BUILD_DIR)/place.def is missing"; exit 1; }
 	@mkdir -p $(BAD_CASES_DIR) $(LOG_DIR)
 	@awk '$$1 == "south" && ++n <= 2 { held[n] = $$0; if (n == 2) { print held[2]; print held[1] }; next } { print }' \
@@ -350,8 +350,8 @@ include reports.mk
 # Whole sign-off from a clean checkout
 # Builds every stage to the filled GDS and the hand-off views, runs the
 # sign-off command and then the project's own checks of the final layout,
-# first for release 1.0, then for its first ECO, then for release 2.0 and
-# then for release 3.0.
+# first for release 1.0, then for its first ECO, then for releases 2.0, 3.0
+# and 4.0.
 # One sign-off runs at a time, because each takes most of the memory.
 # It runs outside CI, and each failure is the next work.
 SIGNOFF_OUT = build/signoff/$(CONFIG)
@@ -365,12 +365,13 @@ define signoff_checks
 	$(MAKE) scan-sim bist-sim bist-faults reset-x-layout equiv-layout $(FINAL_DB)
 endef
 
-.PHONY: signoff signoff-lp signoff-sp
+.PHONY: signoff signoff-lp signoff-sp signoff-hs
 signoff: gds handoff
 	$(signoff_checks)
 	$(MAKE) signoff-eco1
 	$(MAKE) CONFIG=katsura_siso_lp signoff-lp
 	$(MAKE) CONFIG=katsura_siso_sp signoff-sp
+	$(MAKE) CONFIG=katsura_siso_hs signoff-hs
 
 # Whole sign-off of release 2.0
 # Its testbench is the first ECO's patched copy, so the patched sources are
@@ -393,4 +394,18 @@ signoff-sp: sp-src gds handoff
 else
 signoff-sp:
 	@echo "signoff-sp: FAIL, run it as make CONFIG=katsura_siso_sp signoff-sp"; exit 1
+endif
+
+# Whole sign-off of release 4.0
+# Its testbench is a patched copy (make hs-src), so that copy is made first,
+# and its march check runs on its bench and, bound in, on release 3.0's.
+# make CONFIG=katsura_siso_hs signoff-hs rebuilds and signs off release 4.0
+# alone.
+ifeq ($(CONFIG),katsura_siso_hs)
+signoff-hs: hs-src gds handoff
+	$(signoff_checks)
+	$(MAKE) march-check-fails march-check-sp store-stats
+else
+signoff-hs:
+	@echo "signoff-hs: FAIL, run it as make CONFIG=katsura_siso_hs signoff-hs"; exit 1
 endif

@@ -8,7 +8,7 @@
     "rtl/siso_sram_sp_256x64.sv",
     "rtl/siso_correlator.sv",
     "lp/rtl/siso_branch_metric.sv",
-    "lp/rtl/siso_acs.sv",
+    "hs/rtl/siso_acs.sv",
     "lp/rtl/siso_combine.sv",
     "rtl/siso_symbol_buffer.sv",
     "sp/rtl/siso_store_check.sv",

@@ -323,7 +323,7 @@ module siso_engine
     .clk(clk),
     .rst_n(rst_n),
     .step(forward_step),
-    .start(forward_step_first),
+    .start_ahead(forward_products_tag[1]),
     .load(1'b0),
     .load_metric('0),
     .in_folded(forward_folded),
@@ -422,7 +422,7 @@ module siso_engine
     .clk(acquisition_clock),
     .rst_n(rst_n),
     .step(acquisition_step),
-    .start(acquisition_step_tag[1]),
+    .start_ahead(acquisition_products_tag[1]),
     .load(1'b0),
     .load_metric('0),
     .in_folded(acquisition_folded),
@@ -460,12 +460,13 @@ module siso_engine
   assign backward_acs_step = backward_step && !backward_label[0];
 
   siso_acs #(
-    .BACKWARD(1'b1)
+    .BACKWARD(1'b1),
+    .HAS_START(1'b0)
   ) u_backward_acs (
     .clk(clk),
     .rst_n(rst_n),
     .step(backward_acs_step),
-    .start(1'b0),
+    .start_ahead(1'b0),
     .load(backward_load),
     .load_metric(backward_load_zero ? METRICS'(0) : acquisition_metric),
     .in_folded(backward_folded),

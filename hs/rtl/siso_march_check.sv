@@ -48,10 +48,9 @@ module siso_march_check
   end
 
   // Check that a march runs every element before it ends
-  always_ff @(posedge clk) begin
-    if (rst_n && running && was_busy && !busy && !start && (writes != MARCH_WRITES || reads != MARCH_READS))
-      $error("march check: the march ended after %0d writes and %0d reads of the store, not %0d and %0d",
-             writes, reads, MARCH_WRITES, MARCH_READS);
-  end
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   (running && was_busy && !busy && !start) |-> (writes == MARCH_WRITES && reads == MARCH_READS))
+    else $error("march check: the march ended after %0d writes and %0d reads of the store, not %0d and %0d",
+                writes, reads, MARCH_WRITES, MARCH_READS);
 
 endmodule
