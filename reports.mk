@@ -124,7 +124,7 @@ POWER_CASE_DEF = $(BAD_CASES_DIR)/power_small.def
 $(POWER_CASE_DEF): tests/cases/make_power_case.py
 	python3 tests/cases/make_power_case.py $@
 
-.PHONY: power-breakdown-eco1 power-breakdown-lp power-breakdown-sp power-breakdown-fails
+.PHONY: power-breakdown-eco1 power-breakdown-lp power-breakdown-sp power-breakdown-hs power-breakdown-fails
 
 power-breakdown-eco1:
 	@for file in $(POWER_SIGNOFF)/power/instances.tsv $(POWER_SIGNOFF)/report.json $(POWER_DEF) $(POWER_SPARE_NAMES); do \
@@ -148,6 +148,13 @@ power-breakdown-sp:
 	$(MAKE) power-breakdown-eco1 POWER_SIGNOFF=$(POWER_SP_SIGNOFF) \
 	  POWER_DEF=build/katsura_siso_sp/final/$(DESIGN).def POWER_SPARE_NAMES= \
 	  POWER_CSV=build/katsura_siso_sp/reports/power_breakdown.csv POWER_OPTIONS=--split-store
+
+# Power of release 4.0's sign-off by unit and category, split as release 3.0's
+POWER_HS_SIGNOFF = build/signoff/katsura_siso_hs-record1
+power-breakdown-hs:
+	$(MAKE) power-breakdown-eco1 POWER_SIGNOFF=$(POWER_HS_SIGNOFF) \
+	  POWER_DEF=build/katsura_siso_hs/final/$(DESIGN).def POWER_SPARE_NAMES= \
+	  POWER_CSV=build/katsura_siso_hs/reports/power_breakdown.csv POWER_OPTIONS=--split-store
 
 # Show that a missing instance, a changed total and a sum against another
 # sign-off figure are caught, after a good case walks its cells to their units

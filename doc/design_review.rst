@@ -433,3 +433,73 @@ last column names the runs that cover each.
        pair too.
      - ``make CONFIG=katsura_siso_sp bist-faults`` (a stuck read data bit
        in a macro of each pair); ``test=bist``
+
+Review of the 150 MHz speed grade
+---------------------------------
+
+Release 4.0, release 3.0 at 150 MHz, was planned against four failing
+cases, H1 to H4. The last column names the runs that cover each; the runs
+are those of ``runs/speed_grade.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 27 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The energy copy enters the recursion's three-operand sum beside the
+       previous metric, so a copy local to each recursion removes only its
+       fan-out (about 0.3 ns); with the start multiplexer moved and the
+       recursions clustered, the loop closes while copy to metric stays
+       near 7.0 ns and copy to the combine's first stage near 7.4 ns, and
+       the folded-sum registers are as deep.
+     - serious
+     - Shorten the whole add-compare-select from each input; a two-cycle
+       path from a copy only with an assertion; group every failing
+       endpoint of the trial timing first.
+     - ``make CONFIG=katsura_siso_hs trial-timing`` (every failing endpoint
+       in a class); runs h0, h1, x1 and x3 with the classes of each
+       (``runs/speed_grade/*_classes.rpt``). The datapath synthesized at
+       the period took every input's class inside 6.667 ns (h0); the start
+       flags took the multiplexer's fan-out off the previous-metric input
+       (x1, x3); the rewrite on differences was built and measured worse
+       (h1). No two-cycle path was used.
+   * - H2
+     - The store-read-into-combine class is the combine's first stage; a
+       register in front saves only wire, and splitting the rank registers
+       768 flops an engine on every cycle, about 14 mW at 150 MHz plus
+       tree, against 8.4 mW of room between 209.6 and 218 mW.
+     - serious
+     - The rewrite on differences with energy differences in configuration
+       registers; no always-clocked split.
+     - No register was added to the rank or the sums. The rewrite on
+       differences (h1) routed 0.6 ns worse and was left out; the first
+       stage met the period by synthesis at 6.667 ns (store read into the
+       combine 6.539 and 6.439 ns, run x3). Sign-off ``power_mw`` and the
+       power record (``runs/power.rst``, Release 4.0).
+   * - H3
+     - Reading the store a cycle earlier puts both passes on one pair again
+       (129,343 of 129,600 writes waited in release 3.0's first RTL) and
+       moves a window's last read toward its buffered write.
+     - moderate
+     - The phase rule moves with the read; store-stats and the store check
+       again.
+     - No stage moved the read, so the phase rule stands. ``make
+       CONFIG=katsura_siso_hs store-stats``: 0 of 129,600 writes waited in
+       each engine's workload run; the store check runs on every bench
+       run of release 4.0.
+   * - H4
+     - The named classes are not the whole design, and the distributor
+       allows 6.64 ns, 27 ps inside the period, after moving 0.26 ns
+       between two layouts.
+     - moderate
+     - Grouped timing of every failing endpoint first, a measure for each
+       group.
+     - ``runs/speed_grade/trial_groups.md`` (19 groups over three modes,
+       every endpoint in one) and the table of measures in the
+       specification, Release 4.0; the distributor class at 6.009 ns in
+       run x3.

@@ -736,3 +736,170 @@ that the check is there to catch: a model written from wires without the
 corner's scaling, or with another corner loaded. The check's failing case
 loads the net before one lane output's port buffer with 0.2 pF, which makes
 the layout 0.21 to 0.27 ns later than the model, and is caught.
+
+Release 4.0: 150 MHz speed grade
+--------------------------------
+
+Release 4.0 (configuration ``katsura_siso_hs``) is release 3.0 clocked at
+150 MHz. Its function, interface, pins, macros, modes, scan, BIST and every
+target other than the clock, power and die area are release 3.0's, and the
+reference model is unchanged. Its sources are release 3.0's units with the
+changed ones in ``hs/rtl/`` (``hs/design.json``): the add-compare-select
+recursion (``siso_acs``), the engine that wires it (``siso_engine``) and the
+march check (``siso_march_check``).
+
+Clock and constraints
+~~~~~~~~~~~~~~~~~~~~~
+
+``clk`` runs at 6.667 ns in the functional mode, in which BIST also runs.
+Scan shift and capture keep 40 ns and ``tck`` 50 ns. Only the period
+changes: the setup uncertainty of 0.23 ns, the hold uncertainty of 50 ps and
+the 5% OCV are margins of the clock and the cells, and the input delay of
+2.9 ns and the output delay of 3.9 ns are the neighbours' and the channel's,
+so they stay in nanoseconds. The test ports keep 40% of their own clocks.
+The crossings' and the asynchronous resets' maximum delays are one clk
+period, 6.6 ns (``constraints/hs_func.sdc``, ``constraints/hs_ports.tcl``,
+``constraints/hs_shift.sdc`` and ``constraints/hs_capture.sdc``). The tree
+keeps release 1.0's bounds: insertion delay at most 3.0 ns and skew at most
+0.6 ns over every clk sink.
+
+Throughput and latency
+~~~~~~~~~~~~~~~~~~~~~~
+
+The schedule is release 3.0's in cycles, so the figures scale with the
+clock. An engine takes a symbol a cycle in steady state: at least 148.4
+Msym/s is required, and the bench's workload run gives 149.58 Msym/s an
+engine, 299.2 Msym/s on two (sign-off bench, ``test=workload``, 150 MHz). The
+first symbol leaves 535 cycles after a window's first beat on a free engine
+(at most 560), 3.57 us at 150 MHz. BIST holds ``in_ready`` low for
+10 x ``STORE_WORDS`` + 7 = 5,127 cycles, 34.2 us.
+
+No path takes more than one cycle. No stage is added, so the metric store is
+read in the same cycle of the schedule as in release 3.0, the engine
+control's phase rule is unchanged, and ``make CONFIG=katsura_siso_hs
+store-stats`` counts 0 of 129,600 writes waiting in the buffer in the
+workload run of each engine (37 and 45 in ``test=store``, as release 3.0).
+
+Timing groups and their measures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.0's routed layout (its ECO database) timed at 6.667 ns with its
+extracted wires at the slow corner has 1,907 failing endpoints in the
+functional mode and 97 in each test mode (``make CONFIG=katsura_siso_hs
+trial-timing``, table in ``runs/speed_grade/trial_groups.md``). Every one
+falls in a class; each class has the measure below. Run names are those of
+``runs/speed_grade.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 34 30
+
+   * - Group (mode)
+     - Trial worst / total (ns), endpoints
+     - Measure
+     - Expected gain; result
+   * - energy copy into the combine's first stage (func)
+     - -0.853 / -355.98, 680
+     - Synthesis at 6.667 ns: the subtract-and-compare of the combine's
+       first stage, a ripple of ten ``a221oi`` cells in the trial path, is
+       mapped for the period, and the layout repairs setup at it.
+     - 0.85 ns; configuration copy class 6.619 and 6.574 ns in run x3
+   * - reset release from the synchronizer (func)
+     - -0.841 / -54.40, 259
+     - The reset's maximum delay of 6.6 ns; the layout buffers the released
+       reset as a tree for it, in place of the chain of about 40 buffers
+       that release 3.0 built for 7.8 ns.
+     - 0.84 ns; no failing endpoint in runs h0 and x3
+   * - energy copy into the recursions (func)
+     - -0.751 / -190.50, 347
+     - Synthesis at the period, as above.
+     - 0.75 ns; bound at -0.046 ns in run x1, none failing in x3
+   * - store read into the combine (func)
+     - -0.713 / -41.00, 83
+     - Synthesis at the period (the class is the combine's first stage).
+     - 0.71 ns; 6.539 and 6.439 ns in run x3
+   * - store read into the backward metric (func)
+     - -0.701 / -9.02, 27
+     - Synthesis at the period.
+     - 0.70 ns; none failing in x3
+   * - folded-sum registers into the recursions (func)
+     - -0.700 / -91.37, 173
+     - The worst of them start at the branch metric unit's window-start
+       tag, which selected zero for all 64 candidates of a recursion. Each
+       recursion now registers the flag itself, one flop for each source
+       state, from the tag one cycle earlier (``start_ahead``), so the
+       tag flop drives eight flops and each flop drives one state's
+       multiplexer. The backward recursion, which never starts a window,
+       has none.
+     - about 0.5 ns of fan-out; none failing in x3
+   * - recursion loops (func)
+     - -0.615 / -28.64, 56
+     - The same start flags: the trial path spends 2.4 ns in the start
+       multiplexer's ``o21ai``/``inv`` pair, which the shared flag loaded.
+     - 0.6 ns; loops 6.339 to 6.513 ns in x3 (h0, without the flags:
+       6.395 to 6.615 ns)
+   * - march compares (func)
+     - -0.604 / -1.01, 3
+     - Synthesis at the period.
+     - 0.6 ns; none failing in x3
+   * - symbol buffer read into the correlators, scale and clamp copy into
+       the combine, tap copy into the correlators, the combine's later
+       stages, seed products, correlators into the branch metrics,
+       folded-sum registers into the combine, branch metric registers,
+       recursion metrics into the combine (func)
+     - -0.368 to -0.181, 304 together
+     - Synthesis at the period.
+     - 0.37 ns; none failing in x3
+   * - reset ports (shift, capture)
+     - -0.526 / -9.52, 97 each
+     - ``rst_n`` reaches the flops' reset pins directly in scan test, under
+       the 6.6 ns maximum delay of the asynchronous reset; the layout
+       buffers the port's net for it.
+     - 0.53 ns; none failing in x3
+   * - distributor (no failing endpoint, +0.030 ns), clock-gate enables
+       and test ports in the functional mode (none failing)
+     - none
+     - The distributor is timed with the rest at the period: 6.009 ns in
+       run x3 (release 3.0: 6.637 ns at 6.667).
+     - kept inside the period
+
+Costs. Synthesis at the period and the start flags together take the
+synthesized netlist from release 3.0's 130,317 cells and 8,490 registers to
+139,631 cells and 8,520 registers (area 2,535,869 to 2,632,416 um2 with the
+macros). The start flags are 32 registers (8 for each of the two starting
+recursions of an engine), and the acquisition branch metric unit's
+first-step tag register, which only the old shared flag read, goes from each
+engine: 30 more registers.
+Routed, the standard cells grow from release 3.0's 1.905 mm2 to 2.099 mm2
+(run x3), 10%, which sets the outline below. Power is measured by sign-off
+on the routed layout (``runs/power.rst``, Release 4.0).
+
+Measures built and left out, with their figures in ``runs/speed_grade.rst``:
+the add-compare-select and the combine's first stage written on differences
+(the previous metrics' differences shared, 28 energy gaps held in
+configuration registers; run h1) met the bench bit-exactly but ended its
+layout at -0.603 ns, where release 3.0's datapath synthesized at the period
+ended at +0.044 ns (run h0), with 504 more registers; copies of the energy table local to each recursion (run x2)
+add about 400 registers, and the die has no room for them at 62% within
+4.4 mm2. No register stage was added to the sums or the rank, since about
+770 flops an engine clocked on every cycle do not fit the power budget.
+
+Verification additions
+~~~~~~~~~~~~~~~~~~~~~~
+
+The engine holds a march check (``siso_march_check``) that synthesis leaves
+out: when a march ends, the store must have taken 5 x ``STORE_WORDS``
+writes and as many reads (2,560 each), or the simulation reports an error.
+It catches the march that stops after its first element, a mutant that
+release 3.0's bench let pass (``make march-check-fails``), and runs on
+release 3.0's bench too, bound in the simulator only (``make
+march-check-sp``), so that release 3.0's RTL and netlists stay as released.
+
+Outline and budget
+~~~~~~~~~~~~~~~~~~
+
+The floorplan is release 3.0's. The outline comes from run x1's routed
+cells (2.086 mm2 at release 3.0's outline) at 62%, 2:1: 2,962 x 1,481 um,
+4.387 mm2, within the 4.4 mm2 limit. Power at the peak workload is at most
+218 mW, against 209.6 mW for release 3.0's energy per symbol at 150 MHz,
+and static drop within 1.6% at that power.
