@@ -56,7 +56,7 @@ clock-report-gated-fails:
 # Routed layout gates, one session a mode and corner
 # The layout's own figures come from the functional session at the slow
 # corner, since they are the same in every session.
-route_run = CORNER=$(2) MODE=$(1) MODE_SDC=constraints/$(1).sdc CORNER_LIBS="$($(2)_LIBS)" \
+route_run = CORNER=$(2) MODE=$(1) MODE_SDC=$(MODE_SDC_PREFIX)$(1).sdc CORNER_LIBS="$($(2)_LIBS)" \
   ROUTE_PHYSICAL=$(if $(filter func-slow,$(1)-$(2)),1,0) ROUTE_CHANGE=$(3) \
   LAYOUT_DB=$(ROUTE_DB) LAYOUT_SPEF=$(ROUTE_SPEF) $(PNR) $(SCRIPTS)/route_figures.tcl > $(REPORT_DIR)/$(4).log 2>&1
 route_logs = $(foreach mode,$(ROUTE_MODES),$(foreach corner,slow fast,$(REPORT_DIR)/route_$(mode)_$(corner).log))
@@ -91,7 +91,9 @@ check-route-fails:
 # instance paths the testbench takes when PAIRED_STORE is set.
 BIST_DIR = $(VERIFY_DIR)/bist/$(LAYOUT_STAGE)
 BIST_SIM = $(SIM) $(CELL_MODELS) tests/bist/bist_tap_tb.sv --top bist_tap_tb -GENGINES=$(ENGINES) -GCHAINS=$(SCAN_CHAINS) \
-  $(if $(filter $(PAIRED_STORE_CONFIGS),$(CONFIG)),-GPAIRED_STORE=1)
+  $(if $(filter $(PAIRED_STORE_CONFIGS),$(CONFIG)),-GPAIRED_STORE=1) -GCLK_PERIOD_NS=$(BIST_CLK_PERIOD_NS)
+# The design file's clk period, 6.667 ns for release 4.0
+BIST_CLK_PERIOD_NS = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
 
 bist-sim bist-sim-fails: LAYOUT_DB = $(ROUTE_DB)
 
@@ -131,7 +133,7 @@ handoff-views:
 	@test -f $(HANDOFF_DB) || { echo "handoff: FAIL, $(HANDOFF_DB) is missing"; exit 1; }
 	@rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)/constraints
-	@sed '/^ *set_driving_cell/d' constraints/ports.tcl > $(HANDOFF_WORK)/constraints/ports.tcl
+	@sed '/^ *set_driving_cell/d' $(PORT_CONSTRAINTS) > $(HANDOFF_WORK)/constraints/$(notdir $(PORT_CONSTRAINTS))
 	@cp $(FLOW_SDC) $(HANDOFF_SDC_SOURCES) $(HANDOFF_WORK)/constraints/
 	@echo "handoff: views of $(HANDOFF_DB), logs in $(HANDOFF_WORK)"
 	@$(foreach corner,slow fast,($(call handoff_corner,$(corner)) || echo $(corner) >> $(HANDOFF_WORK)/failed) &) \

@@ -178,12 +178,11 @@ equiv-eco1: $(ECO_NETLIST) $(ECO_SRC)/design.json
 # and expected BIST_STATUS, and a fault run passes only when the word names
 # that macro alone, so a fault that the march misses fails the target.
 BIST_FAULT_DIR = $(BUILD_DIR)/bist_faults/$(LAYOUT_STAGE)
-BIST_FAULTS = buffer_data store_data buffer_address
-
-# Releases 3.0 and 4.0 get a stuck data-out bit in one macro of each store pair
-ifneq ($(filter $(PAIRED_STORE_CONFIGS),$(CONFIG)),)
-BIST_FAULTS = buffer_data store_pair0_data store_pair1_data buffer_address
-endif
+# Releases 3.0 and 4.0 get a stuck data-out bit in one macro of each store
+# pair. The list is expanded where it is used, since the paired-store
+# configurations are named in a file that make reads after this one.
+BIST_FAULTS = $(if $(filter $(PAIRED_STORE_CONFIGS),$(CONFIG)),buffer_data store_pair0_data store_pair1_data buffer_address,\
+  buffer_data store_data buffer_address)
 
 .PHONY: bist-faults
 bist-faults: LAYOUT_DB = $(ROUTE_DB)
