@@ -62,9 +62,10 @@ HANDOFF_DB ?= $(FINAL_DIR)/$(DESIGN).odb
 HANDOFF_SPEF_SLOW ?= $(basename $(ROUTE_SPEF))_slow.spef
 HANDOFF_DIR = $(BUILD_DIR)/handoff
 # Constraint files that the functional one sources, and the prefix of each
-# mode's file, both empty for release 1.0
+# mode's file, both empty for release 1.0; release 4.0's modes are
+# constraints/hs_*.sdc
 HANDOFF_SDC_SOURCES =
-HANDOFF_MODE_PREFIX =
+HANDOFF_MODE_PREFIX = $(if $(filter katsura_siso_hs,$(CONFIG)),hs_)
 HANDOFF_GDS = $(FINAL_DIR)/$(DESIGN).gds
 HANDOFF_VIEWS = $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN).pins \
   lib/$(DESIGN)_slow.lib lib/$(DESIGN)_fast.lib spef/$(DESIGN)_slow.spef spef/$(DESIGN)_fast.spef \

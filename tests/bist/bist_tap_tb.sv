@@ -5,10 +5,13 @@
 module bist_tap_tb #(
   parameter int ENGINES = 2,
   parameter int CHAINS = 16,
-  parameter bit PAIRED_STORE = 0
+  parameter bit PAIRED_STORE = 0,
+  // clk period in nanoseconds: 7.8125 for releases 1.0 to 3.0 (128 MHz),
+  // 6.667 for release 4.0 (150 MHz)
+  parameter real CLK_PERIOD_NS = 7.8125
 );
 
-  localparam realtime CLK_PERIOD = 7.8125ns;
+  localparam realtime CLK_PERIOD = CLK_PERIOD_NS * 1ns;
   localparam realtime TCK_PERIOD = 50ns;
   localparam logic [3:0] IR_IDCODE = 4'b0001;
   localparam logic [3:0] IR_BIST_RUN = 4'b1000;
@@ -217,6 +220,7 @@ module bist_tap_tb #(
     jtag_tms = 1'b0;
     repeat (2) @(posedge jtag_tck);
     $display("bist: cycle %0d, resets released", cycle);
+    $display("bist: clk period %.4f ns", CLK_PERIOD_NS);
 
     // Read IDCODE, which reset selects
     tap_data(32, 32'h0, captured);
