@@ -825,7 +825,8 @@ falls in a class; each class has the measure below. Run names are those of
    * - folded-sum registers into the recursions (func)
      - -0.700 / -91.37, 173
      - The worst of them start at the branch metric unit's window-start
-       tag, which selected zero for all 64 candidates of a recursion. Each
+       tag, which selected zero for all eight source states of a recursion
+       (96 multiplexer bits). Each
        recursion now registers the flag itself, one flop for each source
        state, from the tag one cycle earlier (``start_ahead``), so the
        tag flop drives eight flops and each flop drives one state's
@@ -864,7 +865,7 @@ falls in a class; each class has the measure below. Run names are those of
      - kept inside the period
 
 Costs. Synthesis at the period and the start flags together take the
-synthesized netlist from release 3.0's 130,317 cells and 8,490 registers to
+synthesized netlist from release 3.0's 130,327 cells and 8,490 registers to
 139,631 cells and 8,520 registers (area 2,535,869 to 2,632,416 um2 with the
 macros). The start flags are 32 registers (8 for each of the two starting
 recursions of an engine), and the acquisition branch metric unit's

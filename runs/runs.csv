@@ -56,3 +56,10 @@ date,commit,stage,cells,registers,area_mm2,wns_ns,tns_ns,hold_ns,overflow,drc,no
 2026-12-24 03:46,67d4155,signoff,,8490,,0.292,0.00,0.096,,0,release 3.0 katsura_siso_sp-record1 on r2: SIGNOFF PASS with 29 checks; 22 figures recorded; power 178.82 mW; IR 0.483%,0.29338,0.082944
 2026-12-24 04:39,2416274,signoff,,8490,,0.292,0.00,0.096,,0,release 3.0 katsura_siso_sp-release1 on r2: --release SIGNOFF PASS with 30 checks; record 24 of 24 within 2%,0.29338,0.082944
 2026-12-24 10:49,b896b78,signoff,,8490,,0.292,0.00,0.096,,0,make signoff SIGNOFF_JOBS=8 on a clean clone from an empty build folder: releases 1.0 and 1.1 and 2.0 and 3.0 rebuilt and signed off one after another in 194 min 45 s (exit 0); SIGNOFF PASS for each with record 24/25/24/24 within 2%; every own check passes; release 3.0 power 178.82 mW and IR 0.483%,0.29338,0.082944
+2026-12-24 15:27,7ab882a,eco,,8490,,0.292,0.00,0.096,,0,release 3.0 rebuilt from committed files for the trial timing of release 4.0: the same slack as r2 at 7.8125 ns; at 6.667 ns 1907 failing endpoints in func and 97 in each test mode (runs/speed_grade.rst),,
+2026-12-24 15:29,0eeee2a,synth,141965,8490,2.667,,,,,,release 4.0 h0: release 3.0's RTL synthesized at 6.667 ns,,
+2026-12-24 15:31,0eeee2a,eco,,8490,,0.044,0.00,0.086,,0,release 4.0 h0: release 3.0's outline 2858 x 1429; routed cells 2.105 mm2 (68.63% of that core); would need 4.42 mm2 at 62%,,
+2026-12-24 15:22,e50bdd2's RTL at 2858 x 1429,synth,139631,8520,2.632,,,,,,release 4.0 x1: start flags registered in each starting recursion,,
+2026-12-24 15:31,e50bdd2's RTL at 2858 x 1429,eco,,8520,,-0.046,-0.24,0.094,171,0,release 4.0 x1: routed cells 2.086 mm2; configuration copy into the recursions -0.046 ns; outline derived from it,,
+2026-12-24 15:42,e50bdd2,eco,,8520,,-0.006,-0.01,0.095,105,0,release 4.0 x3: die 2962 x 1481; utilization 62.35%; the flow's -0.006 ns is scan_in into a scan-data pin with scan_en free; grouped timing by mode finds no failing endpoint,,
+2026-12-24 15:54,e50bdd2,eco,,8520,,-0.006,-0.01,0.095,105,0,release 4.0 r1: x3's netlist built as katsura_siso_hs; the same figures; clk skew 0.239 ns slow and 0.117 ns fast; release layout,,
