@@ -108,6 +108,70 @@ are made by ``make CONFIG=katsura_siso_sp handoff`` in
 Take every position from release 3.0's own pin order file
 (``katsura_siso.pins`` in its hand-off views).
 
+Release 4.0
+-----------
+
+Release 4.0 is release 3.0 clocked at 150 MHz: ``clk`` at 6.667 ns in the
+functional mode, in which BIST also runs. Its ports, registers, modes,
+macros and pin order are release 3.0's; ``jtag_tck`` stays at 50 ns and
+scan shift and capture at 40 ns, and the port budgets stay in nanoseconds
+(inputs 2.9 ns and outputs 3.9 ns of external delay, as before), so the
+block's own share of a port path shrinks by the 1.146 ns of the period.
+The hand-off views of release 4.0 are made by ``make CONFIG=katsura_siso_hs
+handoff`` in ``build/katsura_siso_hs/handoff``; their SDC gives ``clk`` at
+6.667 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 4.0
+     - Release 3.0
+   * - clock
+     - ``clk`` 150 MHz (6.667 ns)
+     - 128 MHz (7.8125 ns)
+   * - die
+     - 2,962 x 1,481 um (4.387 mm2)
+     - 2,858 x 1,429 um (4.084 mm2)
+   * - core
+     - 2,941.92 x 1,459.08 um from (10.08, 11.34) um
+     - 2,837.76 x 1,406.16 um from (10.08, 11.34) um
+   * - macros
+     - ten RM_IHPSG13_1P_256x64_c2_bm_bist, placed as in release 3.0
+     - the same
+   * - pins
+     - release 1.0's edges and order; the 39 test pins at release 1.0's
+       places, ``rst_n`` at 47.88 um and ``clk`` at 49.98 um on the west
+       edge, the other west and east pins at positions of their own (pin
+       order file)
+     - the same edges and order, positions of its own
+   * - supply taps
+     - five a rail on TopMetal2 at the north edge
+     - the same
+   * - throughput at the peak workload
+     - 149.6 Msym/s an engine, 299.2 Msym/s on two
+     - 127.65 and 255.3 Msym/s
+   * - latency, free engine
+     - 535 cycles (3.57 us)
+     - 535 cycles (4.18 us)
+   * - power at the peak workload (typical corner)
+     - 217.06 mW (0.7255 nJ a symbol)
+     - 178.82 mW (0.7004 nJ a symbol)
+   * - static drop at that power, VDD / VSS
+     - 0.594% (7.12 mV) / 0.573% (6.88 mV)
+     - 0.483% (5.80 mV)
+   * - memory BIST
+     - ``in_ready`` low for 5,127 cycles (34.2 us) on an idle block; the
+       result 5,623 cycles (37.5 us) after the request through the test
+       access port, with ``jtag_tck`` at 50 ns
+     - 5,127 cycles (40.1 us); 5,511 cycles after the request
+   * - clock tree at the slow corner
+     - insertion delay 2.202 to 2.441 ns, skew 0.239 ns
+     - 2.014 to 2.250 ns, skew 0.236 ns
+
+Take every position from release 4.0's own pin order file
+(``katsura_siso.pins`` in its hand-off views).
+
 Outline and pins
 ----------------
 

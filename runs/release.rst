@@ -746,3 +746,93 @@ An earlier run on a clean clone of b30507a (04:39 to about 07:25 on the
 same day) was stopped before release 3.0, after the same results for
 releases 1.0, 1.1 and 2.0.
 
+
+Release 4.0
+===========
+
+Release 4.0 is layout run r1 of ``runs/speed_grade.rst``, built from the
+RTL of commit e50bdd2 with ``make CONFIG=katsura_siso_hs gds handoff``
+(settings of commit bbf2c93 for the views), and signed off by the run of
+record ``build/signoff/katsura_siso_hs-record1`` (``signoff run
+signoff/katsura_siso_hs.toml --record -j 8``). Every figure below is
+measured on the final database (``build/katsura_siso_hs/final/katsura_siso.odb``),
+the filled GDS and the netlist written from it, each with ``make
+CONFIG=katsura_siso_hs`` in the working checkout, on 2026-12-24.
+
+Exit criteria
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Criterion
+     - Figure
+     - Source
+   * - spare-cell spacing
+     - 162 groups of 8 cells and their ties, the largest distance from a
+       standard cell to a group 114.5 um (limit 150 um), groups 1.11% of
+       cell area; the failing cases caught
+     - ``make spare-gds``, ``make spare-gds-fails`` on the final GDS
+   * - density of every layer
+     - every layer within its global and window limits, lowest window
+       Metal3 32.4%; the unfilled GDS refused (87 misses)
+     - ``make density``, ``make density-fails`` on the final GDS
+   * - utilization and chains
+     - 62.35% (2.099 mm2 of cells in 3.366 mm2), bands 64.5% and 64.5%,
+       16 chains of 532 and 533 flops, 184 pins in release 1.0's order,
+       the store rows and their orientation, die 4.387 mm2 within 4.4
+     - ``make check-layout`` on the final DEF
+   * - static IR drop at the workload's power (217.06 mW)
+     - VDD 0.594% (7.12 mV), VSS 0.573% (6.88 mV), against 1.6%
+     - sign-off ``ir``
+   * - memory BIST through the test access port at 150 MHz, and four
+       memory faults
+     - BIST_STATUS done (00000002) 5,623 cycles after the request with
+       clk at 6.667 ns and ``jtag_tck`` at 50 ns, no fail, on all 10
+       macros, ``in_ready`` low for 5,127 cycles; each fault caught on its
+       own macro, among them a stuck read data bit in a macro of each store
+       pair
+     - ``make bist-sim``, ``make bist-faults`` on the final netlist
+   * - scan shift through all 16 chains
+     - 16 chains of 532 and 533 flops shifted 789 cycles with every bit
+       unchanged
+     - ``make scan-sim`` on the final netlist
+   * - four-state reset check
+     - no control output unknown in 400 cycles
+     - ``make reset-x-layout`` on the final netlist
+   * - equivalence
+     - the synthesized and final netlists EQUIVALENT to the RTL, 34 s each
+     - ``make equiv``, ``make equiv-layout`` on the final netlist
+   * - routed layout gates
+     - every mode at both corners: setup +0.0479 ns (func, slow), hold
+       +0.0848 ns (fast); 0 router DRC violations
+     - ``make check-route`` on the ECO database
+   * - store statistics and the march check
+     - 0 of 129,600 writes waited in each engine's workload run; the march
+       check rejects a march that stops after its first element, on
+       release 4.0's bench and, bound in, on release 3.0's
+     - ``make store-stats``, ``make march-check-fails``, ``make
+       march-check-sp``
+   * - hand-off views
+     - LEF against the GDS and the pin order within 1 nm; 572 port timing
+       figures a corner within 0.010 ns (largest 0.0031 ns, slow
+       clock-to-output of ``out_index[6]``); SDC with ``clk`` at 6.667 ns
+     - ``make handoff`` (``check-views``, ``check-port-timing``)
+
+Lines of the logs:
+
+::
+
+   spare_report: distance         ok   largest 114.5 um from rebuffer104716 (sg13g2_inv_2) at (2463.8, 338.3), limit 150 um
+   density: Metal3     global  37.5% (35 to 60), 21 windows  32.4% at (1600, 400) to  43.4% at (0, 0) (25 to 75)  PASS
+   check_floorplan: utilization                ok   62.35% (2.099 mm2 of cells, 3.366 mm2 free), 61.5% to 62.5% wanted
+   check_floorplan: die area                   ok   4.387 mm2, slot 4.4 mm2
+   bist: clk period 6.6670 ns
+   bist: cycle 6407, BIST_STATUS 00000002 after 20 polls, 5623 cycles after the request
+   bist-faults: PASS, the clean run passed and the march caught each fault on its own macro
+   SCAN PASS: 16 chains shifted 789 cycles
+   RESET_X PASS: no control output unknown in 400 cycles
+   equiv-layout: eqcheck exit 0 after 34 s
+   check_route: slack       setup/func/slow                        0.0479 ns, TNS 0.000 ns, 0 endpoints negative ok
+   check_views: PASS within a tolerance of 1 nm
+   port_timing: slow 572 figures within 0.010 ns: PASS

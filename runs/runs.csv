@@ -61,5 +61,5 @@ date,commit,stage,cells,registers,area_mm2,wns_ns,tns_ns,hold_ns,overflow,drc,no
 2026-12-24 15:31,0eeee2a,eco,,8490,,0.044,0.00,0.086,,0,release 4.0 h0: release 3.0's outline 2858 x 1429; routed cells 2.105 mm2 (68.63% of that core); would need 4.42 mm2 at 62%,,
 2026-12-24 15:22,e50bdd2's RTL at 2858 x 1429,synth,139631,8520,2.632,,,,,,release 4.0 x1: start flags registered in each starting recursion,,
 2026-12-24 15:31,e50bdd2's RTL at 2858 x 1429,eco,,8520,,-0.046,-0.24,0.094,171,0,release 4.0 x1: routed cells 2.086 mm2; configuration copy into the recursions -0.046 ns; outline derived from it,,
-2026-12-24 15:42,e50bdd2,eco,,8520,,-0.006,-0.01,0.095,105,0,release 4.0 x3: die 2962 x 1481; utilization 62.35%; the flow's -0.006 ns is scan_in into a scan-data pin with scan_en free; grouped timing by mode finds no failing endpoint,,
+2026-12-24 15:42,e50bdd2,eco,,8520,,-0.006,-0.01,0.095,105,0,release 4.0 x3: die 2962 x 1481; utilization 62.35%; the flow's -0.006 ns is scan_in into a scan-data pin under a port budget referred to a later register clock than sign-off's (+0.059 ns there); grouped timing by mode finds no failing endpoint,,
 2026-12-24 15:54,e50bdd2,eco,,8520,,-0.006,-0.01,0.095,105,0,release 4.0 r1: x3's netlist built as katsura_siso_hs; the same figures; clk skew 0.239 ns slow and 0.117 ns fast; release layout,,

@@ -44,6 +44,28 @@ katsura_siso_eco1,synth_cells,137446
 katsura_siso_eco1,throughput_per_engine_msym_s,127.65
 katsura_siso_eco1,timed_endpoints,107708
 katsura_siso_eco1,wire_length_um,8.60279e+06
+katsura_siso_hs,bench_cycles,129986
+katsura_siso_hs,bench_engines,2
+katsura_siso_hs,bench_latency_cycles,535
+katsura_siso_hs,bench_loaded_latency_cycles,1407
+katsura_siso_hs,bench_throughput_5400_msym_s,298.3
+katsura_siso_hs,bench_throughput_768_msym_s,298.2
+katsura_siso_hs,bench_throughput_msym_s,299.2
+katsura_siso_hs,bench_throughput_per_engine_msym_s,149.58
+katsura_siso_hs,cell_area_um2,2.09901e+06
+katsura_siso_hs,core_area_um2,4.2925e+06
+katsura_siso_hs,die_area_um2,4.38672e+06
+katsura_siso_hs,excepted_endpoints,34296
+katsura_siso_hs,exceptions,10
+katsura_siso_hs,hold_slack_ns,0.084772
+katsura_siso_hs,max_delays_ns,6.6
+katsura_siso_hs,period_ns,6.667
+katsura_siso_hs,power_mw,217.06
+katsura_siso_hs,setup_slack_ns,0.048399
+katsura_siso_hs,synth_cells,139621
+katsura_siso_hs,throughput_per_engine_msym_s,149.6
+katsura_siso_hs,timed_endpoints,81431
+katsura_siso_hs,wire_length_um,8.37121e+06
 katsura_siso_lp,bench_cycles,129985
 katsura_siso_lp,bench_engines,2
 katsura_siso_lp,bench_latency_cycles,534

@@ -197,14 +197,22 @@ x1's clock tree stage read -1.246 ns on the reset release into the
 backward recursion, which its later repair closed: the clock tree stage of
 a netlist differs by up to 0.8 ns between runs of the same kind, so each
 measure is judged by the routed classes below. The ECO stage's -0.006 ns in
-x3 and r1 is the flow's own session, which leaves ``scan_en`` free: its
-path runs from ``scan_in[5]`` into a scan-data pin of an output register.
-Sign-off holds ``scan_en`` low in the functional mode, and the grouped
-timing of the ECO database by mode (``make CONFIG=katsura_siso_hs
-timing-groups``) finds no failing endpoint in any mode.
+x3 and r1 is a path from ``scan_in[5]`` through four port buffers into
+the scan-data pin of an output register. The flow refers the test port's
+budget (40% of the period) to one register's clock arrival (2.40 ns) and
+sign-off to another's (2.34 ns), so sign-off times the same path at +0.059
+ns (``katsura_siso_hs-run1``), as release 1.0's record shows for its ports
+(``runs/closure.rst``). The grouped timing of the ECO database by mode
+(``make CONFIG=katsura_siso_hs timing-groups``) finds no failing endpoint in
+any mode.
 
 Global routing of x3 ends with 105 gcell edges over their adjusted capacity
 (release 3.0: 104), and detailed routing is clean.
+
+The recursions were not placed as fenced clusters: with the start flags,
+the grouped timing of x3 has no failing endpoint and the loops allow 6.339
+to 6.513 ns, so the placement had nothing to recover there, and a fence
+would have taken room from the bands at 64.5%.
 
 Timing classes
 --------------
