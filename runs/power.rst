@@ -380,38 +380,40 @@ Release 4.0 against release 3.0
 
 Release 4.0 runs release 3.0's schedule at 150 MHz. Its first whole
 sign-off (``build/signoff/katsura_siso_hs-run1``, layout run r1 of
-``runs/speed_grade.rst``, RTL of commit e50bdd2) gives 217.06 mW at the
+``runs/speed_grade.rst``, RTL of commit e50bdd2) and its sign-off of
+record (``katsura_siso_hs-record1``, the same GDS) give 217.06 mW at the
 same corner and workload, within the specification's 218 mW by 0.94 mW.
 The bench's workload run moves 299.2 Msym/s on two engines (149.6 an
 engine) against release 3.0's 255.3, so the energy per symbol is 0.7255 nJ
 against 0.7004 nJ, 3.6% more. At release 3.0's energy per symbol, 150 MHz
 would draw 178.82 x 150 / 128 = 209.56 mW; the columns "3.0 at 150 MHz"
 below scale release 3.0's figures so. ``make power-breakdown-hs``
-(``--split-store``) splits release 4.0's figure; release 3.0's figures are
+(``--split-store``) splits release 4.0's figure (run on run1's power
+table, which equals the record's); release 3.0's figures are
 its record's, from the section above. Both engines are summed.
 
-=============  ========  ==================  ========  ==============
+=============  ========  ===================  ========  ===============
 Category       3.0 (mW)  3.0 at 150 MHz (mW)  4.0 (mW)  4.0 less scaled
-=============  ========  ==================  ========  ==============
-clock network     14.91               17.47     16.67           -0.80
-register          43.22               50.65     50.26           -0.39
-macro             56.03               65.66     65.64           -0.02
-combinational     64.65               75.76     84.50           +8.74
-total            178.82              209.56    217.06           +7.50
-=============  ========  ==================  ========  ==============
+=============  ========  ===================  ========  ===============
+clock network     14.91                17.47     16.67            -0.80
+register          43.22                50.65     50.26            -0.39
+macro             56.03                65.66     65.64            -0.02
+combinational     64.65                75.76     84.50            +8.74
+total            178.82               209.56    217.06            +7.50
+=============  ========  ===================  ========  ===============
 
-=====================================  ========  ========  ==================  ========  ===============
+=====================================  ========  ========  ===================  ========  ===============
 Unit (both engines)                    3.0 regs  4.0 regs  3.0 at 150 MHz (mW)  4.0 (mW)  4.0 less scaled
-=====================================  ========  ========  ==================  ========  ===============
-recursions, all                             576       608               29.92     36.21            +6.29
-combine                                    1886      1886               48.33     51.12            +2.79
-metric store macros and write data            0         0               65.79     65.95            +0.16
-store registers, multiplexer, buffer        1128      1128               12.23     11.21            -1.02
-symbol buffers                             1466      1466               10.64     10.62            -0.02
-clock network                                 0         0               17.47     16.67            -0.80
-all other units                            3587      3594               25.17     25.28            +0.11
-total                                      8643      8682              209.56    217.06            +7.50
-=====================================  ========  ========  ==================  ========  ===============
+=====================================  ========  ========  ===================  ========  ===============
+recursions, all                             576       608                29.92     36.21            +6.29
+combine                                    1886      1886                48.33     51.12            +2.79
+metric store macros and write data            0         0                65.79     65.95            +0.16
+store registers, multiplexer, buffer       1128      1128                12.23     11.21            -1.02
+symbol buffers                             1466      1466                10.64     10.62            -0.02
+clock network                                 0         0                17.47     16.67            -0.80
+all other units                            3587      3594                25.17     25.28            +0.11
+total                                      8643      8682               209.56    217.06            +7.50
+=====================================  ========  ========  ===================  ========  ===============
 
 Release 3.0's store macros (51.49 mW) and their write data's logic (4.65
 mW) are one row here, since the breakdown of release 4.0 gives them
@@ -422,16 +424,15 @@ engine) and has 162 spare flops against 153 on its larger die.
 
 Where the 7.50 mW over the scaled figure go, and what each measure costs:
 
-===============================================  ===========
-Item                                             mW
-===============================================  ===========
-recursions: synthesized for 6.667 ns, and the            +6.29
-32 start flags with their share of the tree
-combine: synthesized for 6.667 ns                        +2.79
-store logic and clock network (new layout)               -1.82
-other units                                              +0.25
-Sum                                                      +7.50
-===============================================  ===========
+=================================================  =====
+Item                                               mW
+=================================================  =====
+recursions: synthesis at 6.667 ns, 32 start flags  +6.29
+combine: synthesis at 6.667 ns                     +2.79
+store logic and clock network (new layout)         -1.82
+other units                                        +0.25
+Sum                                                +7.50
+=================================================  =====
 
 The start flags and the synthesis at the period were not measured apart:
 one run (x1) carries both, and run h0 (synthesis at the period without the
