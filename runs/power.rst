@@ -388,8 +388,8 @@ engine) against release 3.0's 255.3, so the energy per symbol is 0.7255 nJ
 against 0.7004 nJ, 3.6% more. At release 3.0's energy per symbol, 150 MHz
 would draw 178.82 x 150 / 128 = 209.56 mW; the columns "3.0 at 150 MHz"
 below scale release 3.0's figures so. ``make power-breakdown-hs``
-(``--split-store``) splits release 4.0's figure (run on run1's power
-table, which equals the record's); release 3.0's figures are
+(``--split-store``) splits release 4.0's figure from the record's power
+table (run1's gives the same tables); release 3.0's figures are
 its record's, from the section above. Both engines are summed.
 
 =============  ========  ===================  ========  ===============
