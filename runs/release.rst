@@ -836,3 +836,29 @@ Lines of the logs:
    check_route: slack       setup/func/slow                        0.0479 ns, TNS 0.000 ns, 0 endpoints negative ok
    check_views: PASS within a tolerance of 1 nm
    port_timing: slow 572 figures within 0.010 ns: PASS
+
+Release run
+-----------
+
+``signoff run signoff/katsura_siso_hs.toml --release -j 8`` on r1's filled
+GDS, commit 938ea1f's settings, alone on the machine, from 17:16 to 18:02
+on 2026-12-24 (``build/signoff/katsura_siso_hs-release1``):
+
+::
+
+   PASS  lvs          10 of 10 items passed, 1766 s
+   PASS  rtl          7 of 7 items passed, 1784 s
+   PASS  ir           2 of 2 items passed, 2079 s
+   PASS  mutants      2 of 2 items passed, 2146 s
+   PASS  drc          3 of 3 items passed, 2746 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS katsura_siso_hs: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its ``record`` item compares 24 figures with release 4.0's rows of
+``runs/signoff.csv``, written by the run of record, and finds them all
+within 2%. Among its notes these stand open, as in release 3.0: 146 of
+28,449 compare points of the rtl check rest on 20,000 random cycles (the
+acquisition correlators' ``out_products``), which the equivalence proof of
+the netlists covers, and the mutants check's two survivors in control
+logic (the README, Release 4.0).
+

@@ -63,3 +63,6 @@ date,commit,stage,cells,registers,area_mm2,wns_ns,tns_ns,hold_ns,overflow,drc,no
 2026-12-24 15:31,e50bdd2's RTL at 2858 x 1429,eco,,8520,,-0.046,-0.24,0.094,171,0,release 4.0 x1: routed cells 2.086 mm2; configuration copy into the recursions -0.046 ns; outline derived from it,,
 2026-12-24 15:42,e50bdd2,eco,,8520,,-0.006,-0.01,0.095,105,0,release 4.0 x3: die 2962 x 1481; utilization 62.35%; the flow's -0.006 ns is scan_in into a scan-data pin under a port budget referred to a later register clock than sign-off's (+0.059 ns there); grouped timing by mode finds no failing endpoint,,
 2026-12-24 15:54,e50bdd2,eco,,8520,,-0.006,-0.01,0.095,105,0,release 4.0 r1: x3's netlist built as katsura_siso_hs; the same figures; clk skew 0.239 ns slow and 0.117 ns fast; release layout,,
+2026-12-24 16:36,ce166a7,signoff,,8520,,-0.006,-0.01,0.095,,0,release 4.0 katsura_siso_hs-run1 on r1: 29 passed; failed only the record before a --record run; power 217.06 mW; IR 0.594%; RTL freeze at e50bdd2,0.048399,0.084772
+2026-12-24 17:16,0af7baf,signoff,,8520,,-0.006,-0.01,0.095,,0,release 4.0 katsura_siso_hs-record1 on r1: SIGNOFF PASS with 29 checks; 22 figures recorded; power 217.06 mW; IR 0.594%,0.048399,0.084772
+2026-12-24 18:02,938ea1f,signoff,,8520,,-0.006,-0.01,0.095,,0,release 4.0 katsura_siso_hs-release1 on r1: --release SIGNOFF PASS with 30 checks; record 24 of 24 within 2%,0.048399,0.084772
