@@ -862,3 +862,18 @@ acquisition correlators' ``out_products``), which the equivalence proof of
 the netlists covers, and the mutants check's two survivors in control
 logic (the README, Release 4.0).
 
+Rebuild from committed files
+----------------------------
+
+CI on a clean clone of commit 938ea1f with an empty HOME and an empty
+build folder, alone on the machine, passed 45 of 45 steps in about 13.5
+minutes (18:03:31 to 18:17:01 on 2026-12-24). It checks the lock, design
+and bench of all five configurations, with coverage for all but release
+1.1 and mutants for releases 1.0 and 4.0, runs the march check's failing case and its run
+on release 3.0's bench, and builds release 4.0 alone from synthesis
+through detailed routing and the ECO stage with its gates (floorplan and
+scan, early sign-off, scan shift, four-state reset, equivalence of the
+placed and routed netlists, routed layout gates, clock report, layout
+figures, BIST with its faults, timing classes); the released
+configurations are frozen, and ``make signoff`` rebuilds them.
+
