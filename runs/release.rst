@@ -877,3 +877,45 @@ placed and routed netlists, routed layout gates, clock report, layout
 figures, BIST with its faults, timing classes); the released
 configurations are frozen, and ``make signoff`` rebuilds them.
 
+make signoff-hs from an empty build folder
+------------------------------------------
+
+``make CONFIG=katsura_siso_hs signoff-hs SIGNOFF_JOBS=8`` ran on a clean
+clone of commit 043eef3 (``/var/cache/katsura_siso/release40``, an empty
+build folder, HOME an empty folder), alone on the machine, from 18:24:14 to
+19:21:44 on 2026-12-24 (57 minutes 30 seconds), and exited 0. It rebuilt
+release 4.0 from synthesis, whose final DEF equals r1's byte for byte,
+signed it off and ran every own check of the final layout:
+
+::
+
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS katsura_siso_hs: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   density: PASS, 0 misses
+   spare_report: PASS in 14 s
+   clock_report: slow clk skew            0.239 ns, limit 0.600 ns ok
+   check_floorplan: PASS
+   SCAN PASS: 16 chains shifted 789 cycles
+   bist: cycle 6407, BIST_STATUS 00000002 after 20 polls, 5623 cycles after the request
+   bist-faults: PASS, the clean run passed and the march caught each fault on its own macro
+   RESET_X PASS: no control output unknown in 400 cycles
+   equiv-layout: eqcheck exit 0 after 33 s
+   check_views: PASS within a tolerance of 1 nm
+   march-check-fails: PASS, the check caught a march that stopped after its first element
+   march-check-sp: PASS, release 3.0's march passes the check and the march that stops early fails it
+
+Lock reads N/A, since a clean clone has no locked copy to compare against.
+The failing cases of density and spares, the port timing of the views (572
+figures a corner within 0.010 ns) and the store statistics (0 writes
+waiting in the workload run) passed too.
+
+``make signoff``, which runs the same for releases 1.0, 1.1, 2.0 and 3.0
+first, has not been run on a clean clone since release 4.0 was added: it
+takes about four and a half hours alone on the machine, which this
+session could not give it besides release 4.0's runs. Its last run (commit
+b896b78, above under Release 3.0) covered releases 1.0 to 3.0, whose
+sources and settings release 4.0 leaves as they were; the shared make
+files changed since only in what the derivative selects (mode constraint
+prefixes, the port file, the BIST faults list expanded where it is used,
+the BIST bench's clk period from the design file).
+
