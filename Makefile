@@ -62,7 +62,7 @@ endif
 # Layout files are built, never committed: the script writes them here.
 BAD_CASES_DIR = build/cases
 BAD_CASES = $(addprefix $(BAD_CASES_DIR)/,floorplan_west_lane.def floorplan_far_spares.def \
-  layout_short_chain.def views_moved_pin.lef views_moved_pin.gds.txt views_moved_pin.pins)
+  layout_short_chain.def layout_sync_end.def views_moved_pin.lef views_moved_pin.gds.txt views_moved_pin.pins)
 $(BAD_CASES) &: tests/cases/make_bad_layouts.py
 	python3 tests/cases/make_bad_layouts.py $(BAD_CASES_DIR)
 

@@ -30,6 +30,7 @@ FINAL_DIR ?= $(BUILD_DIR)/final
 LAYOUT_CHECK_DEF ?= $(firstword $(wildcard $(FINAL_DIR)/$(DESIGN).def) $(ROUTE_DEF))
 LAYOUT_BANDS_DEF = $(BUILD_DIR)/place.def
 LAYOUT_BAD_CASE = $(BAD_CASES_DIR)/layout_short_chain.def
+LAYOUT_SYNC_CASE = $(BAD_CASES_DIR)/layout_sync_end.def
 
 .PHONY: check-layout check-layout-fails
 
@@ -40,7 +41,8 @@ check-layout: $(CHECK_SETTINGS)
 	  --lef $(SC_LEF) $(MACRO_LEFS) --scan-chains $(SCAN_CHAINS) --bands-def $(LAYOUT_BANDS_DEF) --final \
 	  $(PIN_ORDER_ARGS)
 
-# Show that a chain one flop short of the others is caught
+# Show that a chain one flop short of the others is caught, and a chain that
+# ends on a synchronizer's first stage
 check-layout-fails: $(BAD_CASES)
 	@echo "check-layout-fails: expecting the layout check to reject $(LAYOUT_BAD_CASE)"
 	@mkdir -p $(REPORT_DIR)
@@ -51,6 +53,14 @@ check-layout-fails: $(BAD_CASES)
 	@grep -q "scan chains .*FAIL .*(10.00% apart)" $(REPORT_DIR)/check_layout_fails.log || \
 	  (echo "check-layout-fails: FAIL, the check failed for another reason"; exit 1)
 	@echo "check-layout-fails: PASS, the chain 10% shorter than the others was caught"
+	@echo "check-layout-fails: expecting the layout check to reject $(LAYOUT_SYNC_CASE)"
+	@if python3 $(SCRIPTS)/check_floorplan.py --def $(LAYOUT_SYNC_CASE) --settings flow/config.mk \
+	  --lef $(SC_LEF) --scan-chains $(SCAN_CHAINS) --checks scan > $(REPORT_DIR)/check_layout_sync_fails.log; then \
+	  cat $(REPORT_DIR)/check_layout_sync_fails.log; echo "check-layout-fails: FAIL, the check passed a chain that ends on a synchronizer flop"; exit 1; fi
+	@cat $(REPORT_DIR)/check_layout_sync_fails.log
+	@grep -q "scan chains .*FAIL .*(0.00% apart).*; chain 0 ends on synchronizer flop u_reset_sync.stage\[0\]$$" $(REPORT_DIR)/check_layout_sync_fails.log || \
+	  (echo "check-layout-fails: FAIL, the check failed for another reason"; exit 1)
+	@echo "check-layout-fails: PASS, the chain that ends on a synchronizer flop was caught"
 
 # Hand-off views
 # Every view but the GDS is written from the final database, and the GDS is

@@ -114,7 +114,10 @@ same figures as the routed one.
      - about 1%, 150 um
 
 The failing case ``layout_short_chain.def`` (written by ``tests/cases/make_bad_layouts.py``) has one chain of 9
-flops beside chains of 10, which the check reports as 10% apart.
+flops beside chains of 10, which the check reports as 10% apart. The failing
+case ``layout_sync_end.def`` has 16 chains of 10 flops, chain 0 ending on
+``u_reset_sync.stage[0]``, which the check reports as a chain that ends on a
+synchronizer flop.
 
 Netlist checks
 --------------

@@ -609,7 +609,7 @@ def check_scan(check, design, settings, chains_wanted):
             length += 1
             last = item
             net = outputs.get((item, "Q"))
-        if last and fnmatch.fnmatch(last, settings["SYNC_FLOPS"]):
+        if last and any(fnmatch.fnmatchcase(last, pattern) for pattern in settings["SYNC_FLOPS"].split()):
             problems.append(f"chain {c} ends on synchronizer flop {last}")
         lengths.append(length)
     missing = len(flops - seen)

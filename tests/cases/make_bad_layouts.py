@@ -8,6 +8,8 @@ into a build folder when a check needs them:
   floorplan_west_lane.def  a lane output (out_valid[0]) on the west edge
   floorplan_far_spares.def standard cells out of reach of every spare group
   layout_short_chain.def   16 scan chains of 10 flops, chain 7 one flop short
+  layout_sync_end.def      16 balanced scan chains of 10 flops, chain 0 ending
+                           on the first stage of the reset synchronizer
   views_moved_pin.lef      a LEF whose in_valid lies 0.5 um above its GDS pin
   views_moved_pin.gds.txt  the GDS of the same block, in GDSII text form
   views_moved_pin.pins     the pin order of the same block
@@ -64,10 +66,11 @@ def far_spares():
     return text + "END COMPONENTS\nEND DESIGN\n"
 
 
-def short_chain():
-    """16 chains of 10 flops on the south edge's scan pins, chain 7 with 9."""
-    chains = 16
-    lengths = [9 if c == 7 else 10 for c in range(chains)]
+def scan_chains(lengths, names=None):
+    """Chains of scan flops on the south edge's scan pins, chain c of lengths[c]
+    flops named chain_c_i unless names gives another name for (c, i)."""
+    names = names or {}
+    chains = len(lengths)
     text = DEF_HEAD.format(w=3200000, h=1600000)
     text += f"PINS {2 * chains} ;\n"
     for c in range(chains):
@@ -79,18 +82,29 @@ def short_chain():
     text += f"COMPONENTS {sum(lengths)} ;\n"
     for c in range(chains):
         for i in range(lengths[c]):
-            text += (f"    - chain_{c}_{i} sg13g2_sdfrbpq_1 + PLACED "
+            text += (f"    - {names.get((c, i), f'chain_{c}_{i}')} sg13g2_sdfrbpq_1 + PLACED "
                      f"( {200160 + 19200 * i} {200340 + 7560 * c} ) N ;\n")
     text += "END COMPONENTS\n"
     nets = []
     for c in range(chains):
         n = lengths[c]
-        nets.append(f"    - scan_in_{c} ( PIN scan_in[{c}] ) ( chain_{c}_0 SCD ) ;\n")
+        flop = [names.get((c, i), f"chain_{c}_{i}") for i in range(n)]
+        nets.append(f"    - scan_in_{c} ( PIN scan_in[{c}] ) ( {flop[0]} SCD ) ;\n")
         for i in range(n - 1):
-            nets.append(f"    - chain_{c}_{i}_q ( chain_{c}_{i} Q ) ( chain_{c}_{i + 1} SCD ) ;\n")
-        nets.append(f"    - scan_out_{c} ( chain_{c}_{n - 1} Q ) ( PIN scan_out[{c}] ) ;\n")
+            nets.append(f"    - chain_{c}_{i}_q ( {flop[i]} Q ) ( {flop[i + 1]} SCD ) ;\n")
+        nets.append(f"    - scan_out_{c} ( {flop[n - 1]} Q ) ( PIN scan_out[{c}] ) ;\n")
     text += f"NETS {len(nets)} ;\n" + "".join(nets) + "END NETS\nEND DESIGN\n"
     return text
+
+
+def short_chain():
+    """16 chains of 10 flops, chain 7 with 9."""
+    return scan_chains([9 if c == 7 else 10 for c in range(16)])
+
+
+def sync_end():
+    """16 chains of 10 flops, the last flop of chain 0 a synchronizer's first stage."""
+    return scan_chains([10] * 16, {(0, 9): "u_reset_sync.stage[0]"})
 
 
 # Block of the view case, 20 x 10 um: (name, direction, use, LEF layer,
@@ -148,6 +162,7 @@ CASES = {
     "floorplan_west_lane.def": west_lane,
     "floorplan_far_spares.def": far_spares,
     "layout_short_chain.def": short_chain,
+    "layout_sync_end.def": sync_end,
     "views_moved_pin.lef": moved_pin_lef,
     "views_moved_pin.gds.txt": moved_pin_gds,
     "views_moved_pin.pins": moved_pin_pins,
