@@ -152,8 +152,8 @@ handoff`` in ``build/katsura_siso_hs/handoff``; their SDC gives ``clk`` at
      - 149.6 Msym/s an engine, 299.2 Msym/s on two
      - 127.65 and 255.3 Msym/s
    * - latency, free engine
-     - 535 cycles (3.57 us)
-     - 535 cycles (4.18 us)
+     - 534 cycles (3.56 us)
+     - 534 cycles (4.17 us)
    * - power at the peak workload (typical corner)
      - 217.06 mW (0.7255 nJ a symbol)
      - 178.82 mW (0.7004 nJ a symbol)
@@ -483,9 +483,9 @@ two symbols a cycle (256 Msym/s), so ``in_ready`` will be low for about half
 of the cycles of a continuous stream. The lanes have no back-pressure. The
 decoder must take one LLR triple per lane and cycle and write it by
 ``out_frame`` and ``out_index``, because windows leave the two lanes in an
-order that follows the dealing. A window's first symbol reaches its lane at
-most 560 cycles after the window's first beat is taken, where the window
-finds its engine free.
+order that follows the dealing. A window's first symbol is on its lane at
+most 560 cycles after the clk edge that takes the window's first beat, where
+the window finds its engine and its frame number free.
 
 Test
 ----
@@ -536,8 +536,8 @@ The manufacturer field of ``IDCODE`` is 0, for you to set.
 Memory BIST
 ~~~~~~~~~~~
 
-The memory BIST runs March C- at 128 MHz over all ten macros at once, in
-functional mode (``test_mode`` low). To run it and read the result:
+The memory BIST runs March C- at the ``clk`` rate over all ten macros at
+once, in functional mode (``test_mode`` low). To run it and read the result:
 
 #. Load ``BIST_RUN``, shift in a 1 and pass Update-DR.
 #. Load ``BIST_STATUS`` and read its 32 bits until bits 1 to 0 read 2
@@ -548,13 +548,15 @@ functional mode (``test_mode`` low). To run it and read the result:
    to 3.
 
 On a block that is idle when the request arrives, ``in_ready`` is low for
-exactly 5,127 ``clk`` cycles (40.1 us), the march's 5,120 operations and 7
-cycles to hold and release the input. An open frame or configuration packet
-is first completed and the engines drain, and the march then starts. The
-run is therefore done within about 800 ``jtag_tck`` cycles at 20 MHz on an
-idle block. A ``BIST_RUN`` during a run is ignored. A ``rst_n`` during a run
-stops it, and ``BIST_STATUS`` then reads 3 (aborted). A ``jtag_trst_n``
-returns ``BIST_STATUS`` to 0 (idle) without stopping the march.
+exactly 5,127 ``clk`` cycles (40.1 us at 128 MHz), the march's 5,120
+operations and 7 cycles to hold and release the input. An open frame or
+configuration packet is first completed and the engines drain, and the march
+then starts. On an idle block with ``jtag_tck`` at 20 MHz, the run is done
+5,511 ``clk`` cycles (43.1 us, 861 ``jtag_tck`` cycles) after the request at
+128 MHz, and 5,623 cycles (37.5 us, 750 ``jtag_tck`` cycles) at 150 MHz. A
+``BIST_RUN`` during a run is ignored. A ``rst_n`` during a run stops it, and
+``BIST_STATUS`` then reads 3 (aborted). A ``jtag_trst_n`` returns
+``BIST_STATUS`` to 0 (idle) without stopping the march.
 
 Views
 -----

@@ -21,7 +21,8 @@ Ports
      - ``in_data``
      - 64
      - in
-     - four symbols, symbol j in bits 16j+15 to 16j, I in the upper byte
+     - four symbols, symbol j in bits 16j+15 to 16j, I in the upper byte;
+       symbol j of a frame's beat b is symbol 4b + j of the frame
    * - west
      - ``in_tag``
      - 2
@@ -135,8 +136,9 @@ anywhere.
   beat, which is at most four rising clk edges after ``rst_n`` rises;
 * while a beat would find no room in the symbol buffer or write queue of its
   engine, or of the engine that takes it as a head word;
-* while a frame-start beat waits for the frame with the same number to leave
-  the engines;
+* once the distributor's four-beat input buffer is full behind a frame-start
+  beat, which is taken and waits there until the frame with the same number
+  has left the engines;
 * after the last beat of a configuration packet, until the status word has
   left;
 * while a BIST request waits for the block to drain, and while BIST runs.
@@ -145,15 +147,16 @@ Output lanes
 ------------
 
 Lane e carries the LLRs of the windows that engine e detects, one symbol per
-cycle, in descending index within a window. Every symbol of every frame
-comes out exactly once. The order of windows across lanes follows the
-dealing and is not fixed, so a receiver writes by frame number and index.
+cycle, each window on consecutive cycles in descending index. Every symbol of
+every frame comes out exactly once. The order of windows across lanes follows
+the dealing and is not fixed, so a receiver writes by frame number and index.
 While ``out_valid`` of a lane is low, its ``out_llr``, ``out_index`` and
 ``out_frame`` are 0.
 
 A window's first symbol (index 256 w) reaches its lane at most 560 cycles
-after the window's first beat is taken, where the window finds its engine
-free.
+after the window's first beat is taken, counted from the clk edge that takes
+that beat to the edge at which the symbol's LLRs are first on the lane, where
+the window finds its engine and its frame number free.
 
 Configuration registers
 -----------------------
@@ -177,7 +180,7 @@ replaces the earlier one.
      - 14 to 0
      - 21600
      - symbols in a frame: a multiple of 4 from 4 to 32764. Any other value
-       is refused, and the old length stays.
+       is refused, and the old length stays. Bits 31 to 15 are ignored.
    * - 0x01
      - TAP0
      - 15 to 0
@@ -308,11 +311,13 @@ A run passes through these states as seen at BIST_STATUS:
   operations and 7 cycles to hold the input, start, finish and release it.
 * The result crosses with its own request and acknowledge. The state then
   reads done, with the fail bits. Bits 31 to 2 are 0 in every other state.
-* ``rst_n`` clears the handshake on both sides. A request still crossing, a
-  running march, and a ``BIST_RUN`` updated while the handshake is held in
-  reset (about four ``jtag_tck`` cycles after ``rst_n`` rises) all read
-  aborted. The change reaches BIST_STATUS within three ``jtag_tck`` cycles of
-  ``rst_n``.
+* ``rst_n`` clears the handshake on both sides. A request still crossing and
+  a running march read aborted. A run whose result has not yet crossed also
+  reads aborted; idle and done are kept. BIST_STATUS changes at the third
+  rising edge of ``jtag_tck`` after ``rst_n`` falls, so a Capture-DR from the
+  fourth edge reads aborted. A ``BIST_RUN`` whose Update-DR ends at one of the
+  first four rising edges of ``jtag_tck`` after ``rst_n`` rises reads
+  aborted; from the fifth it runs.
 
 Where requests meet
 -------------------
@@ -340,16 +345,18 @@ Where requests meet
      - the frame is cut short there and the packet is taken
    * - configuration and traffic
      - beats after a packet's last beat
-     - not taken until the status word has left
+     - not taken until the status word has left: the next beat is taken from
+       the second cycle after the status word's cycle
    * - configuration and frames
      - a frame-start beat inside a packet
      - the packet is dropped (reported in the next status word) and the
        frame starts
    * - BIST and traffic
      - a BIST request inside a frame or packet
-     - the frame or packet completes, no further beat is taken, the block
-       drains, then the march runs; beats are taken again the cycle after it
-       ends
+     - the frame or packet completes, and a beat that ends the open frame
+       early is taken and the frame or packet that it opens completes too;
+       then no further beat is taken, the block drains and the march runs;
+       beats are taken again the cycle after it ends
    * - BIST and the test access port
      - ``BIST_RUN`` while a run is in progress
      - ignored
@@ -359,8 +366,10 @@ Where requests meet
        drained
    * - frame numbers
      - a frame start while the frame eight before still has LLRs to leave
-     - the frame-start beat waits at the input until those LLRs have left
-       the engines
+     - the frame-start beat is taken and waits in the distributor's
+       four-beat input buffer, and ``in_ready`` goes low once that buffer is
+       full; the frame's first window is dealt, and the dealing count taken,
+       when the frame eight before has left the engines
 
 Error cases
 -----------
@@ -399,7 +408,8 @@ Resets
        out, ``in_ready`` goes low, configuration returns to its reset values
        and frame numbers restart at 0. A march in progress stops. The test
        access port's handshake flops are cleared with it, so a request in
-       flight is dropped and BIST_STATUS reads aborted. The
+       flight is dropped and BIST_STATUS reads aborted. A run whose result
+       has not yet crossed also reads aborted; idle and done are kept. The
        instruction register and the TAP state are kept.
    * - first cycles after ``rst_n`` rises
      - ``in_ready`` rises at most four rising edges later; a beat offered

@@ -213,17 +213,20 @@ is complete, or inside a configuration packet) are taken and discarded. The
 status word reports them.
 
 Frames are numbered from 0 after reset, modulo 8, and every LLR carries its
-frame number in ``out_frame``. A frame-start beat is held at the input while
-the frame with the same number (eight frames before) still has LLRs that
-have not left the engines, so at most eight frames are on the lanes and their
-numbers differ.
+frame number in ``out_frame``. A frame-start beat that arrives while the
+frame with the same number (eight frames before) still has LLRs that have not
+left the engines is taken and waits in the distributor's four-beat input
+buffer, and ``in_ready`` goes low once that buffer is full. The frame's first
+window is dealt, and the dealing count taken, when the frame eight before has
+left the engines, so at most eight frames are on the lanes and their numbers
+differ.
 
 Engine schedule
 ---------------
 
 An engine works on one window at a time in each of its three recursions. For
-a full window on an idle engine, counted in cycles from the cycle in which
-the window's first beat is taken at the input:
+a full window on an idle engine, counted in cycles from the clk edge that
+takes the window's first beat at the input:
 
 .. list-table::
    :header-rows: 1
@@ -242,19 +245,24 @@ the window's first beat is taken at the input:
      - about 268 to 524
    * - Combine pipeline and lane register
      - about 10 more
-   * - Symbol 0's LLRs at the output
-     - 534 measured, against the limit of 560
+   * - Symbol 0's LLRs first on the lane
+     - 533 measured, against the limit of 560
 
 Symbol 0 of a window comes out last, because the backward pass runs in
-reverse. The figures are measured by the testbench (``FIGURE latency_cycles``)
-on windows that find their engine free.
+reverse. The figures are measured by the testbench on windows that find
+their engine free; its ``FIGURE latency_cycles`` counts from the cycle before
+that edge and reads one more (534).
 
 Each engine takes one symbol per cycle. With four engines, a window reaches
 each engine every 256 cycles, which is one forward pass, so the input runs at
-four symbols per cycle (512 Msym/s) with ``in_ready`` high. In general the
-sustained rate is min(4, ``ENGINES``) symbols per cycle. The forward passes of
+four symbols per cycle (512 Msym/s) with ``in_ready`` high. On frames of
+whole windows and on the workload's frames of 21,600 symbols the sustained
+rate is min(4, ``ENGINES``) symbols per cycle: the forward passes of
 consecutive windows on one engine run back to back, with no idle cycle
-between them, because the engines have no spare capacity at four.
+between them. A short window between long ones can leave the forward pass
+idle, because a forward pass into a slot starts only after the backward pass
+on its previous window has started: on frames of 260 symbols back to back an
+engine takes 0.985 symbols a cycle (147.7 Msym/s at 150 MHz).
 
 Memories
 --------
@@ -420,7 +428,7 @@ start. The macro energy is the same for both (one 128-bit write and one
 128-bit read a cycle, 226 pJ an engine in the typical Liberty, against 313 pJ
 on the four 2P macros), so the even/odd split was chosen for its smaller and
 mostly idle registers and for its schedule, which is release 2.0's but for
-the aligned start: the latency is 535 cycles against 534 and each engine
+the aligned start: the latency is 534 cycles against 533 and each engine
 keeps 127.65 Msym/s in the testbench's workload run, in which no write waits
 in the buffer (``make store-stats``).
 
@@ -766,12 +774,12 @@ keeps release 1.0's bounds: insertion delay at most 3.0 ns and skew at most
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The schedule is release 3.0's in cycles, so the figures scale with the
-clock. An engine takes a symbol a cycle in steady state: at least 148.4
-Msym/s is required, and the bench's workload run gives 149.58 Msym/s an
-engine, 299.2 Msym/s on two (sign-off bench, ``test=workload``, 150 MHz). The
-first symbol leaves 535 cycles after a window's first beat on a free engine
-(at most 560), 3.57 us at 150 MHz. BIST holds ``in_ready`` low for
+The schedule is release 3.0's in cycles, so the figures scale with the clock.
+An engine takes a symbol a cycle in steady state: at least 148.4 Msym/s is
+required, and the bench's workload run gives 149.58 Msym/s an engine, 299.2
+Msym/s on two (sign-off bench, ``test=workload``, 150 MHz). The first symbol
+is on its lane 534 cycles after the edge that takes a window's first beat on a
+free engine (at most 560), 3.56 us at 150 MHz. BIST holds ``in_ready`` low for
 10 x ``STORE_WORDS`` + 7 = 5,127 cycles, 34.2 us.
 
 No path takes more than one cycle. No stage is added, so the metric store is
