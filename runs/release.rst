@@ -919,3 +919,72 @@ files changed since only in what the derivative selects (mode constraint
 prefixes, the port file, the BIST faults list expanded where it is used,
 the BIST bench's clk period from the design file).
 
+
+
+Synchronizer flops at chain ends
+================================
+
+The floorplan and scan check (``scripts/check_floorplan.py``, scan part)
+reports a chain whose last flop is a synchronizer stage, because in
+functional mode that flop drives ``scan_out`` with a value that may be
+metastable. It matches the chain's last flop against each pattern of
+``SYNC_FLOPS`` (``*_sync.stage* *_reset.stage*`` in ``flow/config.mk``), as
+the placement's stitching does when it keeps such flops off the chain ends.
+
+Failing case
+------------
+
+``make check-layout-fails`` holds the check to ``layout_sync_end.def``
+(written by ``tests/cases/make_bad_layouts.py``): 16 balanced chains of 10
+flops, the last flop of chain 0 named ``u_reset_sync.stage[0]``. With the
+check as it stood before commit 5f5cad4, which matched the whole value as
+one pattern, the case passed, so the target failed (2026-12-25, work tree):
+
+::
+
+   check_floorplan: scan chains                ok   16 chains of 10 to 10 flops (0.00% apart), 0 of 160 flops on no chain, 0 links inverted
+   check_floorplan: PASS
+   check-layout-fails: FAIL, the check passed a chain that ends on a synchronizer flop
+
+With the check of commit 5f5cad4 it fails as it should, and the target
+passes:
+
+::
+
+   check_floorplan: scan chains                FAIL 16 chains of 10 to 10 flops (0.00% apart), 0 of 160 flops on no chain, 0 links inverted; chain 0 ends on synchronizer flop u_reset_sync.stage[0]
+   check_floorplan: FAIL, 1 checks missed
+   check-layout-fails: PASS, the chain that ends on a synchronizer flop was caught
+
+A copy of the case with ``u_por_reset.stage[1]`` at the end of chain 0 fails
+the same way, on the second pattern.
+
+Final layouts
+-------------
+
+The check of commit 5f5cad4 (``make check-layout`` on the final DEF, with
+the placed DEF's engine bands) ran on the final layout of every release on
+2026-12-25. Releases 1.0 and 1.1 (the ECO's final layout) were rebuilt and
+checked by ``make signoff`` on a clean clone of 5f5cad4
+(``/var/cache/katsura_siso/release50``); releases 2.0, 3.0 and 4.0 were
+rebuilt by ``make CONFIG=... final`` in the work tree at commit 5e09fe3,
+whose flow sources are those of 5f5cad4, and release 2.0's final DEF equals
+the clean clone's byte for byte. Every layout passes, and in each the two
+patterns match the 14 flops of the seven synchronizers (``u_reset_sync``,
+``u_request_sync``, ``u_done_ack_sync``, and ``u_tap``'s
+``u_handshake_reset``, ``u_handshake_active_sync``, ``u_ack_sync`` and
+``u_done_sync``, two stages each), none of which ends a chain:
+
+=========  ================================================  ==================
+Release    scan chains line of the check                     final DEF sha256
+=========  ================================================  ==================
+1.0        ok, 16 chains of 720 to 721 flops (0.14% apart)    d91f5640c208...
+1.1        ok, 16 chains of 720 to 727 flops (0.96% apart)    cffd212d59a4...
+2.0        ok, 16 chains of 488 to 489 flops (0.20% apart)    d0239489f1db...
+3.0        ok, 16 chains of 530 to 531 flops (0.19% apart)    5f15892cdca3...
+4.0        ok, 16 chains of 532 to 533 flops (0.19% apart)    0eabff5ea68e...
+=========  ================================================  ==================
+
+Each line ends "0 of N flops on no chain, 0 links inverted", and each run
+ends ``check_floorplan: PASS``. No delivered layout needs a new stitching.
+The count of matching flops was read from each final DEF with the check's
+own DEF reader, by a one-off command that is not in the tree.
