@@ -31,7 +31,8 @@ cycle.
    * - 32 frames of 21,600 symbols, four engines
      - 510.5 Msym/s
      - 512.0 Msym/s
-   * - latency, free engine
+   * - latency, free engine (the bench's figure, one more than the count
+       between clk edges)
      - 532 cycles
      - 532 cycles
 

@@ -24,7 +24,8 @@ were clocked in nearly every cycle:
 
    * - RTL
      - Writes that waited in the buffer, workload run, engine 0 / 1
-     - Latency (cycles)
+     - Latency (cycles, the bench's figure, one more than the count between
+       clk edges)
      - Synthesis (cells / registers)
    * - 9a06240
      - 129,343 of 129,600 / 129,343 of 129,600
