@@ -909,15 +909,60 @@ The failing cases of density and spares, the port timing of the views (572
 figures a corner within 0.010 ns) and the store statistics (0 writes
 waiting in the workload run) passed too.
 
-``make signoff``, which runs the same for releases 1.0, 1.1, 2.0 and 3.0
-first, has not been run on a clean clone since release 4.0 was added: it
-takes about four and a half hours alone on the machine, which this
-session could not give it besides release 4.0's runs. Its last run (commit
-b896b78, above under Release 3.0) covered releases 1.0 to 3.0, whose
-sources and settings release 4.0 leaves as they were; the shared make
-files changed since only in what the derivative selects (mode constraint
-prefixes, the port file, the BIST faults list expanded where it is used,
-the BIST bench's clk period from the design file).
+make signoff from an empty build folder
+---------------------------------------
+
+``make signoff SIGNOFF_JOBS=8`` ran on a clean clone of commit 5f5cad4
+(``/var/cache/katsura_siso/release50``, an empty build folder, HOME an empty
+folder) from 00:27:46 on 2026-12-25. It rebuilt releases 1.0, 1.1 and 2.0
+from synthesis (1.1 by its ECO on release 1.0's final layout), signed them
+off one after another and ran every own check of each final layout, all
+passing:
+
+::
+
+   SIGNOFF PASS katsura_siso: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS katsura_siso_eco1: 30 passed; not applicable: lock, rebuilt, levels, faults
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS katsura_siso_lp: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   PASS  record       24 of 24 items passed, 0 s
+
+==========  ==========  =========  ========  ========
+Release     setup (ns)  hold (ns)  power mW  IR drop
+==========  ==========  =========  ========  ========
+1.0         +0.2081     +0.0867    236.14    0.661%
+1.1         +0.2103     +0.0862    236.79    0.663%
+2.0         +0.2034     +0.0953    202.37    0.536%
+==========  ==========  =========  ========  ========
+
+Release 2.0's own checks on its final layout:
+
+::
+
+   density: PASS, 0 misses
+   spare_report: PASS in 25 s
+   clock_report: gated nets with ten sinks or fewer unbuffered: 0 PASS
+   check_floorplan: PASS
+   SCAN PASS: 16 chains shifted 745 cycles
+   bist-faults: PASS, the clean run passed and the march caught each fault on its own macro
+   RESET_X PASS: no control output unknown in 400 cycles
+   equiv-layout: eqcheck exit 0 after 65 s
+
+with the failing cases of density and spares passing too. The figures equal
+each release's record. The run was stopped at 05:30:31, after release 2.0's
+own checks and before release 3.0, because on this machine a sign-off takes
+about 85 minutes (release 1.0's began at 00:47 and passed at 02:11; its IR
+check alone took 3,979 s), so the five releases need about seven and a half
+hours, more than a session gives. CI on a clean clone of 00799ab ran beside
+it (04:09 to 04:39) and passed 45 of 45 steps. Release 3.0 was last rebuilt
+and signed off so by ``make signoff`` at b896b78 (under Release 3.0) and
+release 4.0 by ``make signoff-hs`` at 043eef3 (above). Their sources and
+settings are unchanged since; the shared make files changed after b896b78
+only in what a configuration selects (mode constraint prefixes, the port
+file, the BIST fault list, the BIST bench's clk period), and releases 1.0 to
+2.0 passed through them here. Their final DEFs, rebuilt on 2026-12-25, pass
+the layout check (Synchronizer flops at chain ends, below).
 
 
 
