@@ -101,8 +101,9 @@ are made by ``make CONFIG=katsura_siso_sp handoff`` in
      - 0.483% (5.80 mV)
      - 0.536% (6.44 mV)
    * - memory BIST
-     - ``in_ready`` low for 5,127 cycles (40.1 us) on an idle block; the
-       result 5,511 cycles after the request through the test access port
+     - ``in_ready`` low for 5,127 cycles (40.1 us) on an idle block;
+       ``BIST_STATUS`` reads done from about 5,150 cycles after the request
+       through the test access port
      - the same
 
 Take every position from release 3.0's own pin order file
@@ -161,10 +162,11 @@ handoff`` in ``build/katsura_siso_hs/handoff``; their SDC gives ``clk`` at
      - 0.594% (7.12 mV) / 0.573% (6.88 mV)
      - 0.483% (5.80 mV)
    * - memory BIST
-     - ``in_ready`` low for 5,127 cycles (34.2 us) on an idle block; the
-       result 5,623 cycles (37.5 us) after the request through the test
-       access port, with ``jtag_tck`` at 50 ns
-     - 5,127 cycles (40.1 us); 5,511 cycles after the request
+     - ``in_ready`` low for 5,127 cycles (34.2 us) on an idle block;
+       ``BIST_STATUS`` reads done from about 5,160 cycles (34.4 us) after the
+       request through the test access port, with ``jtag_tck`` at 50 ns
+     - 5,127 cycles (40.1 us); done from about 5,150 cycles (40.3 us) after
+       the request
    * - clock tree at the slow corner
      - insertion delay 2.202 to 2.441 ns, skew 0.239 ns
      - 2.014 to 2.250 ns, skew 0.236 ns
@@ -551,10 +553,13 @@ On a block that is idle when the request arrives, ``in_ready`` is low for
 exactly 5,127 ``clk`` cycles (40.1 us at 128 MHz), the march's 5,120
 operations and 7 cycles to hold and release the input. An open frame or
 configuration packet is first completed and the engines drain, and the march
-then starts. On an idle block with ``jtag_tck`` at 20 MHz, the run is done
-5,511 ``clk`` cycles (43.1 us, 861 ``jtag_tck`` cycles) after the request at
-128 MHz, and 5,623 cycles (37.5 us, 750 ``jtag_tck`` cycles) at 150 MHz. A
-``BIST_RUN`` during a run is ignored. A ``rst_n`` during a run stops it, and
+then starts. On an idle block with ``jtag_tck`` at 20 MHz, ``BIST_STATUS``
+reads done from about 805 ``jtag_tck`` cycles (40.3 us, about 5,150 ``clk``
+cycles) after the request at 128 MHz, and from about 688 (34.4 us, about
+5,160 ``clk`` cycles) at 150 MHz, counted from the falling ``jtag_tck`` edge
+in the request's Update-DR to that in Capture-DR (run record *BIST done time
+and the cycle after the status word*). A ``BIST_RUN`` during a run is
+ignored. A ``rst_n`` during a run stops it, and
 ``BIST_STATUS`` then reads 3 (aborted). A ``jtag_trst_n`` returns
 ``BIST_STATUS`` to 0 (idle) without stopping the march.
 

@@ -345,8 +345,8 @@ Where requests meet
      - the frame is cut short there and the packet is taken
    * - configuration and traffic
      - beats after a packet's last beat
-     - not taken until the status word has left: the next beat is taken from
-       the second cycle after the status word's cycle
+     - not taken until the status word has left: the next beat can be taken
+       in the cycle after the status word's cycle
    * - configuration and frames
      - a frame-start beat inside a packet
      - the packet is dropped (reported in the next status word) and the
