@@ -119,7 +119,7 @@ of gamma over one index, 368 + 255, so it spans at most 1246.
 The engines keep each recursion in a folded form that needs only one
 addition per branch in the loop. The forward register holds alpha_k(s) -
 A_k(s), and each branch adds G_k(s') - E(d) with G_k(s') = A_k-1(s') +
-B_k(s') (A_-1 = 0). The backward and acquisition registers hold beta_k-1(s')
+B_k(s') (A\_-1 = 0). The backward and acquisition registers hold beta_k-1(s')
 - B_k(s'), and each branch adds D_k(s) - E(d) with D_k(s) = A_k(s) + B_k+1(s).
 Every candidate set is the specification's own, shifted by one value, so the
 compares see the same spans and the maxima are exact.
@@ -172,7 +172,7 @@ window takes symbols of another frame.
 
 For a window of length L:
 
-#. The forward pass starts from equal metrics, alpha_-1(s) = 0, and runs
+#. The forward pass starts from equal metrics, alpha\_-1(s) = 0, and runs
    k = 0 to L - 1.
 #. The acquisition runs the backward recursion over the head from equal
    metrics, from its last symbol down to its first. Its result is

@@ -14,7 +14,7 @@ start metrics, and because the forward pass into a slot waits until the
 backward pass on that slot's previous window has started, the forward passes
 slowed to the same pace.
 
-The backward recursion never needs beta_-1 of a window, so in the cycle of a
+The backward recursion never needs beta\_-1 of a window, so in the cycle of a
 window's last backward step the register now loads the next window's start
 metrics instead of stepping, and the next backward pass runs in the following
 cycle.
