@@ -15,18 +15,33 @@ include flow/$(CONFIG).mk
 FLOW_SETTINGS += flow/$(CONFIG).mk
 endif
 
-# Floorplan script and the macros that the layout holds
+# Defaults that a configuration may set
+# A default below stands unless a settings file above set the variable: a
+# value in the environment is not taken. make signoff calls make again for
+# each other release, and that call inherits every variable that release
+# 1.0's settings export, so a default taken from the environment would be
+# release 1.0's value (make check-settings).
 # Release 3.0 has a floorplan of its own and no 2P macro.
-FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
-SRAM_MACROS ?= $(SRAM_1P) $(SRAM_2P)
+ifneq ($(origin FLOORPLAN_SCRIPT),file)
+FLOORPLAN_SCRIPT = flow/floorplan.tcl
+endif
+ifneq ($(origin SRAM_MACROS),file)
+SRAM_MACROS = $(SRAM_1P) $(SRAM_2P)
+endif
+# Constraints of the layout; synthesis takes the same file
+ifneq ($(origin FLOW_SDC),file)
+FLOW_SDC = constraints/func.sdc
+endif
+export FLOW_SDC
+export SYNTH_SDC = $(FLOW_SDC)
+# Port constraints that FLOW_SDC sources
+ifneq ($(origin PORT_CONSTRAINTS),file)
+PORT_CONSTRAINTS = constraints/ports.tcl
+endif
 
 export BUILD_DIR = build/$(CONFIG)
 export LOG_DIR = $(BUILD_DIR)/logs
 export FLOW_DIR = flow
-export FLOW_SDC ?= constraints/func.sdc
-export SYNTH_SDC ?= $(FLOW_SDC)
-# Port constraints that FLOW_SDC sources
-PORT_CONSTRAINTS ?= constraints/ports.tcl
 export SYNTH_DIR = $(BUILD_DIR)/synth
 export SYNTH_FILE_LIST = $(SYNTH_DIR)/files.f
 export NETLIST = $(SYNTH_DIR)/$(DESIGN).v
@@ -365,8 +380,69 @@ define signoff_checks
 	$(MAKE) scan-sim bist-sim bist-faults reset-x-layout equiv-layout $(FINAL_DB)
 endef
 
+# Settings under make signoff
+# check-settings runs make for each configuration twice from one clean
+# environment, once directly and once from a call with release 1.0's
+# settings, as make signoff calls it, and compares the environment that the
+# recipes get and each stage's inputs and settings (what its sum file
+# holds). check-settings-fails sees it fail on a copy of this Makefile that
+# takes SYNTH_SDC from the environment (tests/cases/synth_sdc_env.sed).
+SETTINGS_CONFIGS = katsura_siso katsura_siso_lp katsura_siso_sp katsura_siso_hs
+SETTINGS_STAGES = synth floorplan place cts route eco final
+SETTINGS_MAKEFILE = Makefile
+SETTINGS_OUT = build/settings
+SETTINGS_ENV = env -i PATH="$$PATH" HOME="$$HOME" PDK_ROOT="$$PDK_ROOT" FLOW_HOME="$$FLOW_HOME" \
+  PYTHON_EXE="$$PYTHON_EXE" PDK="$$PDK"
+SETTINGS_MAKE = $(SETTINGS_ENV) $(MAKE) -s --no-print-directory -f $(SETTINGS_MAKEFILE)
+SETTINGS_BAD_MAKEFILE = $(BAD_CASES_DIR)/Makefile_synth_sdc_env
+
+.PHONY: print-settings print-settings-nested check-settings check-settings-fails
+print-settings:
+	@env | LC_ALL=C sort | grep -v -E '^(MAKELEVEL|MAKEFLAGS|MFLAGS|MAKEOVERRIDES|NESTED_CONFIG|SHLVL|_)='
+	@$(foreach stage,$(SETTINGS_STAGES),echo '$(stage) inputs: $($(stage)_inputs)'; \
+	  echo '$(stage) settings: $(foreach name,$($(stage)_settings),$(name)=$($(name)))';)
+
+print-settings-nested:
+	@$(MAKE) -s --no-print-directory -f $(firstword $(MAKEFILE_LIST)) CONFIG=$(NESTED_CONFIG) print-settings
+
+check-settings:
+	@mkdir -p $(SETTINGS_OUT)
+	@status=0; for config in $(SETTINGS_CONFIGS); do \
+	  out=$(SETTINGS_OUT)/$$config; \
+	  $(SETTINGS_MAKE) CONFIG=$$config print-settings > $$out.direct || \
+	    { echo "$@: FAIL, make CONFIG=$$config print-settings failed"; exit 1; }; \
+	  $(SETTINGS_MAKE) NESTED_CONFIG=$$config print-settings-nested > $$out.nested || \
+	    { echo "$@: FAIL, the nested make CONFIG=$$config print-settings failed"; exit 1; }; \
+	  for stage in $(SETTINGS_STAGES); do \
+	    grep -q "^$$stage settings: ." $$out.direct || \
+	      { echo "$@: FAIL, no $$stage settings for $$config"; exit 1; }; \
+	  done; \
+	  if diff $$out.direct $$out.nested > $$out.diff; then \
+	    echo "$@: $$config: $$(wc -l < $$out.direct) lines of settings the same under make signoff"; \
+	  else \
+	    echo "$@: $$config differs under make signoff (< direct, > under make signoff):"; \
+	    cat $$out.diff; status=1; \
+	  fi; \
+	done; \
+	if [ $$status = 0 ]; then echo "$@: PASS"; else echo "$@: FAIL"; exit 1; fi
+
+check-settings-fails:
+	@mkdir -p $(BAD_CASES_DIR)
+	@sed -f tests/cases/synth_sdc_env.sed Makefile > $(SETTINGS_BAD_MAKEFILE)
+	@! cmp -s Makefile $(SETTINGS_BAD_MAKEFILE) || \
+	  { echo "$@: FAIL, tests/cases/synth_sdc_env.sed changed no line of the Makefile"; exit 1; }
+	@if $(MAKE) -s --no-print-directory check-settings SETTINGS_MAKEFILE=$(SETTINGS_BAD_MAKEFILE) \
+	  SETTINGS_OUT=$(BAD_CASES_DIR)/settings > $(BAD_CASES_DIR)/settings.log 2>&1; then \
+	  cat $(BAD_CASES_DIR)/settings.log; \
+	  echo "$@: FAIL, check-settings passed a Makefile that takes SYNTH_SDC from the environment"; exit 1; \
+	fi
+	@grep "differs under make signoff\|SYNTH_SDC" $(BAD_CASES_DIR)/settings.log | head -4
+	@grep -q "^> SYNTH_SDC=constraints/func.sdc" $(BAD_CASES_DIR)/settings.log || \
+	  { cat $(BAD_CASES_DIR)/settings.log; echo "$@: FAIL, check-settings failed, but not on SYNTH_SDC"; exit 1; }
+	@echo "$@: PASS, check-settings fails on a Makefile that takes SYNTH_SDC from the environment"
+
 .PHONY: signoff signoff-lp signoff-sp signoff-hs
-signoff: gds handoff
+signoff: check-settings gds handoff
 	$(signoff_checks)
 	$(MAKE) signoff-eco1
 	$(MAKE) CONFIG=katsura_siso_lp signoff-lp
