@@ -70,3 +70,5 @@ date,commit,stage,cells,registers,area_mm2,wns_ns,tns_ns,hold_ns,overflow,drc,no
 2026-12-25 04:07,5e09fe3,check,,,,,,,,,corrected scan check (make check-layout) on the final DEFs of releases 1.0 1.1 2.0 3.0 and 4.0: all pass; the SYNC_FLOPS patterns match the 14 flops of the seven synchronizers and none ends a chain,,
 2026-12-25 05:30,5f5cad4,signoff,,,,,,,,,make signoff SIGNOFF_JOBS=8 on a clean clone from an empty build folder: releases 1.0 1.1 and 2.0 SIGNOFF PASS (records 24/24 25/25 24/24) with every own check passing and the figures of their records; stopped before release 3.0 (about 85 min a sign-off on this machine),,
 2026-12-25 10:34,854c429,signoff,,8520,,,,,,0,make CONFIG=katsura_siso_sp signoff-sp then make CONFIG=katsura_siso_hs signoff-hs (SIGNOFF_JOBS=8) on a clean clone from an empty build folder: releases 3.0 and 4.0 SIGNOFF PASS (records 24/24 and 24/24) with every own check passing; final DEFs equal to the releases' own; registers and slack columns are release 4.0's,0.048399,0.084772
+2026-12-26 18:01,3814ab1,signoff,130670,8520,,,,,,,release 4.0 built by a make with release 1.0's settings calling make CONFIG=katsura_siso_hs final (as make signoff called it) on a clone of 3814ab1 then signoff --only slack and electrical -j 8: synthesis took constraints/func.sdc from the environment (130670 cells against 139631 directly); slack and electrical FAIL as reported from two machines,-0.34834,0.087687
+2026-12-26 19:40,08f7b65,signoff,139631,8520,,,,,,0,release 4.0 signed off as make signoff calls it (a make with release 1.0's settings and SIGNOFF_JOBS=8 calling make CONFIG=katsura_siso_hs signoff-hs) on a clean clone from an empty build folder in 73 min (exit 0): final DEF equal to the release's; SIGNOFF PASS with record 24 of 24; every own check passes,0.048399,0.084772
